@@ -4,7 +4,7 @@ THREADS ?= 4
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDEXPANSION:
-.PHONY: all synth views floorplan place cts route finish equivalence handoff signoff ci clean FORCE
+.PHONY: all synth views floorplan place cts route finish equivalence handoff signoff signoff_checks signoff_release ci clean FORCE
 
 all: finish
 
@@ -136,34 +136,51 @@ equivalence: $(EQ_DIR)/$(EQ_STAGE).pass
 include handoff.mk
 
 # SIGN-OFF
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# make signoff rebuilds release 1.0 and its 1.1 ECO, and runs each sign-off configuration and the
+# project checks on each layout. With -j 2 the two sign-off runs go side by side.
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+STAGE_GUARD ?=
 
 # The IR feed points lie at the ends of the met5 straps of the final layout.
 $(DESIGN_DIR)/power_sources.toml: $(DESIGN_DIR)/6_final.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< $@
 
-# The sign-off command, then the project's own checks of what it does not measure.
-# Every check runs even after a miss, and the target fails if any of them failed.
-# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv after a change that moves them.
-PROJECT_CHECKS := skew_check macro_input_check hold_buffer_check scan_check xcheck overflow_check floorplan_check \
+# The sign-off command, then the project's own checks of what it does not measure, on the layout
+# of DESIGN_DIR. Every check runs even after a miss, and the result of each level is written to its
+# folder. SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv after a change that
+# moves them.
+PROJECT_CHECKS ?= skew_check macro_input_check hold_buffer_check scan_check xcheck overflow_check floorplan_check \
                   lanes_check probe_check handoff_sdc_check handoff_abstract_check critical_paths
+SIGNOFF_RESULT = $(DESIGN_DIR)/signoff_result.txt
 
-signoff: finish views handoff $(DESIGN_DIR)/power_sources.toml
+signoff_checks:
 	@failed=""; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $(STAGE_GUARD) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "signoff run and project checks passed"
+	if [ -n "$$failed" ]; then echo "$(SIGNOFF_CONFIG): failed:$$failed" > $(SIGNOFF_RESULT); \
+	else echo "$(SIGNOFF_CONFIG): signoff run and project checks passed" > $(SIGNOFF_RESULT); fi; \
+	cat $(SIGNOFF_RESULT)
+
+signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
+	@rm -f $(SIGNOFF_RESULT)
+	@$(MAKE) --no-print-directory signoff_checks
+
+signoff: signoff_release signoff_eco1
+	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt
+	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt
 
 # CI
-# Checks of the sources, the flow through global placement, equivalence of its netlist, the
-# early sign-off on the placed design and the floorplan and scan targets.
+# Checks of the sources of release 1.0 and of the patched sources of release 1.1, the flow through
+# global placement, equivalence of its netlist, the early sign-off on the placed design and the
+# floorplan and scan targets.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci_sources
+	$(MAKE) eco_sources
+	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci_eco1_sources
 	$(MAKE) model_check
 	$(MAKE) lanes_check
 	$(MAKE) probe_check
@@ -176,6 +193,7 @@ ci:
 
 # PROJECT CHECKS
 include checks.mk
+include eco.mk
 include bench.mk
 
 clean:

@@ -68,13 +68,22 @@ $(HANDOFF_DIR)/$(DESIGN)_clock_latency.txt: $(HANDOFF_LATENCIES)
 	@cat $@
 
 # LAYOUT AND NETLIST
-# The hand-off GDS leaves out the flow's blockage markings and draws the boundary without the keep-out.
+# The ECO streams its GDS in the hand-off form, so the file that sign-off's decks read is delivered
+# as it is (HANDOFF_GDS=signed). The release's hand-off GDS leaves out the flow's blockage markings
+# and draws the boundary without the keep-out.
 KEEPOUT_UM := $(shell sed -n 's/^set keepout_size *\([0-9.]*\).*/\1/p' flow/setup.tcl)
+HANDOFF_GDS ?= converted
 
+ifeq ($(HANDOFF_GDS),signed)
+$(HANDOFF_DIR)/$(DESIGN).gds: $(DESIGN_DIR)/6_final.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+else
 $(HANDOFF_DIR)/$(DESIGN).gds: $(DESIGN_DIR)/6_final.gds scripts/handoff_gds.py flow/setup.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	$(PYTHON_EXE) scripts/handoff_gds.py --input $< --output $(@:.gds=.tmp.gds) --layer-map $(KIT_LAYERS) --keepout $(KEEPOUT_UM)
 	mv $(@:.gds=.tmp.gds) $@
+endif
 
 $(HANDOFF_DIR)/$(DESIGN).v: $(DESIGN_DIR)/6_final.v
 	@mkdir -p $(HANDOFF_DIR)
@@ -93,14 +102,14 @@ HANDOFF_SCHEDULE = $(HANDOFF_DIR)/$(DESIGN)_skew_schedule.txt \
                    $(foreach corner,ss ff,$(HANDOFF_DIR)/$(DESIGN)_skew_check_$(corner).txt)
 
 $(HANDOFF_SCHEDULE) &: $(DESIGN_DIR)/6_final.odb $(HANDOFF_SPEFS) flow/skew_schedule.tcl scripts/check_skew.tcl
-	-@$(MAKE) --no-print-directory skew_check SKEW_CHECK_OUT=$(HANDOFF_DIR)
+	-@$(MAKE) --no-print-directory $(STAGE_GUARD) skew_check SKEW_CHECK_OUT=$(HANDOFF_DIR)
 	@for file in $(HANDOFF_SCHEDULE); do test -f $$file || { echo "no $$file"; exit 1; }; done
 
 HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HANDOFF_DIR)/$(DESIGN).v \
                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_clock_latency.txt \
                 $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt $(HANDOFF_SCHEDULE)
 
-handoff: $(HANDOFF_FILES)
+handoff_views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 
 # HANDOFF CHECKS

@@ -1,0 +1,56 @@
+include = [
+    "signoff/ranging_channel_eco1.limits.toml",
+    "signoff/ranging_channel.power.toml",
+    "signoff/ranging_channel.common.toml",
+]
+design = "build/ranging_channel_eco1/design.json"
+patience = 3
+
+[vars]
+layout = "build/ranging_channel_eco1"
+start = "build/ranging_channel"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new register and the gates that the patch left without a load, from the placement report
+# of the ECO. Filler cells are not counted by the check.
+except = [
+    "u_acq_ctrl.lock_lost$_DFFE_PP0P_",
+    "_25812_", "_25813_", "_25814_", "_25815_", "_25816_",
+    "rebuffer3525", "rebuffer3624", "rebuffer3697", "rebuffer3754",
+]
+reason = """The lock-lost flag adds one register, clocked from a base leaf of the tree beside it. The old \
+read multiplexer of STATUS bit 15 (five gates and four buffers) loses its last load when the register \
+u_acq_ctrl.rsp_rdata[15] takes the new cone, and is removed."""
+
+# TARGETS OF THE ECO
+# The patch copies 37 gates and adds one register, and its sweep takes out nine cells. Two more cells
+# are allowed for antenna diodes on the new wires.
+[[goal]]
+figure = "cells_added"
+max = 40
+
+[[goal]]
+figure = "cells_removed"
+max = 9
+
+# Every start cell is locked around detailed placement, and no cell is resized.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The patch changes the pins of 89 nets. The router may take up neighbours to clear its markers,
+# bounded at half as many again.
+[[goal]]
+figure = "nets_rerouted"
+max = 134
