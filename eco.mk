@@ -11,7 +11,7 @@ ECO_CONFIG := signoff/$(ECO).toml
 RELEASE_DIR := build/$(DESIGN)
 RELEASE_JSON := design.json
 
-.PHONY: eco_sources eco_synth eco_place eco_route eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
+.PHONY: eco_check eco_sources eco_synth eco_patch eco_place eco_route eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
 
 # PATCHED SOURCES
 # The design description of the ECO names the patched copies in place of the frozen files.
@@ -59,6 +59,8 @@ $(ECO_DIR)/eco_patch.tcl: $(STAMP_DIR)/eco_patch.sha
 	    --liberty $(LIB_SLOW) $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_ss.lib) \
 	    --patch $@ --report $(ECO_DIR)/reports/eco_patch.rpt
 
+eco_patch: $(ECO_DIR)/eco_patch.tcl
+
 # PLACEMENT OF THE PATCH
 eco_place_INPUTS := eco/eco1_place.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
                     $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/reports/scan_chains.txt $(SDC_FUNC) $(VIEW_FILES)
@@ -91,7 +93,7 @@ ECO_PRODUCTS := $(addprefix $(ECO_DIR)/,synth.v 6_final.odb 6_final.def 6_final.
 ECO_GUARD := $(foreach file,$(ECO_PRODUCTS),-o $(file))
 ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco_routing_check
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_GUARD) DESIGN_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON) \
-           SIGNOFF_CONFIG=$(ECO_CONFIG) HANDOFF_GDS=signed STAGE_GUARD="$(ECO_GUARD)" \
+           SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=build/signoff/$(ECO) HANDOFF_GDS=signed STAGE_GUARD="$(ECO_GUARD)" \
            FLOORPLAN_CHECK_DB=$(ECO_DIR)/6_final.odb PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)"
 
 # HAND-OFF
@@ -121,3 +123,7 @@ eco_routing_check: $(DESIGN_DIR)/6_final.def $(ECO_START_DEF) scripts/check_eco_
 	    --changed $(DESIGN_DIR)/reports/eco1_changed_nets.txt \
 	    --clock-nets $$(awk '/^clock$$/ {clock = 1; next} clock && NF {print $$2}' $(DESIGN_DIR)/reports/eco1_place.rpt) \
 	    --report $(DESIGN_DIR)/reports/eco1_routing.rpt
+
+# One project check on the ECO layout: make eco_check CHECK=skew_check
+eco_check:
+	@$(ECO_MAKE) $(CHECK)

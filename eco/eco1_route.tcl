@@ -102,3 +102,29 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 close $file
 puts [read [set file [open $reports/6_final.rpt]]][close $file]
 report_design_area
+
+# NEW REGISTERS
+# Their clock latency without the OCV derates, as the skew schedule counts it, read from the
+# capture clock of the late path at ss and of the early path at ff.
+unset_timing_derate
+set period [get_property [get_clocks clk_core] period]
+set file [open $reports/eco1_registers.rpt w]
+foreach inst [get_cells -quiet {u_*lock_lost*}] {
+    set data [get_pins -of_objects $inst -filter "name == D"]
+    foreach {corner kind edge} [list ss max $period ff min 0.0] {
+        with_output_to_variable text {
+            report_checks -to $data -path_delay $kind -corner $corner -format full_clock_expanded
+        }
+        set arrival {}
+        foreach line [split $text "\n"] {
+            if {[string match "*[get_full_name $inst]/CLK *" $line]} {
+                set arrival [expr {[lindex $line 1] - $edge}]
+            }
+        }
+        set path [lindex [find_timing_paths -to $data -path_delay $kind -corner $corner] 0]
+        puts $file [format "%s %s clock latency %.3f ns, %s slack at D %.3f ns" [get_full_name $inst] $corner \
+            $arrival [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack]]
+    }
+}
+close $file
+puts [read [set file [open $reports/eco1_registers.rpt]]][close $file]

@@ -33,7 +33,7 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } else {
+    } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
     if {![$inst isPlaced]} {
@@ -66,14 +66,10 @@ foreach net [$block getNets] {
             }
         }
     }
+    # A routed net counts when the box of its wiring reaches the keep-out, which is the stricter test.
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlaps $shape 0 0 $keepout $keepout]} {
-                lappend intruders "[$net getName] wire"
-                break
-            }
-        }
+    if {$wire ne "NULL" && [overlaps [$wire getBBox] 0 0 $keepout $keepout]} {
+        lappend intruders "[$net getName] wire"
     }
 }
 foreach bterm [$block getBTerms] {
@@ -279,7 +275,8 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![[$inst getMaster] isBlock] && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
         set channel_cells [expr {$channel_cells + [um [$box dx]] * [um [$box dy]]}]
     }
 }
@@ -398,8 +395,11 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 4} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getName] ni {li1 met1 met2 met3 met4}} {
             lappend high_wires [$net getName]
             break
         }
