@@ -349,10 +349,23 @@ STATUS
    * - [14]
      - code_valid
      - the value of the ``code_valid`` port
+   * - [15]
+     - lock_lost
+     - release 1.1: the DLL lost lock in tracking since the last accepted
+       ACQUIRE or core reset. Release 1.0 reads 0.
 
 The counters were loaded when acq_done is 1 and acq_fail and overflow are 0.
 An accepted ACQUIRE clears bits 9 to 13, ``DROPPED`` and ``DWELL_DONE``. A
 refused ACQUIRE sets bit 12 and changes nothing else. STOP changes no flag.
+
+Bit 15 resets to 0. It is set in the clk_core cycle in which the loop itself
+clears lock while the core tracks, after ``LOCK_COUNT`` consecutive updates with
+an error above ``LOCK_TOL``. Bit 8 falls in that same cycle and ``code_valid``
+one cycle later. A fall of lock or ``code_valid`` caused by STOP, an accepted
+ACQUIRE or a core reset does not set it. Once set, bit 15 stays set through a
+later re-lock, a STOP and a refused ACQUIRE. An accepted ACQUIRE clears it
+together with bits 9 to 13, and a core reset clears it. An APB reset alone
+leaves it as it is.
 ``DWELL_DONE`` counts the set swaps of the acquisition. ``PEAKn`` and
 ``PEAKVALn`` are cleared when the last dwell of an acquisition closes and are
 final when the state leaves resolve. Until then they keep the values of the
@@ -421,6 +434,16 @@ Requests that meet
    * - CMD write followed by a core read
      - The read sees the state after the command, because the command is
        applied before its access ends.
+   * - loss of lock and an accepted ACQUIRE in the same cycle (1.1)
+     - The ACQUIRE wins. ``lock_lost`` ends clear and the acquisition starts.
+   * - loss of lock and STOP in the same cycle (1.1)
+     - ``lock_lost`` is set and the core goes idle.
+   * - loss of lock and a refused ACQUIRE in the same cycle (1.1)
+     - ``lock_lost`` and ``dwell_error`` are both set. The core keeps tracking.
+   * - STATUS read whose snapshot is taken in the cycle of a loss of lock (1.1)
+     - The read returns the status before that cycle: ``lock`` 1 and
+       ``lock_lost`` 0. The next read shows ``lock`` 0 and ``lock_lost`` 1. No
+       snapshot shows ``lock`` 0 from a loss with ``lock_lost`` 0.
    * - two core registers read one after the other
      - Each read is a snapshot taken in one clk_core cycle. Registers read
        in different accesses may belong to different acquisitions.

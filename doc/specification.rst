@@ -21,7 +21,11 @@ clock latencies per group are in the Clock skew schedule.
 The RTL is frozen at 48 lanes, with the die of 2,541.5 um by 1,819.7 um
 (4.625 mm2) that the first complete synthesis gives at 45% utilization. A
 later RTL change needs a reason from a report, a review finding or a failing
-test. Figures marked as estimates rest on the typical-only SRAM model.
+test. Release 1.0 is signed off and its RTL and flow stay as they are. Release
+1.1 adds the ``lock_lost`` flag as an ECO on the routed database of release
+1.0. Its changes to the RTL, model, testbench and test cases are patches in
+``eco/`` that the build applies to a copy, as the integration notes describe.
+Figures marked as estimates rest on the typical-only SRAM model.
 
 Units
 =====
@@ -524,6 +528,14 @@ and cleared after ``LOCK_COUNT`` consecutive updates with
 ``|err| > LOCK_TOL``. A ``LOCK_COUNT`` of 0 acts as 1. Lock drives
 ``code_valid``. Leaving the track state clears lock and the integrator and
 returns the frequency word to ``FREQ_NOM``.
+
+From release 1.1 the loop also reports a loss of lock. The update that clears
+lock in the track state sets STATUS bit 15 (``lock_lost``) in the same cycle.
+Only that rule sets it, so STOP, ACQUIRE and a core reset, which clear lock by
+leaving the track state, never do. The flag holds until an accepted ACQUIRE or
+a core reset, so that software polling STATUS sees every loss. The Ranging
+channel interface gives its outcome where a loss meets a command or a STATUS
+read.
 
 ``code_chip``, ``code_strobe`` and ``code_subchip`` are registered from the NCO
 state one cycle earlier, all three aligned. ``code_chip`` is 1 for a composite

@@ -115,20 +115,58 @@ proc anchor_points {name} {
     }
     foreach entry $pending {
         lassign $entry inst pin reference
-        if {$inst eq $name} {
-            set net [find_object Net [lindex $reference 0]]
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal] && [[$iterm getInst] isPlaced]} {
-                    lappend points [location_of [$iterm getInst]]
-                }
+        if {$inst ne $name} {
+            continue
+        }
+        if {[dict exists $target $name]} {
+            lappend points [lindex [nearest_net $reference [dict get $target $name]] 0]
+            continue
+        }
+        set net [find_object Net [lindex $reference 0]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] isPlaced]} {
+                lappend points [location_of [$iterm getInst]]
             }
-            foreach bterm [$net getBTerms] {
-                set box [$bterm getBBox]
-                lappend points [list [$box xMin] [$box yMin]]
-            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend points [list [$box xMin] [$box yMin]]
         }
     }
     return $points
+}
+
+# The candidate net with a pin nearest to a point, and that pin's place.
+proc nearest_net {candidates here} {
+    set best {}
+    foreach candidate $candidates {
+        set net [find_object Net $candidate]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![[$iterm getInst] isPlaced]} {
+                continue
+            }
+            set point [location_of [$iterm getInst]]
+            set cost [distance $point $here]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $point $net]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            set point [list [$box xMin] [$box yMin]]
+            set cost [distance $point $here]
+            if {$best eq {} || $cost < [lindex $best 0]} {
+                set best [list $cost $point $net]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "no routed net of [lrange $candidates 0 3] is left in the database"
+    }
+    return [lrange $best 1 2]
 }
 
 set target {}
@@ -149,71 +187,79 @@ foreach round {1 2 3 4 5 6 7 8 9 10} {
 }
 
 # ROUTED INPUTS
-# Chosen ahead of the sweep, which must keep every net that the patch uses.
-foreach entry $pending {
-    lassign $entry name pin reference
-    set inst [find_object Inst $name]
-    set here [expr {[dict exists $target $name] ? [dict get $target $name] : [location_of $inst]}]
-    set best {}
-    foreach candidate $reference {
-        set net [find_object Net $candidate]
-        if {$net eq "NULL"} {
-            error "routed net $candidate of $name/$pin is not in the database"
+# Each input takes the routed net with a pin nearest to its cell, first at the cell's aim and
+# again once the cell is placed. A net that the patch lets go of is swept.
+proc connect_routed {} {
+    global pending target
+    set released {}
+    foreach entry $pending {
+        lassign $entry name pin reference
+        set inst [find_object Inst $name]
+        set here [expr {[$inst isPlaced] ? [location_of $inst] : [dict get $target $name]}]
+        set net [lindex [nearest_net $reference $here] 1]
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL" && [$old getName] eq [$net getName]} {
+            continue
         }
-        foreach iterm [$net getITerms] {
-            set cost [distance [location_of [$iterm getInst]] $here]
-            if {$best eq {} || $cost < [lindex $best 0]} {
-                set best [list $cost $net]
-            }
+        if {$old ne "NULL"} {
+            $iterm disconnect
+            lappend released [$old getName]
         }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            set cost [distance [list [$box xMin] [$box yMin]] $here]
-            if {$best eq {} || $cost < [lindex $best 0]} {
-                set best [list $cost $net]
-            }
-        }
+        $iterm connect $net
     }
-    [$inst findITerm $pin] connect [lindex $best 1]
+    return $released
 }
 
 # DEAD LOGIC
 # A net that lost its last load takes its driver with it, back to registers, ports and macros.
 set removed {}
 set swept_inputs {}
-set sweep [lmap entry $reconnected {lindex $entry 2}]
-while {[llength $sweep]} {
-    set sweep [lassign $sweep name]
-    set net [find_object Net $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-        continue
-    }
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-    if {[llength $drivers] != [llength [$net getITerms]] || [llength $drivers] != 1} {
-        continue
-    }
-    set inst [[lindex $drivers 0] getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sky130_sram_* $master] || [regexp {__(s?e?df|dl|sdlclkp|conb|mux2_8)} $master]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set input [$iterm getNet]
-        if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
-            lappend sweep [$input getName]
-            lappend swept_inputs [$input getName]
+proc sweep_dead {sweep} {
+    global removed swept_inputs new_cells
+    while {[llength $sweep]} {
+        set sweep [lassign $sweep name]
+        set net [find_object Net $name]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            continue
         }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != [llength [$net getITerms]] || [llength $drivers] != 1} {
+            continue
+        }
+        set inst [[lindex $drivers 0] getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_sram_* $master] || [regexp {__(s?e?df|dl|sdlclkp|conb|mux2_8)} $master]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL" && ![$input isSpecial]} {
+                lappend sweep [$input getName]
+                lappend swept_inputs [$input getName]
+            }
+        }
+        set index [lsearch -exact $new_cells [$inst getName]]
+        if {$index >= 0} {
+            set new_cells [lreplace $new_cells $index $index]
+        } else {
+            lappend removed "[$inst getName] $master"
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
     }
-    lappend removed "[$inst getName] $master"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
 }
+
+connect_routed
+sweep_dead [lmap entry $reconnected {lindex $entry 2}]
 puts "ECO: [llength $removed] dead cells removed"
 
 # FREE SITES
-# New cells go into runs of filler cells only. One filler site is kept at each end of a run, so
-# that no new cell abuts a master that the spacing rule pads.
+# New cells go into runs of filler cells only. Filler sites are kept at each end of a run, so
+# that no new cell abuts a master that the spacing rule pads, and so that the router reaches the
+# new pins without taking up the wires of the neighbours.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set fill_margin [expr {3 * $site_width}]
 set runs {}
 foreach row [$block getRows] {
     set y [[$row getBBox] yMin]
@@ -258,67 +304,215 @@ proc filler_runs {y} {
 
 set removed_fill {}
 set fill_cost 5000                 ;# 5 um of distance for each filler cell taken
-foreach name [lsort -command {apply {{a b} {
-        global block
-        expr {[[[$block findInst $b] getMaster] getWidth] - [[[$block findInst $a] getMaster] getWidth]}}}} $new_cells] {
-    set inst [$block findInst $name]
-    set width [[$inst getMaster] getWidth]
-    set aim [dict get $target $name]
-    set best {}
-    foreach y [dict keys $fillers] {
-        if {abs($y - [lindex $aim 1]) > 100000} {
+set wire_cost 100000               ;# 100 um for each routed met1 shape over the cell
+
+# ROUTED MET1
+# Signal wires and vias of the start layout may pass over filler cells on li1 and met1, where a
+# new cell's pins would short them, and the router would then take up the neighbours' wires. The
+# shapes near the patch are read once, and a place over one of them is avoided.
+proc met1_shapes {x0 y0 x1 y1} {
+    global block
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
             continue
         }
-        foreach run [filler_runs $y] {
-            lassign $run x0 x1 names
-            if {$x1 - $x0 < $width + 2 * $site_width} {
+        set box [$wire getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+        }
+        $decoder begin $wire
+        set previous {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                    || $opcode == $odb::dbWireDecoder_SHORT} {
+                set previous {}
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                set layer [$decoder getLayer]
+                if {$previous ne {} && $layer ne "NULL" && [$layer getName] in {li1 met1}} {
+                    lassign $previous xa ya
+                    lassign $point xb yb
+                    lappend shapes [list [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] \
+                                         [expr {max($xa, $xb) + 200}] [expr {max($ya, $yb) + 200}]]
+                }
+                set previous $point
+            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && $previous ne {}} {
+                if {[[[$decoder getTechVia] getBottomLayer] getName] in {li1 met1}} {
+                    lassign $previous xa ya
+                    lappend shapes [list [expr {$xa - 300}] [expr {$ya - 300}] [expr {$xa + 300}] [expr {$ya + 300}]]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+set aims [dict values $target]
+set aim_x [lmap aim $aims {lindex $aim 0}]
+set aim_y [lmap aim $aims {lindex $aim 1}]
+set region_x0 [expr {[tcl::mathfunc::min {*}$aim_x] - 150000}]
+set region_x1 [expr {[tcl::mathfunc::max {*}$aim_x] + 150000}]
+set region_y0 [expr {[tcl::mathfunc::min {*}$aim_y] - 150000}]
+set region_y1 [expr {[tcl::mathfunc::max {*}$aim_y] + 150000}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_shapes {}
+foreach shape [met1_shapes $region_x0 $region_y0 $region_x1 $region_y1] {
+    lassign $shape sx0 sy0 sx1 sy1
+    foreach y [dict keys $row_orient] {
+        if {$sy1 > $y && $sy0 < $y + $row_height} {
+            dict lappend row_shapes $y [list $sx0 $sx1]
+        }
+    }
+}
+puts "ECO: [llength [concat {*}[dict values $row_shapes]]] routed li1 and met1 shapes read near the patch"
+
+# Widest cells first, each at the start in a filler run that is nearest its aim.
+proc place_in_fill {aims} {
+    global block fillers row_orient site_width fill_margin removed_fill fill_cost wire_cost row_shapes
+    set names [lsort -command {apply {{a b} {
+        global block
+        expr {[[[$block findInst $b] getMaster] getWidth] - [[[$block findInst $a] getMaster] getWidth]}}}} [dict keys $aims]]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        set aim [dict get $aims $name]
+        set best {}
+        foreach y [dict keys $fillers] {
+            if {abs($y - [lindex $aim 1]) > 100000} {
                 continue
             }
-            # Starts at filler edges take the fewest filler cells.
-            set starts [list [expr {min(max([lindex $aim 0] - $width / 2, $x0 + $site_width), $x1 - $site_width - $width)}]]
-            foreach filler [dict get $fillers $y] {
-                lassign $filler f0 f1
-                foreach start [list $f0 [expr {$f1 - $width}]] {
-                    if {$start >= $x0 + $site_width && $start + $width <= $x1 - $site_width} {
-                        lappend starts $start
-                    }
+            foreach run [filler_runs $y] {
+                lassign $run x0 x1
+                if {$x1 - $x0 < $width + 2 * $fill_margin} {
+                    continue
                 }
-            }
-            foreach x $starts {
-                set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
-                set taken 0
+                # Starts at filler edges take the fewest filler cells.
+                set starts [list [expr {min(max([lindex $aim 0] - $width / 2, $x0 + $fill_margin), $x1 - $fill_margin - $width)}]]
                 foreach filler [dict get $fillers $y] {
                     lassign $filler f0 f1
-                    if {$f1 > $x && $f0 < $x + $width} {
-                        incr taken
+                    foreach start [list $f0 [expr {$f1 - $width}]] {
+                        if {$start >= $x0 + $fill_margin && $start + $width <= $x1 - $fill_margin} {
+                            lappend starts $start
+                        }
                     }
                 }
-                set cost [expr {[distance [list [expr {$x + $width / 2}] $y] $aim] + $taken * $fill_cost}]
-                if {$best eq {} || $cost < [lindex $best 0]} {
-                    set best [list $cost $x $y $names]
+                foreach x $starts {
+                    set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+                    set taken 0
+                    foreach filler [dict get $fillers $y] {
+                        lassign $filler f0 f1
+                        if {$f1 > $x && $f0 < $x + $width} {
+                            incr taken
+                        }
+                    }
+                    set crossed 0
+                    if {[dict exists $row_shapes $y]} {
+                        foreach span [dict get $row_shapes $y] {
+                            if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+                                incr crossed
+                            }
+                        }
+                    }
+                    set cost [expr {[distance [list [expr {$x + $width / 2}] $y] $aim] + $taken * $fill_cost
+                                    + $crossed * $wire_cost}]
+                    if {$best eq {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $x $y]
+                    }
                 }
             }
         }
+        if {$best eq {}} {
+            error "no free run of filler sites near $name"
+        }
+        lassign $best cost x y
+        set kept {}
+        foreach filler [dict get $fillers $y] {
+            lassign $filler f0 f1 filler_name
+            if {$f1 > $x && $f0 < $x + $width} {
+                lappend removed_fill "$filler_name [[[$block findInst $filler_name] getMaster] getName]"
+                odb::dbInst_destroy [$block findInst $filler_name]
+            } else {
+                lappend kept $filler
+            }
+        }
+        dict set fillers $y $kept
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
     }
-    if {$best eq {}} {
-        error "no free run of filler sites near $name"
+}
+
+place_in_fill [dict filter $target script {name aim} {expr {[lsearch -exact $new_cells $name] >= 0}}]
+sweep_dead [connect_routed]
+
+# ELECTRICAL REPAIR
+# Start cells and every net without a new cell on it are held, so that only the new cells are
+# resized and only the nets of the patch are buffered. The placement estimate reads some routed
+# start nets as over their limits, which extraction does not. The margins cover the extracted
+# wires of the new nets, which the estimate reads short. Changed and added cells go into filler runs
+# again near where they stood.
+estimate_parasitics -placement
+set start_cells {}
+set masters {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_cells [$inst getName]] < 0} {
+        lappend start_cells [$inst getName]
+    } else {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
     }
-    lassign $best cost x y names
-    set kept {}
-    foreach filler [dict get $fillers $y] {
-        lassign $filler f0 f1 filler_name
-        if {$f1 > $x && $f0 < $x + $width} {
-            lappend removed_fill "$filler_name [[[$block findInst $filler_name] getMaster] getName]"
-            odb::dbInst_destroy [$block findInst $filler_name]
-        } else {
-            lappend kept $filler
+}
+set driven {}
+foreach name $new_cells {
+    foreach iterm [[find_object Inst $name] getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+            dict set driven [[$iterm getNet] getName] 1
         }
     }
-    dict set fillers $y $kept
-    $inst setOrient [dict get $row_orient $y]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
 }
+set held_nets [lmap net [$block getNets] {expr {[dict exists $driven [$net getName]] ? [continue] : $net}}]
+foreach name $start_cells {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach net $held_nets {
+    $net setDoNotTouch 1
+}
+repair_design -slew_margin 20 -cap_margin 20
+foreach name $start_cells {
+    [$block findInst $name] setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set start_set {}
+foreach name $start_cells {
+    dict set start_set $name 1
+}
+set repaired {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_set $name]} {
+        continue
+    }
+    if {![dict exists $masters $name]} {
+        lappend new_cells $name
+        lappend repaired "$name [[$inst getMaster] getName] added"
+        dict set target $name [location_of $inst]
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend repaired "$name [dict get $masters $name] to [[$inst getMaster] getName]"
+    } else {
+        continue
+    }
+    dict set moved $name [location_of $inst]
+}
+if {[info exists moved]} {
+    place_in_fill $moved
+}
+sweep_dead [connect_routed]
+puts "ECO: [llength $repaired] cells resized or added by the electrical repair"
+puts "ECO: [llength $removed] dead cells removed in all"
 puts "ECO: [llength $removed_fill] filler cells removed"
 
 # CLOCK
@@ -475,6 +669,10 @@ foreach entry $reconnected {
 }
 puts $file "dead cells removed [llength $removed]"
 foreach entry $removed {
+    puts $file "  $entry"
+}
+puts $file "electrical repair [llength $repaired]"
+foreach entry $repaired {
     puts $file "  $entry"
 }
 puts $file "filler cells removed [llength $removed_fill]"
