@@ -62,8 +62,9 @@ $(ECO_DIR)/eco_patch.tcl: $(STAMP_DIR)/eco_patch.sha
 eco_patch: $(ECO_DIR)/eco_patch.tcl
 
 # PLACEMENT OF THE PATCH
+# The release's chain report comes with its database, which stands for it among the inputs.
 eco_place_INPUTS := eco/eco1_place.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
-                    $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/reports/scan_chains.txt $(SDC_FUNC) $(VIEW_FILES)
+                    $(DESIGN_DIR)/6_final.odb $(SDC_FUNC) $(VIEW_FILES)
 
 $(ECO_DIR)/eco1_place.odb $(ECO_DIR)/reports/scan_chains.txt &: $(STAMP_DIR)/eco_place.sha
 	@mkdir -p $(ECO_DIR)/logs
