@@ -42,8 +42,11 @@ eco_sources: $(ECO_JSON)
 
 # SYNTHESIS OF THE PATCHED RTL
 # The release's synthesis settings, run on the patched copy into the ECO's own folder.
-$(ECO_DIR)/synth.v: $(ECO_JSON) FORCE
-	@$(MAKE) --no-print-directory synth DESIGN_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON)
+# The shared views are built by this make alone, so that no second make rewrites them while the
+# release reads them.
+$(ECO_DIR)/synth.v: $(ECO_JSON) $(VIEW_FILES) $(NPC_PADDING) FORCE
+	@$(MAKE) --no-print-directory $(foreach file,$(VIEW_FILES) $(NPC_PADDING),-o $(file)) synth \
+	    DESIGN_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON)
 
 eco_synth: $(ECO_DIR)/synth.v
 
