@@ -153,14 +153,17 @@ PROJECT_CHECKS ?= skew_check macro_input_check hold_buffer_check scan_check xche
                   lanes_check probe_check handoff_sdc_check handoff_abstract_check critical_paths
 SIGNOFF_RESULT = $(DESIGN_DIR)/signoff_result.txt
 
+# The result names the verdict, since an OPEN run (every miss on the pending list) exits 0.
 signoff_checks:
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) | tee $(DESIGN_DIR)/signoff_run.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed="$$failed signoff"; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(DESIGN_DIR)/signoff_run.log | tail -n 1); \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $(STAGE_GUARD) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "$(SIGNOFF_CONFIG): failed:$$failed" > $(SIGNOFF_RESULT); \
-	else echo "$(SIGNOFF_CONFIG): signoff run and project checks passed" > $(SIGNOFF_RESULT); fi; \
+	if [ -n "$$failed" ]; then echo "$(SIGNOFF_CONFIG): $${verdict:-no verdict}, failed:$$failed" > $(SIGNOFF_RESULT); \
+	else echo "$(SIGNOFF_CONFIG): $$verdict, project checks passed" > $(SIGNOFF_RESULT); fi; \
 	cat $(SIGNOFF_RESULT)
 
 signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml

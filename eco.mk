@@ -11,7 +11,7 @@ ECO_CONFIG := signoff/$(ECO).toml
 RELEASE_DIR := build/$(DESIGN)
 RELEASE_JSON := design.json
 
-.PHONY: eco_check eco_sources eco_synth eco_patch eco_place eco_route eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
+.PHONY: eco_picture eco_check eco_sources eco_synth eco_patch eco_place eco_route eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
 
 # PATCHED SOURCES
 # The design description of the ECO names the patched copies in place of the frozen files.
@@ -131,3 +131,12 @@ eco_routing_check: $(DESIGN_DIR)/6_final.def $(ECO_START_DEF) scripts/check_eco_
 # One project check on the ECO layout: make eco_check CHECK=skew_check
 eco_check:
 	@$(ECO_MAKE) $(CHECK)
+
+# PICTURE OF THE PATCH
+# The open tool draws the ECO's DEF around the new cells, in um.
+ECO_PICTURE_AREA ?= 1580 1120 1840 1460
+
+eco_picture: $(ECO_DIR)/6_final.def eco/eco1_picture.tcl
+	ECO_DIR=$(ECO_DIR) PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	PICTURE_CELLS="$$(awk '/^cells added/ {cells = 1; next} /^pins reconnected/ {cells = 0} cells {print $$1}' $(ECO_DIR)/reports/eco1_place.rpt)" \
+	    openroad -no_splash -exit -gui -threads $(THREADS) eco/eco1_picture.tcl > $(ECO_DIR)/logs/eco1_picture.log 2>&1

@@ -4,8 +4,10 @@ Integration notes
 
 ``ranging_channel`` is one flat hard block in sky130hd, 2,541.5 um by
 1,819.68 um, with eight SRAM macros inside. ``make handoff`` builds the views
-below from the final layout into ``build/ranging_channel/handoff``, and the
-owner of the transponder's top level receives that folder. The macros have a
+below for release 1.1 from the layout of its ECO into
+``build/ranging_channel_eco1/handoff``, and the owner of the transponder's top
+level receives that folder. ``make handoff_release`` builds release 1.0's set
+into ``build/ranging_channel/handoff``. The macros have a
 typical Liberty view only, which we derate by 2.2 at ss and 0.65 at ff, so
 every timing figure that rests on them is an estimate.
 
@@ -22,7 +24,10 @@ Views
      - The final layout with the kit's cell and SRAM layouts merged. Pins are
        on the pin purpose (datatype 16) with a drawing copy (20) and a label
        (5). The boundary (235/4) is the die less the keep-out. The flow's
-       blockage markings are left out, since they are no mask data.
+       blockage markings are left out, since they are no mask data. In release
+       1.1 the ECO writes its GDS in this form, and the hand-off file is a copy
+       of the file that sign-off's DRC and LVS ran on. Release 1.0's hand-off
+       GDS was converted after sign-off and no deck read it.
    * - ``ranging_channel.lef``
      - Abstract with an L-shaped outline (see Outline and keep-out).
    * - ``ranging_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -280,3 +285,36 @@ The static IR limit is 3% of 1.8 V, 54 mV per rail, for the block and the
 chip grid together. The block keeps 36 mV, measured from the strap ends, and
 the top's grid may drop at most 18 mV up to those ends. The SRAM power in the
 analysis is 4 mW per 256x32 macro and 5 mW per 512x32 macro, an estimate.
+
+Release 1.1
+===========
+
+Release 1.1 adds STATUS bit 15 (``lock_lost``, see the Ranging channel
+interface) as an ECO on the routed database of release 1.0. The top sees the
+same block:
+
+- Ports, pin shapes, pin order, outline and the placement of every start cell
+  are those of release 1.0. Sign-off's frozen check compares them with the
+  release's routed layout.
+- The LEF of release 1.1 is byte for byte the LEF of release 1.0, and the
+  abstract check passes on it and the new GDS.
+- Port budgets, constraints, clocks and the skew schedule are unchanged. The
+  hand-off port slack check times the new views against sign-off's run of the
+  ECO. The Liberty arcs move by at most 17 ps at ss against release 1.0,
+  because the wires rerouted next to the patch change the extracted coupling.
+- Insertion delay, skew outside the groups and every group of the schedule
+  are as in release 1.0 within 1 ps. The new register hangs on a leaf of the
+  base tree (3.08 ns at ss, 1.17 ns at ff).
+- The supply grid and the clock trunks are unchanged. ``make eco_check
+  CHECK=eco_routing_check`` lists every net whose wiring differs from release
+  1.0.
+
+What changed for the top:
+
+- The netlist, the SPEF and the GDS, with 46 cells added and 9 removed around
+  ``u_acq_ctrl`` and ``u_range_dll``.
+- The scan chain order. The new register ``u_acq_ctrl.lock_lost`` sits in
+  chain 5, which now holds 851 flops, between ``u_acq_ctrl.rsp_rdata[9]`` and
+  ``u_acq_ctrl.lock_tol[1]``. A tester's patterns for chain 5 need one more
+  shift cycle.
+

@@ -473,13 +473,23 @@ foreach name $new_cells {
     }
 }
 set held_nets [lmap net [$block getNets] {expr {[dict exists $driven [$net getName]] ? [continue] : $net}}]
+# The repair legalizes what it changes, so the start cells are locked as well as held.
+set locked {}
 foreach name $start_cells {
-    [$block findInst $name] setDoNotTouch 1
+    set inst [$block findInst $name]
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
 }
 foreach net $held_nets {
     $net setDoNotTouch 1
 }
 repair_design -slew_margin 20 -cap_margin 20
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 foreach name $start_cells {
     [$block findInst $name] setDoNotTouch 0
 }

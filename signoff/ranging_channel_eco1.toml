@@ -31,19 +31,18 @@ u_acq_ctrl.rsp_rdata[15] takes the new cone, and is removed."""
 
 # TARGETS OF THE ECO
 # Set from the patch report of the placement stage, ahead of the sign-off run. The patch copies 37
-# gates and adds one register. The electrical repair of the new nets adds up to one buffer for each
-# of the nine nets that the placement estimate found over a limit, and two more cells are allowed
-# for antenna diodes.
+# gates and adds one register, and the electrical repair of the new nets adds 11 buffers. Two
+# more cells are allowed for antenna diodes on the new wires.
 [[goal]]
 figure = "cells_added"
-max = 49
+max = 51
 
 # The sweep takes out the nine cells of the old read multiplexer of bit 15 and nothing else.
 [[goal]]
 figure = "cells_removed"
 max = 9
 
-# Every start cell is locked around detailed placement, and no start cell is resized.
+# Every start cell is locked around the repair and the detailed placement, and none is resized.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -52,8 +51,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes the pins of 94 nets, and 9 more are removed. The router may take up
-# neighbours to clear its markers, at most one and a half times as many as the changed nets.
+# The patch changes the pins of 101 nets and removes 9. The router may take up neighbours to
+# clear its markers, bounded at half as many as the changed nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 244
+max = 160
