@@ -10,7 +10,8 @@ read_def $::env(ECO_DIR)/6_final.def
 foreach name $::env(PICTURE_CELLS) {
     select -type Inst -name $name -highlight 0
 }
-foreach option {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Clock" "Nets/Reset" "Nets/Scan" "Misc/Instances/Pins"} {
+foreach option {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Clock" "Nets/Reset" "Nets/Scan" "Misc/Instances/Pins"
+        "Instances/Physical/Fill cell"} {
     gui::set_display_controls $option visible false
 }
 save_image -area $::env(PICTURE_AREA) -resolution 0.4 $::env(ECO_DIR)/reports/eco1_patch.png

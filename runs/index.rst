@@ -20,6 +20,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 6      npc padding                     sign-off     +0.62     0         +0.098    0 (real)     4      365,866 um2  `run 6`_
 7      kit npc pairs, worst-pin trim   sign-off     +0.82     0         +0.136    0 (real)     0      373,115 um2  `run 7`_
 8      clean build, release 1.0        sign-off     +0.82     0         +0.136    0 (real)     0      373,115 um2  `run 8`_
+9      lock-lost ECO, release 1.1      sign-off     +0.82     0         +0.136    0 (real)     0      373,398 um2  `run 9`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -28,6 +29,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 6: run6_signoff.rst
 .. _run 7: run7_closure.rst
 .. _run 8: run8_release.rst
+.. _run 9: run9_eco1.rst
 
 Other records
 =============

@@ -9,46 +9,55 @@ with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed design of run 8 (see runs/).
+The picture is the routed design of run 8 (see runs/). The ECO of release 1.1 changes 58 cells
+of it, shown in [its record](runs/run9_eco1.rst).
 
 ## Status
 
-The block is **signed off**. Run 8, `make signoff THREADS=8` on a clean clone of commit
-d4e05d3 with an empty build folder, gave `SIGNOFF PASS ranging_channel` with 29 checks
-passed, and every project check passed. `signoff/pending` is empty. Release 1.0 is that
-layout ([release notes](doc/release_notes.rst)), and `signoff run --release` on it gave
-SIGNOFF PASS with 31 checks, lock and record included. The commits after d4e05d3 change only
-documents and the recorded figures in `runs/signoff.csv`.
+Release 1.0 is **signed off** (run 8, [release notes](doc/release_notes.rst)). Release 1.1
+adds STATUS bit 15 (`lock_lost`) as an ECO on release 1.0's routed database. Run 9,
+`make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone, rebuilt release 1.0 with
+the same database as run 8 and gave `SIGNOFF PASS ranging_channel` (29 passed), then built the
+ECO on it and gave `SIGNOFF FAIL ranging_channel_eco1` (29 passed, electrical failed), and every project check passed on both layouts. Release 1.1 is **not signed off**: three pins of the ECO have 0.768 ns of slew at ss against 0.75 ns, listed in `signoff/pending`.
+The release part ran from commit a77893c and the ECO part from commit 12372c5, after a fix of the
+ECO placement (runs/run9_eco1.rst). The `--release` check of release 1.1 was not run, since
+its bars allow no open item.
+
+The table gives release 1.1, from run 9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Correlation cycles (swap to last profile write) | inside the shortest dwell, 4,096 | 2,059 | sign-off bench |
-| Dropped samples at one every four cycles | 0 | 0 | sign-off bench |
-| Placed cells | about 34,000 | 36,263 (LANES = 48) | sign-off |
-| Setup at ss, 5% OCV, 0.36 ns uncertainty, func and shift | no violation | met (0 at the borrowing read latches, +0.82 ns at registers) | sign-off, critical paths |
-| Hold at ss and ff, 50 ps uncertainty | no violation | +0.136 ns worst (ff, func) | sign-off |
-| Port budgets, skew at port registers | met | met (port skew 0.449 ns at ss) | sign-off |
-| Slew, capacitance, fanout | met | met | sign-off |
+| Slew at ss | 0.75 ns | 0.768 ns on 3 pins of the ECO, open | sign-off |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | unchanged but the listed new register and 9 swept cells; 49 cells added, 0 moved, 0 resized, 111 nets rerouted | sign-off |
+| Setup at ss, func and shift | no violation | met, +0.821 ns at registers | sign-off, critical paths |
+| Hold at ss and ff | no violation | +0.136 ns worst (ff, func) | sign-off |
+| Port budgets, hand-off port slacks | met, within 5 ps of sign-off | met, within 3.6 ps | sign-off, hand-off check |
 | clk_core insertion delay | 3.5 ns or less | 3.160 ns at ss, 1.222 ns at ff | skew check |
-| Skew outside the scheduled groups | 0.6 ns or less | 0.445 ns at ss, 0.180 ns at ff | skew check |
-| Scheduled offsets against plan | within 150 ps | every pin within 80 ps at ss and 46 ps at ff | skew check |
-| Macro input transition | 0.15 ns or less at ss | 0.110 ns worst (din0, addr0) | macro input check |
+| Skew outside the groups, scheduled offsets | 0.6 ns, within 150 ps | 0.444 ns at ss; every group as in release 1.0 | skew check |
+| Macro input transition | 0.15 ns or less | 0.110 ns worst | macro input check |
 | Hold buffers | under 8% of cell area | 0.52% (475 cells) | hold-buffer check |
-| Fold read-add-write | 4 cycles or less, no bypass | two edges from read to write, inside one 4-cycle slot | fold run of the testbench |
-| Static IR drop per rail | 3% or less | 0.43% VDD, 0.39% VSS (estimate) | sign-off |
+| Static IR drop per rail | 3% or less | 0.43% (estimate) | sign-off |
 | Power, workload | none set | 63.2 mW (estimate) | sign-off |
+| Placed cells, cell area | about 34,000 | 36,303, 373,398 um2 | sign-off |
 | DRC, LVS, routing, antennas | clean | clean | sign-off |
-| Equivalence, RTL match, gate simulation | pass | pass | sign-off |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 98.3% and 96.6%; 30 of 30 and 17 of 20 | sign-off |
-| Scan shift through eight chains, four-state reset, profile overflow | pass | pass | project checks |
-| Lane counts 16, 32 and 48 | correlation inside the shortest dwell in use | 5,475 of 5,704, 2,771 and 2,059 of 4,096 cycles | lanes check |
-| Hand-off constraints and abstract | port slacks as sign-off, keep-out free | within 3.6 ps, keep-out free | hand-off checks |
+| Equivalence with the resynthesized netlist, RTL match, gate simulation | pass | pass | sign-off |
+| Coverage and mutants on the patched RTL | as release 1.0 | 98.3% and 96.6%; 30 of 30 and 17 of 20 | sign-off |
+| Scan shift (8 chains, new register in chain 5), four-state reset, overflow, lanes, probes | pass | pass | project checks |
+| Supply grid and clock trunks against release 1.0 | unchanged | unchanged; 1 neighbour and the new register's leaf rerouted | ECO routing check |
 
 Timing figures rest on the typical-only SRAM views derated by 2.2 at ss and 0.65 at ff, so
 they are estimates, and the macro timing is read past the end of the kit's tables. IR drop
 and power take the specification's 4 mW and 5 mW per macro. Three survivors of sign-off's
 mutant draw change nothing at the ports in a short run and are caught by `make probe_check`
 outside it (runs/mutants.rst).
+
+## Releases
+
+- Release 1.0: `make finish` builds its layout from `rtl/` in `build/ranging_channel`, and
+  `signoff/ranging_channel.toml` signs it off.
+- Release 1.1: `make eco_route` applies the patches in `eco/` to a copy of the sources,
+  resynthesizes it and patches release 1.0's routed database in `build/ranging_channel_eco1`,
+  and `signoff/ranging_channel_eco1.toml` signs it off. `rtl/` stays release 1.0's.
 
 ## Use
 
@@ -69,8 +78,9 @@ build/ is a link to a cache folder and is never committed.
 
 ## Hand-off
 
-`make handoff` writes the views for the transponder's top level into
-`build/ranging_channel/handoff`: the GDS with the SRAM layouts merged, an L-shaped LEF that
+`make handoff` writes the views of release 1.1 for the transponder's top level into
+`build/ranging_channel_eco1/handoff` (`make handoff_release` writes release 1.0's into
+`build/ranging_channel/handoff`): the signed-off GDS with the SRAM layouts merged, an L-shaped LEF that
 leaves the PLL keep-out free, Liberty and SPEF at ss, tt and ff, the netlist, self-contained
 SDC of both modes at each corner, the clock latencies, the scan chain order, and the skew
 schedule with its check against the routed tree. The [integration notes](doc/integration.rst)
