@@ -11,7 +11,7 @@ ECO_CONFIG := signoff/$(ECO).toml
 RELEASE_DIR := build/$(DESIGN)
 RELEASE_JSON := design.json
 
-.PHONY: eco_picture eco_check eco_sources eco_synth eco_patch eco_place eco_route eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
+.PHONY: eco_liberty_report eco_picture eco_check eco_sources eco_synth eco_patch eco_place eco_route eco_repair eco_handoff signoff_eco1 eco_routing_check handoff handoff_release
 
 # PATCHED SOURCES
 # The design description of the ECO names the patched copies in place of the frozen files.
@@ -66,7 +66,7 @@ eco_patch: $(ECO_DIR)/eco_patch.tcl
 
 # PLACEMENT OF THE PATCH
 # The release's chain report comes with its database, which stands for it among the inputs.
-eco_place_INPUTS := eco/eco1_place.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
+eco_place_INPUTS := eco/eco1_place.tcl eco/eco1_sites.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
                     $(DESIGN_DIR)/6_final.odb $(SDC_FUNC) $(VIEW_FILES)
 
 $(ECO_DIR)/eco1_place.odb $(ECO_DIR)/reports/scan_chains.txt &: $(STAMP_DIR)/eco_place.sha
@@ -78,16 +78,28 @@ $(ECO_DIR)/eco1_place.odb $(ECO_DIR)/reports/scan_chains.txt &: $(STAMP_DIR)/eco
 
 eco_place: $(ECO_DIR)/eco1_place.odb
 
-# ROUTING, ANTENNAS, FILL AND GDS OF THE PATCH
-eco_route_INPUTS := eco/eco1_route.tcl flow/stream_gds.py scripts/handoff_gds.py $(FLOW_SETTINGS) \
-                    $(ECO_DIR)/eco1_place.odb $(SDC_FUNC) $(VIEW_FILES)
+# ROUTING AND ANTENNAS OF THE PATCH
+eco_route_INPUTS := eco/eco1_route.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco1_place.odb $(SDC_FUNC) $(VIEW_FILES)
 
-$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds &: $(STAMP_DIR)/eco_route.sha
+$(ECO_DIR)/eco1_route.odb: $(STAMP_DIR)/eco_route.sha
 	@echo "eco_route: $(ECO_DIR)/logs/eco1_route.log"
-	@ECO_DIR=$(ECO_DIR) PYTHON_EXE=$(PYTHON_EXE) $(PNR) $(PNR_FLAGS) eco/eco1_route.tcl > $(ECO_DIR)/logs/eco1_route.log 2>&1 \
+	@ECO_DIR=$(ECO_DIR) $(PNR) $(PNR_FLAGS) eco/eco1_route.tcl > $(ECO_DIR)/logs/eco1_route.log 2>&1 \
 	    || { tail -n 40 $(ECO_DIR)/logs/eco1_route.log; exit 1; }
 
-eco_route: $(ECO_DIR)/6_final.gds
+eco_route: $(ECO_DIR)/eco1_route.odb
+
+# POST-ROUTE REPAIR, FILL AND GDS OF THE PATCH
+# The new nets are read on sign-off's extraction and repaired to 5% under their limits, and the
+# final views and the GDS are written.
+eco_repair_INPUTS := eco/eco1_repair.tcl eco/eco1_sites.tcl flow/extract.tcl flow/stream_gds.py scripts/handoff_gds.py \
+                     $(FLOW_SETTINGS) $(ECO_DIR)/eco1_route.odb $(SDC_FUNC) $(VIEW_FILES)
+
+$(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds &: $(STAMP_DIR)/eco_repair.sha
+	@echo "eco_repair: $(ECO_DIR)/logs/eco1_repair.log"
+	@ECO_DIR=$(ECO_DIR) PYTHON_EXE=$(PYTHON_EXE) $(PNR) $(PNR_FLAGS) eco/eco1_repair.tcl > $(ECO_DIR)/logs/eco1_repair.log 2>&1 \
+	    || { tail -n 40 $(ECO_DIR)/logs/eco1_repair.log; exit 1; }
+
+eco_repair: $(ECO_DIR)/6_final.gds
 
 # CHECKS ON THE ECO LAYOUT
 # The hand-off views, the sign-off run and the project checks of the ECO run in a make of its own
@@ -95,7 +107,7 @@ eco_route: $(ECO_DIR)/6_final.gds
 # is told never to remake them, or the shared views, by the release's rules.
 ECO_PRODUCTS := $(addprefix $(ECO_DIR)/,synth.v 6_final.odb 6_final.def 6_final.v 6_final.gds) $(VIEW_FILES) $(NPC_PADDING)
 ECO_GUARD := $(foreach file,$(ECO_PRODUCTS),-o $(file))
-ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco_routing_check
+ECO_PROJECT_CHECKS := $(PROJECT_CHECKS) eco_routing_check eco_liberty_report
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_GUARD) DESIGN_DIR=$(ECO_DIR) DESIGN_JSON=$(ECO_JSON) \
            SIGNOFF_CONFIG=$(ECO_CONFIG) SIGNOFF_RUN=build/signoff/$(ECO) HANDOFF_GDS=signed STAGE_GUARD="$(ECO_GUARD)" \
            FLOORPLAN_CHECK_DB=$(ECO_DIR)/6_final.odb PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)"
@@ -109,7 +121,8 @@ handoff: eco_handoff
 
 handoff_release: handoff_views
 
-signoff_eco1: $(ECO_DIR)/6_final.gds
+# The release's timing views come first, since the ECO's checks compare its views with them.
+signoff_eco1: $(ECO_DIR)/6_final.gds $(HANDOFF_LIBS)
 	@rm -f $(ECO_DIR)/signoff_result.txt
 	@$(ECO_MAKE) handoff_views $(ECO_DIR)/power_sources.toml
 	@$(ECO_MAKE) signoff_checks
@@ -124,9 +137,21 @@ ECO_START_DEF ?= build/$(DESIGN)/6_final.def
 
 eco_routing_check: $(DESIGN_DIR)/6_final.def $(ECO_START_DEF) scripts/check_eco_routing.py
 	@python3 scripts/check_eco_routing.py --start $(ECO_START_DEF) --final $(DESIGN_DIR)/6_final.def \
-	    --changed $(DESIGN_DIR)/reports/eco1_changed_nets.txt \
+	    --changed $(DESIGN_DIR)/reports/eco1_final_changed_nets.txt \
 	    --clock-nets $$(awk '/^clock$$/ {clock = 1; next} clock && NF {print $$2}' $(DESIGN_DIR)/reports/eco1_place.rpt) \
 	    --report $(DESIGN_DIR)/reports/eco1_routing.rpt
+
+# TIMING VIEWS AGAINST THE START
+# The Liberty arcs of the ECO's hand-off views against those of release 1.0, corner by corner.
+ECO_START_HANDOFF ?= build/$(DESIGN)/handoff
+
+eco_liberty_report: $(HANDOFF_LIBS) scripts/compare_liberty.py
+	@for corner in $(HANDOFF_CORNERS); do \
+	    python3 scripts/compare_liberty.py --start $(ECO_START_HANDOFF)/$(DESIGN)_$$corner.lib \
+	        --final $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt \
+	        > /dev/null || exit 1; \
+	    echo "$$corner: $$(grep '^largest change' $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt)"; \
+	done
 
 # One project check on the ECO layout: make eco_check CHECK=skew_check
 eco_check:
@@ -138,5 +163,5 @@ ECO_PICTURE_AREA ?= 1580 1120 1840 1460
 
 eco_picture: $(ECO_DIR)/6_final.def eco/eco1_picture.tcl
 	ECO_DIR=$(ECO_DIR) PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
-	PICTURE_CELLS="$$(awk '/^cells added/ {cells = 1; next} /^pins reconnected/ {cells = 0} cells {print $$1}' $(ECO_DIR)/reports/eco1_place.rpt)" \
+	PICTURE_CELLS="$$(awk '/^cells added/ {cells = 1; next} /^[^ ]/ {cells = 0} cells {print $$1}' $(ECO_DIR)/reports/eco1_place.rpt $(ECO_DIR)/reports/eco1_repair.rpt)" \
 	    openroad -no_splash -exit -gui -threads $(THREADS) eco/eco1_picture.tcl > $(ECO_DIR)/logs/eco1_picture.log 2>&1

@@ -53,78 +53,6 @@ check_placement -verbose
 global_connect
 drt::check_drc -output_file $reports/eco1_final_drc.rpt
 
-# FINAL VIEWS
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/6_final.v
-
-# GDS
-# The stream is written in the hand-off form (no flow markings, boundary without the keep-out), so
-# that the file that sign-off's decks read is the file that is delivered.
-set technology $eco_dir/6_final.lyt
-file copy -force $::env(PLATFORM_DIR)/sky130hd.lyt $technology
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [lmap macro $macro_masters {file normalize $::env(VIEWS_DIR)/$macro.lef}]]
-set gds_files [concat $cell_gds [lmap macro $macro_masters {file join $sram_gds_dir $macro.gds}]]
-exec klayout -zz -r $flow_dir/stream_gds.py \
-    -rd tech=[file normalize $technology] -rd def_file=[file normalize $eco_dir/6_final.def] \
-    -rd lefs=[join [lmap path $lefs {file normalize $path}]] -rd gds_files=[join $gds_files] \
-    -rd out_file=[file normalize $eco_dir/6_final.stream.gds] >@ stdout 2>@ stderr
-exec $::env(PYTHON_EXE) scripts/handoff_gds.py --input $eco_dir/6_final.stream.gds --output $eco_dir/6_final.tmp.gds \
-    --layer-map $::env(PLATFORM_DIR)/sky130hd.lyt --keepout $keepout_size >@ stdout 2>@ stderr
-file delete $eco_dir/6_final.stream.gds
-file rename -force $eco_dir/6_final.tmp.gds $eco_dir/6_final.gds
-
-# EXTRACTED TIMING
-set file [open $reports/6_final.rpt w]
-foreach {corner rules} {ss max ff min} {
-    extract_parasitics -ext_model_file [dict get $rc_rules $rules]
-    write_spef $eco_dir/6_final_$corner.spef
-}
-foreach corner {ss ff} {
-    read_spef -corner $corner $eco_dir/6_final_$corner.spef
-}
-foreach corner {ss ff} {
-    foreach kind {max min} {
-        puts $file [format "worst %s slack %s ns %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
-            [worst_slack -$kind -corner $corner]]
-    }
-    puts $file [format "worst setup slack at registers %s ns %.3f" $corner [register_setup_slack $corner]]
-    puts $file [format "total negative setup slack %s ns %.2f" $corner [total_negative_slack -max -corner $corner]]
-    puts $file [format "total negative hold slack %s ns %.2f" $corner [total_negative_slack -min -corner $corner]]
-}
-report_checks -path_delay max -corner ss -group_path_count 5 > $reports/6_final_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 > $reports/6_final_hold_ff.rpt
-report_checks -path_delay max -corner ss -through [get_pins -of_objects [get_cells eco1_*]] \
-    -group_path_count 5 > $reports/eco1_setup_ss.rpt
-report_checks -path_delay min -corner ff -through [get_pins -of_objects [get_cells eco1_*]] \
-    -group_path_count 5 > $reports/eco1_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
-close $file
-puts [read [set file [open $reports/6_final.rpt]]][close $file]
-report_design_area
-
-# NEW REGISTERS
-# Their clock latency without the OCV derates, as the skew schedule counts it, read from the
-# capture clock of the late path at ss and of the early path at ff.
-unset_timing_derate
-set period [get_property [get_clocks clk_core] period]
-set file [open $reports/eco1_registers.rpt w]
-foreach inst [get_cells -quiet {u_*lock_lost*}] {
-    set data [get_pins -of_objects $inst -filter "name == D"]
-    foreach {corner kind edge} [list ss max $period ff min 0.0] {
-        with_output_to_variable text {
-            report_checks -to $data -path_delay $kind -corner $corner -format full_clock_expanded
-        }
-        set arrival {}
-        foreach line [split $text "\n"] {
-            if {[string match "*[get_full_name $inst]/CLK *" $line]} {
-                set arrival [expr {[lindex $line 1] - $edge}]
-            }
-        }
-        set path [lindex [find_timing_paths -to $data -path_delay $kind -corner $corner] 0]
-        puts $file [format "%s %s clock latency %.3f ns, %s slack at D %.3f ns" [get_full_name $inst] $corner \
-            $arrival [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack]]
-    }
-}
-close $file
-puts [read [set file [open $reports/eco1_registers.rpt]]][close $file]
+# ROUTED DATABASE
+# The post-route repair reads the routed patch on sign-off's extraction and writes the final views.
+write_db $eco_dir/eco1_route.odb

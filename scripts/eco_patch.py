@@ -404,6 +404,36 @@ def main():
         master, pins = new.instances[name]
         commands.append(f"eco_clock {{{name}}} {pin} {{{clocked_alike(new, pins[pin], added)}}}")
 
+    # WHY THE CONES WERE COPIED
+    # Each copied gate's net against the routed nets: a net that is rarely or nearly always true
+    # on the random values (unbalanced) is matched by structure only, so that a decode term may be
+    # copied although a routed net computes it. For each changed register, the routed nets S for
+    # which the new next state equals the old one or a new register and S: the terms that a
+    # smaller patch could take, found on random values only and proved by nothing here.
+    analysis = []
+    for name, alias in copied.items():
+        master, pins = new.instances[name]
+        output = next(net for pin, net in pins.items() if pin in cells[master]["outputs"])
+        value = new.value[output]
+        analysis.append(f"  {alias:12s} {master.split('__')[-1]:12s} ones {bin(value).count('1'):5d} of {WIDTH}"
+                        f"  equal {len(by_value.get(value, []))}  complement {len(by_value.get(~value & MASK, []))}"
+                        f"{'' if balanced(value) else '  unbalanced'}")
+    decompositions = []
+    for name in changed:
+        routed_pins = routed.instances[name][1]
+        new_pins = new.instances[name][1]
+        if "D" not in routed_pins or "D" not in new_pins:
+            continue
+        old_value = routed.value[routed_pins["D"]]
+        new_value = new.value[new_pins["D"]]
+        differ = bin(old_value ^ new_value).count("1")
+        for register in added:
+            state = new.value[new.instances[register][1]["Q"]]
+            terms = sorted(net for net, value in routed.value.items()
+                           if (net in routed.driver or net in routed.ports) and (old_value | (state & value)) & MASK == new_value)
+            decompositions.append(f"  {name} = old D or ({register} and S): {len(terms)} routed nets S "
+                                  f"({' '.join(terms[:4])}), on {differ} values that differ")
+
     with open(arguments.patch, "w") as file:
         file.write(f"# Written by scripts/eco_patch.py from {arguments.routed} and {arguments.new}.\n")
         file.write("\n".join(commands) + "\n")
@@ -424,6 +454,10 @@ def main():
             file.write(f"  {count:4d} {master}\n")
         for line in report:
             file.write(line + "\n")
+        file.write(f"copied nets          {len(analysis)}\n")
+        file.write("\n".join(analysis + [""]))
+        file.write(f"smaller terms        {len(decompositions)}\n")
+        file.write("\n".join(decompositions + [""]))
     print(open(arguments.report).read(), end="")
 
 

@@ -30,12 +30,13 @@ read multiplexer of STATUS bit 15 (five gates and four buffers) loses its last l
 u_acq_ctrl.rsp_rdata[15] takes the new cone, and is removed."""
 
 # TARGETS OF THE ECO
-# Set from the patch report of the placement stage, ahead of the sign-off run. The patch copies 37
-# gates and adds one register, and the electrical repair of the new nets adds 11 buffers. Two
-# more cells are allowed for antenna diodes on the new wires.
+# Set from the reports of the placement and the post-route repair, ahead of the sign-off run. The
+# patch copies 37 gates and adds one register, the electrical repair of the placement adds 11
+# buffers, and the post-route repair adds 2 buffers for new loads on start nets. Two more cells are
+# allowed for antenna diodes on the new wires.
 [[goal]]
 figure = "cells_added"
-max = 51
+max = 53
 
 # The sweep takes out the nine cells of the old read multiplexer of bit 15 and nothing else.
 [[goal]]
@@ -51,8 +52,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The patch changes the pins of 101 nets and removes 9. The router may take up neighbours to
-# clear its markers, bounded at half as many as the changed nets.
+# The patch and the post-route repair change the pins of 103 nets and remove 9. The router may
+# take up neighbours to clear its markers, bounded at 48, under half as many as the changed nets.
 [[goal]]
 figure = "nets_rerouted"
 max = 160

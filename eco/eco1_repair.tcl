@@ -1,0 +1,495 @@
+set ::clock_tree_built 1
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/setup.tcl
+read_libraries
+read_db $::env(ECO_DIR)/eco1_route.odb
+source $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+set reports $eco_dir/reports
+source [file join [file dirname [info script]] eco1_sites.tcl]
+
+# POST-ROUTE REPAIR OF THE NEW NETS
+# The placement's repair sizes the new nets on placement estimates. This stage reads the routed
+# patch as sign-off reads it and repairs each new net that is not at least 5% under its slew and
+# capacitance limits at ss. A new net is a net with a pin on a new cell. Only the ECO's own cells
+# change: a new driver is upsized, and the new loads of a net that a start cell drives get a buffer
+# beside the net's start pin nearest to them. Every start cell stays where it is, and only the
+# nets that the repair touched are routed again.
+set limit_share 0.95               ;# highest share of a slew or capacitance limit on a new net
+set repair_rounds 3                ;# extractions, each followed by a repair, before the last one
+set repair_buffer sky130_fd_sc_hd__buf_4
+
+# NEW CELLS
+# The cells that the placement added, read from its report, and the clock leaf of the new register.
+proc report_section {path heading} {
+    set lines {}
+    set inside 0
+    set found 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\S} $line]} {
+            set inside [string match "$heading*" $line]
+            incr found $inside
+        } elseif {$inside && [string trim $line] ne ""} {
+            lappend lines [string trim $line]
+        }
+    }
+    close $file
+    if {!$found} {
+        error "$path has no section '$heading'"
+    }
+    return $lines
+}
+
+set new_cells {}
+foreach line [report_section $reports/eco1_place.rpt "cells added"] {
+    set name [lindex $line 0]
+    if {[find_object Inst $name] eq "NULL"} {
+        error "new cell $name of the placement report is not in the routed database"
+    }
+    lappend new_cells [[find_object Inst $name] getName]
+}
+set clock_nets [lmap line [report_section $reports/eco1_place.rpt "clock"] {lindex $line 1}]
+puts "ECO repair: [llength $new_cells] new cells, clock nets [join $clock_nets]"
+
+proc is_new {inst} {
+    global new_cells
+    return [expr {[lsearch -exact $new_cells [$inst getName]] >= 0}]
+}
+
+proc new_nets {} {
+    global new_cells
+    set nets {}
+    foreach name $new_cells {
+        foreach iterm [[find_object Inst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [lsort [dict keys $nets]]
+}
+
+# SIGN-OFF'S EXTRACTION
+# The open extractor with sign-off's settings reads the DEF in a session of its own, as in the
+# release's routed trim. The layout tool's own extractor reads the far ends of long nets a few
+# percent faster, and is read beside it for the record only.
+proc read_signoff_parasitics {name} {
+    global eco_dir flow_dir
+    set def $eco_dir/$name.def
+    write_def $def
+    foreach corner {ss ff} {
+        set spef $eco_dir/${name}_$corner.spef
+        exec env EXTRACT_CORNER=$corner EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir extract.tcl] \
+            > $eco_dir/logs/${name}_$corner.log 2>@1
+        read_spef -corner $corner $spef
+    }
+}
+
+proc read_stage_parasitics {} {
+    global rc_rules
+    foreach {corner rules} {ss max ff min} {
+        extract_parasitics -ext_model_file [dict get $rc_rules $rules]
+        set spef [file join $::env(ECO_DIR) eco1_repair_stage_$corner.spef]
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+}
+
+# LIMITS
+# The slew at the worst pin and the capacitance at the driver of each net, each with its limit,
+# read from the timer's limit report at ss. A net with neither in the report stops the stage.
+proc net_limits {name} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+    }
+    if {$net eq ""} {
+        error "new net $name is not in the timing graph"
+    }
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -net $net -verbose -corner ss -digits 4
+    }
+    set result {}
+    set section {}
+    set pin {}
+    foreach line [split $text \n] {
+        if {[regexp {^max slew\s*$} $line]} {
+            set section slew
+        } elseif {[regexp {^max capacitance\s*$} $line]} {
+            set section cap
+        } elseif {[regexp {^Pin (\S+) } $line -> pin]} {
+        } elseif {[regexp {^max (slew|capacitance)\s+([-0-9.]+)\s*$} $line -> kind limit]} {
+            dict set result ${section}_limit $limit
+            dict set result ${section}_pin $pin
+        } elseif {[regexp {^(slew|capacitance)\s+([-0-9.]+)\s*$} $line -> kind value]} {
+            dict set result $section $value
+        } elseif {[regexp {^(Slack|-+)|^\s*$} $line]} {
+        } else {
+            error "unparsed line in the limit report of $name: '$line'"
+        }
+    }
+    if {![dict exists $result slew] && ![dict exists $result cap]} {
+        error "the limit report of $name has no slew and no capacitance check"
+    }
+    return $result
+}
+
+# The share of its limits that each new net takes, worst first.
+proc measure {label} {
+    global limit_share clock_nets
+    set rows {}
+    foreach name [new_nets] {
+        set limits [net_limits $name]
+        set share 0.0
+        foreach kind {slew cap} {
+            if {[dict exists $limits $kind]} {
+                set share [expr {max($share, [dict get $limits $kind] / [dict get $limits ${kind}_limit])}]
+            }
+        }
+        lappend rows [list $name $share $limits]
+    }
+    set rows [lsort -real -decreasing -index 1 $rows]
+    set over [lmap row $rows {expr {[lindex $row 1] > $limit_share ? [lindex $row 0] : [continue]}}]
+    set worst_slew {}
+    foreach row $rows {
+        set limits [lindex $row 2]
+        if {[dict exists $limits slew] && [lindex $row 0] ni $clock_nets
+                && ($worst_slew eq {} || [dict get $limits slew] > [lindex $worst_slew 0])} {
+            set worst_slew [list [dict get $limits slew] [dict get $limits slew_pin]]
+        }
+    }
+    puts [format "ECO repair: %s: %d new nets, %d over %.0f%% of a limit, worst share %.3f on %s, worst data slew %.4f ns at %s" \
+        $label [llength $rows] [llength $over] [expr {100 * $limit_share}] [lindex $rows 0 1] [lindex $rows 0 0] \
+        {*}$worst_slew]
+    return [list $rows $over $worst_slew]
+}
+
+# UPSIZING
+# The next drive strength of the same function, among the cells that the flow may use.
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        set usable [expr {[get_lib_cells -quiet */$name] ne ""}]
+        foreach pattern $dont_use_cells {
+            if {[string match $pattern $name]} {
+                set usable 0
+            }
+        }
+        if {$usable && [regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $name -> base drive]} {
+            dict lappend families $base [list $drive $name]
+        }
+    }
+}
+
+proc next_size {master} {
+    global families
+    if {![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> base drive] || ![dict exists $families $base]} {
+        return {}
+    }
+    foreach entry [lsort -integer -index 0 [dict get $families $base]] {
+        if {[lindex $entry 0] > $drive} {
+            return [lindex $entry 1]
+        }
+    }
+    return {}
+}
+
+# REPAIR ROUND
+set repaired {}
+set rerouted {}
+set buffer_index 0
+
+proc repair_net {name} {
+    global block repair_buffer buffer_index new_cells repaired
+    set net [find_object Net $name]
+    set driver {}
+    set new_loads {}
+    set start_pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[is_new [$iterm getInst]]} {
+            lappend new_loads $iterm
+        } else {
+            lappend start_pins [location_of [$iterm getInst]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend start_pins [list [$box xMin] [$box yMin]]
+    }
+    # A new driver takes the next drive strength, and goes into a filler run near where it stood.
+    if {$driver ne {} && [is_new [$driver getInst]]} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set larger [next_size $master]
+        if {$larger eq {}} {
+            puts "ECO repair: $name: $master has no larger drive strength, left as it is"
+            return {}
+        }
+        $inst swapMaster [[ord::get_db] findMaster $larger]
+        lappend repaired "[$inst getName] $master to $larger"
+        return [dict create [$inst getName] [location_of $inst]]
+    }
+    # The new loads of a start net go behind a buffer beside the start pin nearest to them.
+    if {$new_loads eq {} || ($driver ne {} && [lsearch -exact [lmap load $new_loads {[$load getInst] getName}] \
+            [[$driver getInst] getName]] >= 0)} {
+        puts "ECO repair: $name: no new load to take off the start net, left as it is"
+        return {}
+    }
+    if {$driver ne {}} {
+        lappend start_pins [location_of [$driver getInst]]
+    }
+    set x 0
+    set y 0
+    foreach load $new_loads {
+        lassign [location_of [$load getInst]] lx ly
+        incr x $lx
+        incr y $ly
+    }
+    set centre [list [expr {$x / [llength $new_loads]}] [expr {$y / [llength $new_loads]}]]
+    set aim {}
+    foreach point $start_pins {
+        if {$aim eq {} || [distance $point $centre] < [distance $aim $centre]} {
+            set aim $point
+        }
+    }
+    set buffer_name eco1_repair_buf$buffer_index
+    set buffer_net [odb::dbNet_create $block eco1_repair_net$buffer_index]
+    incr buffer_index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repair_buffer] $buffer_name]
+    lappend new_cells $buffer_name
+    foreach load $new_loads {
+        $load disconnect
+        $load connect $buffer_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffer_net
+    lappend repaired "$buffer_name $repair_buffer added on $name for [llength $new_loads] new loads"
+    return [dict create $buffer_name $aim]
+}
+
+# Every net on a pin of a changed cell is routed again, each with its wires taken out.
+proc reroute {changed} {
+    global block layer_adjustments reports rerouted diode_cell antenna_margin
+    set nets {}
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    foreach net [dict values $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $reports/eco1_repair_drc.rpt -verbose 1
+    set violations [check_antennas -report_file $reports/eco1_repair_antennas.rpt]
+    puts "ECO repair: $violations antenna violations after routing"
+    if {$violations > 0} {
+        repair_antennas $diode_cell -ratio_margin $antenna_margin
+        detailed_route -output_drc $reports/eco1_repair_drc.rpt -verbose 1
+        check_antennas -report_file $reports/eco1_repair_antennas.rpt
+    }
+    foreach name [dict keys $nets] {
+        if {[lsearch -exact $rerouted $name] < 0} {
+            lappend rerouted $name
+        }
+    }
+}
+
+set record {}
+read_stage_parasitics
+lappend record [list "routed, the stage's extraction" [measure "routed, the stage's extraction"]]
+for {set round 1} {1} {incr round} {
+    read_signoff_parasitics eco1_repair_round$round
+    set label [expr {$round == 1 ? "routed, sign-off's extraction" : "repair round [expr {$round - 1}], sign-off's extraction"}]
+    set result [measure $label]
+    lappend record [list $label $result]
+    lassign $result rows over
+    set over [lmap name $over {expr {$name in $clock_nets ? [continue] : $name}}]
+    if {$over eq {} || $round > $repair_rounds} {
+        break
+    }
+    set moved {}
+    foreach name $over {
+        set moved [dict merge $moved [repair_net $name]]
+    }
+    if {$moved eq {}} {
+        break
+    }
+    # Changed cells go into filler runs; every start cell is locked while the placement is checked.
+    read_free_sites [dict values $moved]
+    place_in_fill $moved
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend statuses $inst
+        }
+    }
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+    reroute [dict keys $moved]
+}
+check_placement -verbose
+drt::check_drc -output_file $reports/eco1_final_drc.rpt
+read_stage_parasitics
+lappend record [list "final, the stage's extraction" [measure "final, the stage's extraction"]]
+read_signoff_parasitics eco1_final
+lappend record [list "final, sign-off's extraction" [measure "final, sign-off's extraction"]]
+
+# RECORD
+# The worst new net before and after, at the layout tool's extraction and at sign-off's, with
+# every new net of the final layout and its share of the limits.
+set file [open $reports/eco1_repair.rpt w]
+puts $file "limit share [format %.2f $limit_share]"
+puts $file "worst new data net"
+foreach entry $record {
+    lassign $entry label result
+    lassign $result rows over worst_slew
+    puts $file [format "  %-38s share %.3f on %s, slew %.4f ns at %s, %d nets over" $label [lindex $rows 0 1] \
+        [lindex $rows 0 0] {*}$worst_slew [llength $over]]
+}
+puts $file "cells added [llength [lmap entry $repaired {expr {[string match "* added *" $entry] ? $entry : [continue]}}]]"
+foreach entry $repaired {
+    if {[string match "* added *" $entry]} {
+        puts $file "  $entry"
+    }
+}
+puts $file "cells resized [llength [lmap entry $repaired {expr {[string match "* to *" $entry] ? $entry : [continue]}}]]"
+foreach entry $repaired {
+    if {[string match "* to *" $entry]} {
+        puts $file "  $entry"
+    }
+}
+puts $file "nets rerouted [llength $rerouted]"
+foreach name [lsort $rerouted] {
+    puts $file "  $name"
+}
+puts $file "new nets [llength [lindex $record end 1 0]]"
+foreach row [lindex $record end 1 0] {
+    lassign $row name share limits
+    set fields {}
+    foreach kind {slew cap} {
+        if {[dict exists $limits $kind]} {
+            lappend fields [format "%s %.4f of %.4f" $kind [dict get $limits $kind] [dict get $limits ${kind}_limit]]
+        }
+    }
+    puts $file [format "  %-40s %.3f  %s" $name $share [join $fields ", "]]
+}
+close $file
+puts [read [set file [open $reports/eco1_repair.rpt]]][close $file]
+
+# The routing check reads every net that the placement or this stage changed.
+set changed {}
+set file [open $reports/eco1_changed_nets.txt]
+while {[gets $file name] >= 0} {
+    dict set changed $name 1
+}
+close $file
+foreach name $rerouted {
+    dict set changed $name 1
+}
+set file [open $reports/eco1_final_changed_nets.txt w]
+foreach name [lsort [dict keys $changed]] {
+    if {[find_object Net $name] ne "NULL"} {
+        puts $file $name
+    }
+}
+close $file
+
+# FINAL VIEWS
+write_db $eco_dir/6_final.odb
+write_def $eco_dir/6_final.def
+write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/6_final.v
+
+# GDS
+# The stream is written in the hand-off form (no flow markings, boundary without the keep-out), so
+# that the file that sign-off's decks read is the file that is delivered.
+set technology $eco_dir/6_final.lyt
+file copy -force $::env(PLATFORM_DIR)/sky130hd.lyt $technology
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [lmap macro $macro_masters {file normalize $::env(VIEWS_DIR)/$macro.lef}]]
+set gds_files [concat $cell_gds [lmap macro $macro_masters {file join $sram_gds_dir $macro.gds}]]
+exec klayout -zz -r $flow_dir/stream_gds.py \
+    -rd tech=[file normalize $technology] -rd def_file=[file normalize $eco_dir/6_final.def] \
+    -rd lefs=[join [lmap path $lefs {file normalize $path}]] -rd gds_files=[join $gds_files] \
+    -rd out_file=[file normalize $eco_dir/6_final.stream.gds] >@ stdout 2>@ stderr
+exec $::env(PYTHON_EXE) scripts/handoff_gds.py --input $eco_dir/6_final.stream.gds --output $eco_dir/6_final.tmp.gds \
+    --layer-map $::env(PLATFORM_DIR)/sky130hd.lyt --keepout $keepout_size >@ stdout 2>@ stderr
+file delete $eco_dir/6_final.stream.gds
+file rename -force $eco_dir/6_final.tmp.gds $eco_dir/6_final.gds
+
+# EXTRACTED TIMING
+# Timed on sign-off's extraction of the final layout, read above.
+set file [open $reports/6_final.rpt w]
+foreach corner {ss ff} {
+    foreach kind {max min} {
+        puts $file [format "worst %s slack %s ns %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
+            [worst_slack -$kind -corner $corner]]
+    }
+    puts $file [format "worst setup slack at registers %s ns %.3f" $corner [register_setup_slack $corner]]
+    puts $file [format "total negative setup slack %s ns %.2f" $corner [total_negative_slack -max -corner $corner]]
+    puts $file [format "total negative hold slack %s ns %.2f" $corner [total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -corner ss -group_path_count 5 > $reports/6_final_setup_ss.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 > $reports/6_final_hold_ff.rpt
+report_checks -path_delay max -corner ss -through [get_pins -of_objects [get_cells eco1_*]] \
+    -group_path_count 5 > $reports/eco1_setup_ss.rpt
+report_checks -path_delay min -corner ff -through [get_pins -of_objects [get_cells eco1_*]] \
+    -group_path_count 5 > $reports/eco1_hold_ff.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
+close $file
+puts [read [set file [open $reports/6_final.rpt]]][close $file]
+report_design_area
+
+# NEW REGISTERS
+# Their clock latency without the OCV derates, as the skew schedule counts it, read from the
+# capture clock of the late path at ss and of the early path at ff.
+unset_timing_derate
+set period [get_property [get_clocks clk_core] period]
+set file [open $reports/eco1_registers.rpt w]
+foreach inst [get_cells -quiet {u_*lock_lost*}] {
+    set data [get_pins -of_objects $inst -filter "name == D"]
+    foreach {corner kind edge} [list ss max $period ff min 0.0] {
+        with_output_to_variable text {
+            report_checks -to $data -path_delay $kind -corner $corner -format full_clock_expanded
+        }
+        set arrival {}
+        foreach line [split $text "\n"] {
+            if {[string match "*[get_full_name $inst]/CLK *" $line]} {
+                set arrival [expr {[lindex $line 1] - $edge}]
+            }
+        }
+        set path [lindex [find_timing_paths -to $data -path_delay $kind -corner $corner] 0]
+        puts $file [format "%s %s clock latency %.3f ns, %s slack at D %.3f ns" [get_full_name $inst] $corner \
+            $arrival [expr {$kind eq "max" ? "setup" : "hold"}] [get_property $path slack]]
+    }
+}
+close $file
+puts [read [set file [open $reports/eco1_registers.rpt]]][close $file]

@@ -1,0 +1,220 @@
+# Placement procedures shared by the ECO's placement and its post-route repair. They work on the
+# database in $block and place new cells only in runs of filler cells.
+
+# NAMES
+# The netlists write hierarchical names with plain brackets, the database keeps them escaped.
+proc find_object {kind name} {
+    global block
+    set object [$block find$kind $name]
+    if {$object eq "NULL"} {
+        set object [$block find$kind [string map {[ \\[ ] \\]} $name]]
+    }
+    return $object
+}
+
+proc net_of {name} {
+    global block
+    set net [find_object Net $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+proc location_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# FREE SITES
+# New cells go into runs of filler cells only. Filler sites are kept at each end of a run, so
+# that no new cell abuts a master that the spacing rule pads, and so that the router reaches the
+# new pins without taking up the wires of the neighbours.
+
+# The filler runs of the layout, and the routed li1 and met1 shapes within 150 um of the aims.
+proc read_free_sites {aims} {
+    global block fill_cells site_width fill_margin fillers row_orient row_shapes
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set fill_margin [expr {3 * $site_width}]
+    set fillers {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[lsearch -exact $fill_cells $master] >= 0} {
+            set box [$inst getBBox]
+            dict lappend fillers [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    set row_orient {}
+    foreach row [$block getRows] {
+        dict set row_orient [[$row getBBox] yMin] [$row getOrient]
+    }
+    set aim_x [lmap aim $aims {lindex $aim 0}]
+    set aim_y [lmap aim $aims {lindex $aim 1}]
+    set region_x0 [expr {[tcl::mathfunc::min {*}$aim_x] - 150000}]
+    set region_x1 [expr {[tcl::mathfunc::max {*}$aim_x] + 150000}]
+    set region_y0 [expr {[tcl::mathfunc::min {*}$aim_y] - 150000}]
+    set region_y1 [expr {[tcl::mathfunc::max {*}$aim_y] + 150000}]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set row_shapes {}
+    foreach shape [met1_shapes $region_x0 $region_y0 $region_x1 $region_y1] {
+        lassign $shape sx0 sy0 sx1 sy1
+        foreach y [dict keys $row_orient] {
+            if {$sy1 > $y && $sy0 < $y + $row_height} {
+                dict lappend row_shapes $y [list $sx0 $sx1]
+            }
+        }
+    }
+    puts "ECO: [llength [concat {*}[dict values $row_shapes]]] routed li1 and met1 shapes read near the patch"
+}
+
+proc filler_runs {y} {
+    global fillers
+    set runs {}
+    set start {}
+    set end {}
+    set names {}
+    foreach cell [lsort -integer -index 0 [dict get $fillers $y]] {
+        lassign $cell x0 x1 name
+        if {$end ne {} && $x0 == $end} {
+            set end $x1
+            lappend names $name
+        } else {
+            if {$start ne {}} {
+                lappend runs [list $start $end $names]
+            }
+            lassign [list $x0 $x1 [list $name]] start end names
+        }
+    }
+    if {$start ne {}} {
+        lappend runs [list $start $end $names]
+    }
+    return $runs
+}
+
+set removed_fill {}
+set fill_cost 5000                 ;# 5 um of distance for each filler cell taken
+set wire_cost 100000               ;# 100 um for each routed met1 shape over the cell
+
+# ROUTED MET1
+# Signal wires and vias of the start layout may pass over filler cells on li1 and met1, where a
+# new cell's pins would short them, and the router would then take up the neighbours' wires. The
+# shapes near the patch are read once, and a place over one of them is avoided.
+proc met1_shapes {x0 y0 x1 y1} {
+    global block
+    set shapes {}
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set box [$wire getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+        }
+        $decoder begin $wire
+        set previous {}
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+                    || $opcode == $odb::dbWireDecoder_SHORT} {
+                set previous {}
+            } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+                set point [lrange [$decoder getPoint] 0 1]
+                set layer [$decoder getLayer]
+                if {$previous ne {} && $layer ne "NULL" && [$layer getName] in {li1 met1}} {
+                    lassign $previous xa ya
+                    lassign $point xb yb
+                    lappend shapes [list [expr {min($xa, $xb) - 200}] [expr {min($ya, $yb) - 200}] \
+                                         [expr {max($xa, $xb) + 200}] [expr {max($ya, $yb) + 200}]]
+                }
+                set previous $point
+            } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA && $previous ne {}} {
+                if {[[[$decoder getTechVia] getBottomLayer] getName] in {li1 met1}} {
+                    lassign $previous xa ya
+                    lappend shapes [list [expr {$xa - 300}] [expr {$ya - 300}] [expr {$xa + 300}] [expr {$ya + 300}]]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Widest cells first, each at the start in a filler run that is nearest its aim.
+proc place_in_fill {aims} {
+    global block fillers row_orient site_width fill_margin removed_fill fill_cost wire_cost row_shapes
+    set names [lsort -command {apply {{a b} {
+        global block
+        expr {[[[$block findInst $b] getMaster] getWidth] - [[[$block findInst $a] getMaster] getWidth]}}}} [dict keys $aims]]
+    foreach name $names {
+        set inst [$block findInst $name]
+        set width [[$inst getMaster] getWidth]
+        set aim [dict get $aims $name]
+        set best {}
+        foreach y [dict keys $fillers] {
+            if {abs($y - [lindex $aim 1]) > 100000} {
+                continue
+            }
+            foreach run [filler_runs $y] {
+                lassign $run x0 x1
+                if {$x1 - $x0 < $width + 2 * $fill_margin} {
+                    continue
+                }
+                # Starts at filler edges take the fewest filler cells.
+                set starts [list [expr {min(max([lindex $aim 0] - $width / 2, $x0 + $fill_margin), $x1 - $fill_margin - $width)}]]
+                foreach filler [dict get $fillers $y] {
+                    lassign $filler f0 f1
+                    foreach start [list $f0 [expr {$f1 - $width}]] {
+                        if {$start >= $x0 + $fill_margin && $start + $width <= $x1 - $fill_margin} {
+                            lappend starts $start
+                        }
+                    }
+                }
+                foreach x $starts {
+                    set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
+                    set taken 0
+                    foreach filler [dict get $fillers $y] {
+                        lassign $filler f0 f1
+                        if {$f1 > $x && $f0 < $x + $width} {
+                            incr taken
+                        }
+                    }
+                    set crossed 0
+                    if {[dict exists $row_shapes $y]} {
+                        foreach span [dict get $row_shapes $y] {
+                            if {[lindex $span 1] > $x && [lindex $span 0] < $x + $width} {
+                                incr crossed
+                            }
+                        }
+                    }
+                    set cost [expr {[distance [list [expr {$x + $width / 2}] $y] $aim] + $taken * $fill_cost
+                                    + $crossed * $wire_cost}]
+                    if {$best eq {} || $cost < [lindex $best 0]} {
+                        set best [list $cost $x $y]
+                    }
+                }
+            }
+        }
+        if {$best eq {}} {
+            error "no free run of filler sites near $name"
+        }
+        lassign $best cost x y
+        set kept {}
+        foreach filler [dict get $fillers $y] {
+            lassign $filler f0 f1 filler_name
+            if {$f1 > $x && $f0 < $x + $width} {
+                lappend removed_fill "$filler_name [[[$block findInst $filler_name] getMaster] getName]"
+                odb::dbInst_destroy [$block findInst $filler_name]
+            } else {
+                lappend kept $filler
+            }
+        }
+        dict set fillers $y $kept
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}

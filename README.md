@@ -55,7 +55,7 @@ outside it (runs/mutants.rst).
 
 - Release 1.0: `make finish` builds its layout from `rtl/` in `build/ranging_channel`, and
   `signoff/ranging_channel.toml` signs it off.
-- Release 1.1: `make eco_route` applies the patches in `eco/` to a copy of the sources,
+- Release 1.1: `make eco_repair` applies the patches in `eco/` to a copy of the sources,
   resynthesizes it and patches release 1.0's routed database in `build/ranging_channel_eco1`,
   and `signoff/ranging_channel_eco1.toml` signs it off. `rtl/` stays release 1.0's.
 
@@ -70,7 +70,7 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 | `make ci` | the test command: sign-off's source, testbench, coverage and mutant checks of release 1.0 and of the patched sources of release 1.1, the model's unit tests, the lane-count and probe runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, and the floorplan, scan shift and reset checks |
 | `make signoff -j2` | release 1.0 from the RTL to GDS, the ECO of release 1.1 on its routed database, both sign-off runs (side by side with `-j2`) and the project's own checks on both layouts (skew schedule, macro inputs, hold buffers, scan shift, four-state reset, profile overflow, floorplan, lane counts, probes, hand-off constraints and abstract, critical paths, and for the ECO its routing against the start) |
 | `make finish` | release 1.0's layout only, in `build/ranging_channel` |
-| `make eco_route` | release 1.1's layout: the patched sources, their synthesis, the functional patch, its placement and routing, in `build/ranging_channel_eco1` |
+| `make eco_repair` | release 1.1's layout: the patched sources, their synthesis, the functional patch, its placement, routing and post-route repair, in `build/ranging_channel_eco1` |
 | `make handoff` | the hand-off set of release 1.1 below; `make handoff_release` builds release 1.0's |
 | `make eco_check CHECK=NAME` | one project check on the ECO's layout |
 
