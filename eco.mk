@@ -150,7 +150,7 @@ eco_liberty_report: $(HANDOFF_LIBS) scripts/compare_liberty.py
 	    python3 scripts/compare_liberty.py --start $(ECO_START_HANDOFF)/$(DESIGN)_$$corner.lib \
 	        --final $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt \
 	        > /dev/null || exit 1; \
-	    echo "$$corner: $$(grep '^largest change' $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt)"; \
+	    echo "$$corner: $$(grep '^largest change [-0-9]' $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt)"; \
 	done
 
 # One project check on the ECO layout: make eco_check CHECK=skew_check
