@@ -66,7 +66,7 @@ eco_patch: $(ECO_DIR)/eco_patch.tcl
 
 # PLACEMENT OF THE PATCH
 # The release's chain report comes with its database, which stands for it among the inputs.
-eco_place_INPUTS := eco/eco1_place.tcl eco/eco1_sites.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
+eco_place_INPUTS := eco/eco1_place.tcl eco/eco1_common.tcl flow/scan.tcl flow/clock.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco_patch.tcl \
                     $(DESIGN_DIR)/6_final.odb $(SDC_FUNC) $(VIEW_FILES)
 
 $(ECO_DIR)/eco1_place.odb $(ECO_DIR)/reports/scan_chains.txt &: $(STAMP_DIR)/eco_place.sha
@@ -79,7 +79,7 @@ $(ECO_DIR)/eco1_place.odb $(ECO_DIR)/reports/scan_chains.txt &: $(STAMP_DIR)/eco
 eco_place: $(ECO_DIR)/eco1_place.odb
 
 # ROUTING AND ANTENNAS OF THE PATCH
-eco_route_INPUTS := eco/eco1_route.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco1_place.odb $(SDC_FUNC) $(VIEW_FILES)
+eco_route_INPUTS := eco/eco1_route.tcl eco/eco1_common.tcl $(FLOW_SETTINGS) $(ECO_DIR)/eco1_place.odb $(SDC_FUNC) $(VIEW_FILES)
 
 $(ECO_DIR)/eco1_route.odb: $(STAMP_DIR)/eco_route.sha
 	@echo "eco_route: $(ECO_DIR)/logs/eco1_route.log"
@@ -91,7 +91,7 @@ eco_route: $(ECO_DIR)/eco1_route.odb
 # POST-ROUTE REPAIR, FILL AND GDS OF THE PATCH
 # The new nets are read on sign-off's extraction and repaired to 5% under their limits, and the
 # final views and the GDS are written.
-eco_repair_INPUTS := eco/eco1_repair.tcl eco/eco1_sites.tcl flow/extract.tcl flow/stream_gds.py scripts/handoff_gds.py \
+eco_repair_INPUTS := eco/eco1_repair.tcl eco/eco1_common.tcl flow/extract.tcl flow/stream_gds.py scripts/handoff_gds.py \
                      $(FLOW_SETTINGS) $(ECO_DIR)/eco1_route.odb $(SDC_FUNC) $(VIEW_FILES)
 
 $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.gds &: $(STAMP_DIR)/eco_repair.sha
@@ -159,7 +159,7 @@ eco_check:
 
 # PICTURE OF THE PATCH
 # The open tool draws the ECO's DEF around the new cells, in um.
-ECO_PICTURE_AREA ?= 1580 1120 1840 1460
+ECO_PICTURE_AREA ?= 1560 1100 1860 1580
 
 eco_picture: $(ECO_DIR)/6_final.def eco/eco1_picture.tcl
 	ECO_DIR=$(ECO_DIR) PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \

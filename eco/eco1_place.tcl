@@ -3,17 +3,9 @@ set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/setup.tcl
 source $flow_dir/scan.tcl
 source $flow_dir/clock.tcl
-read_libraries
-read_db $::env(ECO_START_DB)
-source $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-set eco_dir $::env(ECO_DIR)
-set reports $eco_dir/reports
+source [file join [file dirname [info script]] eco1_common.tcl]
+open_eco_stage $::env(ECO_START_DB)
 file mkdir $reports
-source [file join [file dirname [info script]] eco1_sites.tcl]
 
 # PATCH COMMANDS
 # The patch names each input either by a new net or by the routed nets of equal function. The
@@ -403,33 +395,13 @@ foreach chain $chains {
 close $file
 
 # LEGALITY
-# Every start cell is locked, so that the detailed placer can move only the new cells.
-set statuses {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend statuses $inst
-    }
-}
-set_placement_padding -masters $npc_padded_cells -left 1 -right 1
-detailed_placement
-foreach inst $statuses {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-filler_placement $fill_cells
-global_connect
+legalize_new_cells
 
 # CHANGED NETS
 # Every net on a pin that the patch added, moved or left is routed again.
 set changed_nets {}
-foreach name $new_cells {
-    foreach iterm [[find_object Inst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed_nets [$net getName] 1
-        }
-    }
+foreach name [new_nets] {
+    dict set changed_nets $name 1
 }
 foreach entry $reconnected {
     dict set changed_nets [lindex $entry 2] 1
@@ -440,13 +412,7 @@ foreach name $swept_inputs {
 foreach name $scan_nets {
     dict set changed_nets $name 1
 }
-set file [open $reports/eco1_changed_nets.txt w]
-foreach name [lsort [dict keys $changed_nets]] {
-    if {[find_object Net $name] ne "NULL"} {
-        puts $file $name
-    }
-}
-close $file
+write_net_list $reports/eco1_changed_nets.txt [dict keys $changed_nets]
 
 # RECORD
 set file [open $reports/eco1_place.rpt w]

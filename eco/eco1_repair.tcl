@@ -1,16 +1,8 @@
 set ::clock_tree_built 1
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/setup.tcl
-read_libraries
-read_db $::env(ECO_DIR)/eco1_route.odb
-source $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set block [ord::get_db_block]
-set eco_dir $::env(ECO_DIR)
-set reports $eco_dir/reports
-source [file join [file dirname [info script]] eco1_sites.tcl]
+source [file join [file dirname [info script]] eco1_common.tcl]
+open_eco_stage $::env(ECO_DIR)/eco1_route.odb
 
 # POST-ROUTE REPAIR OF THE NEW NETS
 # The placement's repair sizes the new nets on placement estimates. This stage reads the routed
@@ -61,19 +53,6 @@ proc is_new {inst} {
     return [expr {[lsearch -exact $new_cells [$inst getName]] >= 0}]
 }
 
-proc new_nets {} {
-    global new_cells
-    set nets {}
-    foreach name $new_cells {
-        foreach iterm [[find_object Inst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set nets [$net getName] 1
-            }
-        }
-    }
-    return [lsort [dict keys $nets]]
-}
 
 # SIGN-OFF'S EXTRACTION
 # The open extractor with sign-off's settings reads the DEF in a session of its own, as in the
@@ -277,9 +256,9 @@ proc repair_net {name} {
     return [dict create $buffer_name $aim]
 }
 
-# Every net on a pin of a changed cell is routed again, each with its wires taken out.
+# Every net on a pin of a changed cell is routed again.
 proc reroute {changed} {
-    global block layer_adjustments reports rerouted diode_cell antenna_margin
+    global block reports rerouted
     set nets {}
     foreach name $changed {
         foreach iterm [[$block findInst $name] getITerms] {
@@ -289,27 +268,7 @@ proc reroute {changed} {
             }
         }
     }
-    foreach {layer adjustment} $layer_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/eco1_repair_drc.rpt -verbose 1
-    set violations [check_antennas -report_file $reports/eco1_repair_antennas.rpt]
-    puts "ECO repair: $violations antenna violations after routing"
-    if {$violations > 0} {
-        repair_antennas $diode_cell -ratio_margin $antenna_margin
-        detailed_route -output_drc $reports/eco1_repair_drc.rpt -verbose 1
-        check_antennas -report_file $reports/eco1_repair_antennas.rpt
-    }
+    reroute_nets [dict values $nets] $reports/eco1_repair_drc.rpt $reports/eco1_repair_antennas.rpt
     foreach name [dict keys $nets] {
         if {[lsearch -exact $rerouted $name] < 0} {
             lappend rerouted $name
@@ -340,21 +299,7 @@ for {set round 1} {1} {incr round} {
     # Changed cells go into filler runs; every start cell is locked while the placement is checked.
     read_free_sites [dict values $moved]
     place_in_fill $moved
-    set statuses {}
-    foreach inst [$block getInsts] {
-        if {![is_new $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend statuses $inst
-        }
-    }
-    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
-    detailed_placement
-    foreach inst $statuses {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    filler_placement $fill_cells
-    global_connect
+    legalize_new_cells
     reroute [dict keys $moved]
 }
 check_placement -verbose
@@ -416,13 +361,7 @@ close $file
 foreach name $rerouted {
     dict set changed $name 1
 }
-set file [open $reports/eco1_final_changed_nets.txt w]
-foreach name [lsort [dict keys $changed]] {
-    if {[find_object Net $name] ne "NULL"} {
-        puts $file $name
-    }
-}
-close $file
+write_net_list $reports/eco1_final_changed_nets.txt [dict keys $changed]
 
 # FINAL VIEWS
 write_db $eco_dir/6_final.odb
@@ -447,25 +386,11 @@ file rename -force $eco_dir/6_final.tmp.gds $eco_dir/6_final.gds
 
 # EXTRACTED TIMING
 # Timed on sign-off's extraction of the final layout, read above.
-set file [open $reports/6_final.rpt w]
-foreach corner {ss ff} {
-    foreach kind {max min} {
-        puts $file [format "worst %s slack %s ns %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
-            [worst_slack -$kind -corner $corner]]
-    }
-    puts $file [format "worst setup slack at registers %s ns %.3f" $corner [register_setup_slack $corner]]
-    puts $file [format "total negative setup slack %s ns %.2f" $corner [total_negative_slack -max -corner $corner]]
-    puts $file [format "total negative hold slack %s ns %.2f" $corner [total_negative_slack -min -corner $corner]]
-}
-report_checks -path_delay max -corner ss -group_path_count 5 > $reports/6_final_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 > $reports/6_final_hold_ff.rpt
+write_final_timing $reports
 report_checks -path_delay max -corner ss -through [get_pins -of_objects [get_cells eco1_*]] \
     -group_path_count 5 > $reports/eco1_setup_ss.rpt
 report_checks -path_delay min -corner ff -through [get_pins -of_objects [get_cells eco1_*]] \
     -group_path_count 5 > $reports/eco1_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
-close $file
-puts [read [set file [open $reports/6_final.rpt]]][close $file]
 report_design_area
 
 # NEW REGISTERS

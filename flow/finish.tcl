@@ -32,7 +32,6 @@ file rename -force $::env(DESIGN_DIR)/6_final.tmp.gds $::env(DESIGN_DIR)/6_final
 
 # EXTRACTED TIMING
 # Slow setup with the widest wires, fast hold with the narrowest.
-set file [open $reports/6_final.rpt w]
 foreach {corner rules} {ss max ff min} {
     extract_parasitics -ext_model_file [dict get $rc_rules $rules]
     write_spef $::env(DESIGN_DIR)/6_final_$corner.spef
@@ -40,18 +39,5 @@ foreach {corner rules} {ss max ff min} {
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(DESIGN_DIR)/6_final_$corner.spef
 }
-foreach corner {ss ff} {
-    foreach kind {max min} {
-        puts $file [format "worst %s slack %s ns %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
-            [worst_slack -$kind -corner $corner]]
-    }
-    puts $file [format "worst setup slack at registers %s ns %.3f" $corner [register_setup_slack $corner]]
-    puts $file [format "total negative setup slack %s ns %.2f" $corner [total_negative_slack -max -corner $corner]]
-    puts $file [format "total negative hold slack %s ns %.2f" $corner [total_negative_slack -min -corner $corner]]
-}
-report_checks -path_delay max -corner ss -group_path_count 5 > $reports/6_final_setup_ss.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 > $reports/6_final_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
-close $file
-puts [read [set file [open $reports/6_final.rpt]]][close $file]
+write_final_timing $reports
 report_design_area

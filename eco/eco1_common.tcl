@@ -1,5 +1,20 @@
-# Placement procedures shared by the ECO's placement and its post-route repair. They work on the
-# database in $block and place new cells only in runs of filler cells.
+# Procedures shared by the ECO's placement, routing and post-route repair. They work on the
+# database in $block, place new cells only in runs of filler cells, and route only the nets given.
+
+# STAGE
+# A stage reads the libraries of both corners, its start database and the functional constraints.
+proc open_eco_stage {database} {
+    global block eco_dir reports signal_layers clock_layers dont_use_cells
+    read_libraries
+    read_db $database
+    source $::env(SDC_FUNC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use $dont_use_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set block [ord::get_db_block]
+    set eco_dir $::env(ECO_DIR)
+    set reports $eco_dir/reports
+}
 
 # NAMES
 # The netlists write hierarchical names with plain brackets, the database keeps them escaped.
@@ -12,6 +27,17 @@ proc find_object {kind name} {
     return $object
 }
 
+# The names given that are nets of the database, sorted, one a line.
+proc write_net_list {path names} {
+    set file [open $path w]
+    foreach name [lsort $names] {
+        if {[find_object Net $name] ne "NULL"} {
+            puts $file $name
+        }
+    }
+    close $file
+}
+
 proc net_of {name} {
     global block
     set net [find_object Net $name]
@@ -19,6 +45,21 @@ proc net_of {name} {
         set net [odb::dbNet_create $block $name]
     }
     return $net
+}
+
+# The nets on a pin of a new cell, sorted.
+proc new_nets {} {
+    global new_cells
+    set nets {}
+    foreach name $new_cells {
+        foreach iterm [[find_object Inst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] 1
+            }
+        }
+    }
+    return [lsort [dict keys $nets]]
 }
 
 proc location_of {inst} {
@@ -216,5 +257,60 @@ proc place_in_fill {aims} {
         $inst setOrient [dict get $row_orient $y]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+    }
+}
+
+# LEGALITY
+# Every cell outside the list of new cells is locked, so that the detailed placer can move only
+# the new cells, and the filler cells are put back around them.
+proc legalize_new_cells {} {
+    global block new_cells npc_padded_cells fill_cells
+    set new {}
+    foreach name $new_cells {
+        dict set new $name 1
+    }
+    set statuses {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend statuses $inst
+        }
+    }
+    set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $statuses {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    filler_placement $fill_cells
+    global_connect
+}
+
+# INCREMENTAL ROUTING
+# The incremental router takes a net as changed when one of its pins is connected again after
+# the start, so each net has its wires taken out and its first pin connected anew. A repair adds
+# diodes beside the pins, so it runs only when the new wires break an antenna ratio.
+proc reroute_nets {nets drc_report antenna_report} {
+    global layer_adjustments diode_cell antenna_margin
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+    set violations [check_antennas -report_file $antenna_report]
+    puts "ECO: $violations antenna violations after routing"
+    if {$violations > 0} {
+        repair_antennas $diode_cell -ratio_margin $antenna_margin
+        detailed_route -output_drc $drc_report -verbose 1
+        check_antennas -report_file $antenna_report
     }
 }
