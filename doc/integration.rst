@@ -300,21 +300,26 @@ same block:
   abstract check passes on it and the new GDS.
 - Port budgets, constraints, clocks and the skew schedule are unchanged. The
   hand-off port slack check times the new views against sign-off's run of the
-  ECO. The Liberty arcs move by at most 17 ps at ss against release 1.0,
-  because the wires rerouted next to the patch change the extracted coupling.
+  ECO. Against release 1.0, measured on the final layout of run 10 by ``make
+  eco_check CHECK=eco_liberty_report``, the Liberty arcs move by at most
+  11.4 ps at ss, 5.0 ps at tt and 2.7 ps at ff. The largest change is the
+  clock-to-output of ``scan_out[7]``, the end of the pclk chain, by 11.4 ps
+  at ss; every other arc moves by 4.1 ps or less. Its cause was not traced;
+  the wires rerouted next to the patch change the extracted coupling of their
+  neighbours.
 - Insertion delay, skew outside the groups and every group of the schedule
   are as in release 1.0 within 1 ps. The new register hangs on a leaf of the
-  base tree (3.08 ns at ss, 1.17 ns at ff).
+  base tree (3.12 ns at ss, 1.20 ns at ff).
 - The supply grid and the clock trunks are unchanged. ``make eco_check
   CHECK=eco_routing_check`` lists every net whose wiring differs from release
   1.0.
 
 What changed for the top:
 
-- The netlist, the SPEF and the GDS, with 46 cells added and 9 removed around
-  ``u_acq_ctrl`` and ``u_range_dll``.
+- The netlist, the SPEF and the GDS, with 51 cells added and 9 removed around
+  ``u_acq_ctrl``, ``u_range_dll`` and ``u_peak_search``.
 - The scan chain order. The new register ``u_acq_ctrl.lock_lost`` sits in
-  chain 5, which now holds 851 flops, between ``u_acq_ctrl.rsp_rdata[9]`` and
-  ``u_acq_ctrl.lock_tol[1]``. A tester's patterns for chain 5 need one more
+  chain 5, which now holds 851 flops, between ``u_acq_ctrl.lock_tol[1]`` and
+  ``u_acq_ctrl.dwell_count[4]``. A tester's patterns for chain 5 need one more
   shift cycle.
 

@@ -4,11 +4,11 @@ Release notes 1.1
 
 Release 1.1 adds STATUS bit 15, ``lock_lost``, which software reads to tell a
 loss of lock in tracking from a STOP or a re-acquire. It is an ECO on the
-routed database of release 1.0, made by ``make eco_route`` from the patches in
-``eco/`` and signed off with its own configuration,
+routed database of release 1.0, made by ``make eco_repair`` from the patches
+in ``eco/`` and signed off with its own configuration,
 ``signoff/ranging_channel_eco1.toml``, which includes the same limits and a
-frozen table against release 1.0. Run 9 built both releases from a clean
-clone (``runs/run9_eco1.rst``).
+frozen table against release 1.0. Release 1.1 is signed off: run 10 built
+both releases from a clean clone of commit 0b31c00 (``runs/run10_eco1.rst``).
 
 Changes
 =======
@@ -18,29 +18,31 @@ Changes
   interface).
 - The RTL, model, testbench and cases of release 1.0 are unchanged in the
   repository. Their 1.1 versions are patches in ``eco/``.
-- Layout: 49 cells added around ``u_acq_ctrl``, ``u_range_dll`` and
-  ``u_peak_search`` (37 copied gates, the register and 11 repair buffers), 9
-  cells of the old read multiplexer removed, no start cell moved or resized.
-  The new register is in scan chain 5.
+- Layout: 51 cells added around ``u_acq_ctrl``, ``u_range_dll`` and
+  ``u_peak_search`` (37 copied gates, the register, 11 buffers of the
+  placement's repair and 2 of the post-route repair), 9 cells of the old read
+  multiplexer removed, no start cell moved or resized. The new register is in
+  scan chain 5.
 - The hand-off GDS is the file that sign-off's DRC and LVS read.
 - Ports, pins, outline, port budgets, clocks and the skew schedule are
-  unchanged.
+  unchanged. The Liberty arcs move by at most 11.4 ps at ss.
 
 Figures
 =======
 
-From run 9 (``runs/run9_eco1.rst``). Timing, power and IR rest on the derated
-typical-only SRAM views and are estimates.
+From run 10 (``runs/run10_eco1.rst``). Timing, power and IR rest on the
+derated typical-only SRAM views and are estimates.
 
-- Sign-off of ``ranging_channel_eco1``: 29 checks passed, electrical failed
-  (0.768 ns of slew at ss on three pins, limit 0.75 ns). Release 1.1 is not
-  signed off, and ``--release`` was not run.
-- Frozen against release 1.0: no start cell moved or resized, 49 cells added,
-  9 removed, 111 nets rerouted, supply grid and clock trunks unchanged.
+- ``SIGNOFF PASS ranging_channel_eco1``, and ``SIGNOFF PASS`` (31 checks passed) from
+  ``--release`` on the same layout. Every project check passed.
+- Frozen against release 1.0: no start cell moved or resized, 51 cells added,
+  9 removed, 113 nets rerouted, supply grid and clock trunks unchanged.
+- Every new net at most 93.6% of its slew and capacitance limits at ss on
+  sign-off's extraction.
 - Setup +0.821 ns at registers, hold +0.136 ns, insertion 3.160 ns at ss,
   every skew group as in release 1.0, hold buffers 0.52%, IR 0.43%, power
   63.2 mW, DRC and LVS clean.
-- The new register is clocked from a base leaf, 3.08 ns at ss and 1.17 ns at
+- The new register is clocked from a base leaf, 3.12 ns at ss and 1.20 ns at
   ff.
 
 Open
@@ -50,10 +52,11 @@ Open
   ``make probe_check``, the derated typical-only SRAM timing, the component
   chips compared with a vendor's listing only, capture mode untimed, and the
   acquisition rule measured at the nominal word only.
-- The electrical miss above (``signoff/pending``).
 - The functional patch matches nets by random simulation and structure. The
   proof of the result is sign-off's equivalence of the final netlist with the
-  resynthesized one.
+  resynthesized one. It copies the whole bit-15 read multiplexer (31 gates),
+  where one gate on a routed STATUS read select might do; that smaller patch
+  is not built or proved.
 
 =================
 Release notes 1.0

@@ -21,6 +21,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 7      kit npc pairs, worst-pin trim   sign-off     +0.82     0         +0.136    0 (real)     0      373,115 um2  `run 7`_
 8      clean build, release 1.0        sign-off     +0.82     0         +0.136    0 (real)     0      373,115 um2  `run 8`_
 9      lock-lost ECO, release 1.1      sign-off     +0.82     0         +0.136    0 (real)     0      373,398 um2  `run 9`_
+10     post-route repair, 1.1 signed   sign-off     +0.82     0         +0.136    0 (real)     0      373,413 um2  `run 10`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -30,6 +31,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 7: run7_closure.rst
 .. _run 8: run8_release.rst
 .. _run 9: run9_eco1.rst
+.. _run 10: run10_eco1.rst
 
 Other records
 =============

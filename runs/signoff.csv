@@ -16,16 +16,16 @@ ranging_channel,timed_endpoints,28048
 ranging_channel,wire_length_um,1.59298e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
-ranging_channel_eco1,cell_area_um2,373398
+ranging_channel_eco1,cell_area_um2,373413
 ranging_channel_eco1,core_area_um2,4.52972e+06
 ranging_channel_eco1,die_area_um2,4.62472e+06
 ranging_channel_eco1,excepted_endpoints,1438
 ranging_channel_eco1,exceptions,25
-ranging_channel_eco1,hold_slack_ns,0.135832
+ranging_channel_eco1,hold_slack_ns,0.135851
 ranging_channel_eco1,max_delays_ns,102
 ranging_channel_eco1,period_ns,12
 ranging_channel_eco1,power_mw,63.2225
 ranging_channel_eco1,setup_slack_ns,0
 ranging_channel_eco1,synth_cells,29942
 ranging_channel_eco1,timed_endpoints,28053
-ranging_channel_eco1,wire_length_um,1.59706e+06
+ranging_channel_eco1,wire_length_um,1.59708e+06

@@ -9,36 +9,38 @@ with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed design of run 8 (see runs/). The ECO of release 1.1 changes 58 cells
-of it, shown in [its record](runs/run9_eco1.rst).
+The picture is the routed design of run 8 (see runs/). The ECO of release 1.1 changes 60 cells
+of it, shown in [its record](runs/run10_eco1.rst).
 
 ## Status
 
-Release 1.0 is **signed off** (run 8, [release notes](doc/release_notes.rst)). Release 1.1
-adds STATUS bit 15 (`lock_lost`) as an ECO on release 1.0's routed database. Run 9,
-`make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone, rebuilt release 1.0 with
-the same database as run 8 and gave `SIGNOFF PASS ranging_channel` (29 passed), then built the
-ECO on it and gave `SIGNOFF FAIL ranging_channel_eco1` (29 passed, electrical failed), and every project check passed on both layouts. Release 1.1 is **not signed off**: three pins of the ECO have 0.768 ns of slew at ss against 0.75 ns, listed in `signoff/pending`.
-The release part ran from commit a77893c and the ECO part from commit 12372c5, after a fix of the
-ECO placement (runs/run9_eco1.rst). The `--release` check of release 1.1 was not run, since
-its bars allow no open item.
+Release 1.0 is **signed off** (run 8, [release notes](doc/release_notes.rst)). Release 1.1,
+which adds STATUS bit 15 (`lock_lost`) as an ECO on release 1.0's routed database, is
+**signed off** (run 10). Run 10 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a
+clean clone of commit 0b31c00 with an empty build folder. It rebuilt release 1.0 with the same
+figures as runs 8 and 9 and gave `SIGNOFF PASS ranging_channel`, then built the ECO on it and
+gave `SIGNOFF PASS ranging_channel_eco1`, and every project check passed on both layouts.
+`signoff run signoff/ranging_channel_eco1.toml --release` on the same ECO layout gave
+`SIGNOFF PASS ranging_channel_eco1` (31 passed). `signoff/pending` is empty. The figures below come from run 10
+([record](runs/run10_eco1.rst)); later commits change only documents and the recorded figures.
 
-The table gives release 1.1, from run 9.
+The table gives release 1.1, from run 10.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Slew at ss | 0.75 ns | 0.768 ns on 3 pins of the ECO, open | sign-off |
-| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | unchanged but the listed new register and 9 swept cells; 49 cells added, 0 moved, 0 resized, 111 nets rerouted | sign-off |
+| Slew and capacitance at ss | 0.75 ns and Liberty's limits | met; every new net at most 93.6% of its limits on sign-off's extraction | sign-off, ECO repair report |
+| Frozen against release 1.0 | ports, pins, pin order, outline, placement, clock tree | unchanged but the listed new register and 9 swept cells; 51 cells added, 0 moved, 0 resized, 113 nets rerouted | sign-off |
 | Setup at ss, func and shift | no violation | met, +0.821 ns at registers | sign-off, critical paths |
 | Hold at ss and ff | no violation | +0.136 ns worst (ff, func) | sign-off |
 | Port budgets, hand-off port slacks | met, within 5 ps of sign-off | met, within 3.6 ps | sign-off, hand-off check |
+| Liberty arcs against release 1.0 | none set | at most 11.4 ps at ss, 5.0 at tt, 2.7 at ff | Liberty comparison |
 | clk_core insertion delay | 3.5 ns or less | 3.160 ns at ss, 1.222 ns at ff | skew check |
 | Skew outside the groups, scheduled offsets | 0.6 ns, within 150 ps | 0.444 ns at ss; every group as in release 1.0 | skew check |
 | Macro input transition | 0.15 ns or less | 0.110 ns worst | macro input check |
 | Hold buffers | under 8% of cell area | 0.52% (475 cells) | hold-buffer check |
 | Static IR drop per rail | 3% or less | 0.43% (estimate) | sign-off |
 | Power, workload | none set | 63.2 mW (estimate) | sign-off |
-| Placed cells, cell area | about 34,000 | 36,303, 373,398 um2 | sign-off |
+| Placed cells, cell area | about 34,000 | 36,305, 373,413 um2 | sign-off |
 | DRC, LVS, routing, antennas | clean | clean | sign-off |
 | Equivalence with the resynthesized netlist, RTL match, gate simulation | pass | pass | sign-off |
 | Coverage and mutants on the patched RTL | as release 1.0 | 98.3% and 96.6%; 30 of 30 and 17 of 20 | sign-off |
@@ -49,7 +51,9 @@ Timing figures rest on the typical-only SRAM views derated by 2.2 at ss and 0.65
 they are estimates, and the macro timing is read past the end of the kit's tables. IR drop
 and power take the specification's 4 mW and 5 mW per macro. Three survivors of sign-off's
 mutant draw change nothing at the ports in a short run and are caught by `make probe_check`
-outside it (runs/mutants.rst).
+outside it (runs/mutants.rst). The ECO's functional patch is larger than the change needs:
+it copies the whole bit-15 read multiplexer (31 gates) where one gate on a routed STATUS read
+select might do, which is not built or proved yet (runs/run10_eco1.rst).
 
 ## Releases
 
