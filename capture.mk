@@ -1,0 +1,33 @@
+.PHONY: capture_check
+
+# SCAN CAPTURE
+# The reference run reads the flop and macro models of tests/capture in place of the kit's.
+# CAPTURE_ARGS adds plusargs to both runs, for example +swap_chains=A,B to see the check fail.
+CAPTURE_STAGE ?= $(or $(call last_built,$(filter-out synth,$(STAGE_NETLISTS))),3_place)
+CAPTURE_NETLIST ?= $(DESIGN_DIR)/$(CAPTURE_STAGE).v
+CAPTURE_REFERENCE ?= $(DESIGN_DIR)/synth.v
+CAPTURE_CHAINS ?= $(DESIGN_DIR)/reports/scan_chains.txt
+CAPTURE_PATTERNS ?= 4
+CAPTURE_SEED ?= 1
+CAPTURE_ARGS ?=
+CAPTURE_WALL_S ?= 900
+CAPTURE_DIR = $(CHECK_DIR)/capture
+CAPTURE_PLUSARGS = +patterns=$(CAPTURE_DIR)/patterns.txt $(CAPTURE_ARGS)
+
+capture_check: $(SIM_MACRO_MODELS)
+	@for input in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_CHAINS); do \
+	    test -f $$input || { echo "CAPTURE FAIL: no input $$input"; exit 1; }; \
+	done
+	@echo "capture_check on $(CAPTURE_NETLIST) against $(CAPTURE_REFERENCE) with $(CAPTURE_CHAINS)"
+	@rm -rf $(CAPTURE_DIR)
+	python3 scripts/capture_patterns.py --chains $(CAPTURE_CHAINS) --netlist $(CAPTURE_NETLIST) \
+	    --reference $(CAPTURE_REFERENCE) --models tests/capture/reference_cells.v \
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(CAPTURE_DIR)
+	$(call run_check,capture_scan,CAPTURE SCAN DONE,timeout $(CAPTURE_WALL_S) $(call simulate,capture_scan_tb,\
+	    tests/capture/capture_scan_tb.sv $(CAPTURE_NETLIST),tests/capture $(CAPTURE_DIR),$(SIM_LIBRARIES),\
+	    $(CAPTURE_PLUSARGS) +result=$(CAPTURE_DIR)/scan.txt))
+	$(call run_check,capture_reference,CAPTURE REFERENCE DONE,timeout $(CAPTURE_WALL_S) $(call simulate,capture_reference_tb,\
+	    tests/capture/reference_cells.v tests/capture/capture_reference_tb.sv $(CAPTURE_REFERENCE),\
+	    tests/capture $(CAPTURE_DIR),$(SIM_CELL_MODELS),$(CAPTURE_PLUSARGS) +result=$(CAPTURE_DIR)/reference.txt))
+	$(call run_check,capture_check,CAPTURE PASS,python3 scripts/capture_compare.py --plan $(CAPTURE_DIR)/plan.json \
+	    --scan $(CAPTURE_DIR)/scan.txt --reference $(CAPTURE_DIR)/reference.txt)

@@ -1,0 +1,220 @@
+import argparse
+import json
+import os
+import random
+import re
+import sys
+
+parser = argparse.ArgumentParser(description="write the capture test's patterns and the testbench includes")
+parser.add_argument("--chains", required=True, help="chain report")
+parser.add_argument("--netlist", required=True, help="netlist under test, with the chains")
+parser.add_argument("--reference", required=True, help="synthesized netlist before scan")
+parser.add_argument("--models", required=True, help="register models of the reference simulation")
+parser.add_argument("--patterns", type=int, default=4)
+parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--output", required=True, help="folder for the generated files")
+arguments = parser.parse_args()
+
+GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
+FLOP_CELL = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
+
+# Ones in each pattern's loaded bits, in turn. Sparse and dense loads close and open more
+# clock gates than an even load does.
+DENSITIES = (0.5, 0.2, 0.8)
+
+# CROSSING BIAS
+# Random loads rarely leave a request taken by the core or a read answer waiting on the APB
+# side, so even patterns load both. The core then captures from the held request word, and
+# apb_prdata from the held response word. Names are registers without the synthesis suffix.
+CROSSING_BIAS = {
+    "u_apb_regs.u_cdc_handshake.core_valid": "1",
+    "u_apb_regs.u_cdc_handshake.request": "1",
+    "u_apb_regs.u_cdc_handshake.refused": "0",
+    "u_apb_regs.u_cdc_handshake.u_acknowledge_sync.data_out": "1",
+    "u_apb_regs.pending": "1",
+    "u_apb_regs.pending_write": "0",
+}
+
+# The held request word is {write, address, write data, configuration}, with the address at
+# bits 183:172, of which synthesis keeps bits 183:174. The request is a read of FREQ_WORD, which
+# the core answers from its own registers.
+REQUEST_WORD = "u_apb_regs.u_cdc_handshake.core_word[%d]"
+READ_ADDRESS = 0x0D4
+CROSSING_BIAS[REQUEST_WORD % 184] = "0"
+for address_bit in range(2, 12):
+    CROSSING_BIAS[REQUEST_WORD % (172 + address_bit)] = str(READ_ADDRESS >> address_bit & 1)
+
+
+def fail(message):
+    print("CAPTURE FAIL: " + message)
+    sys.exit(1)
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def register_base(name):
+    return re.sub(r"\$_[A-Z0-9_]*$", "", name)
+
+
+# NETLISTS
+# Every instance with its cell and pin connections. Escaped names end at white space.
+INSTANCE = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+
+
+def read_netlist(path):
+    try:
+        text = open(path).read()
+    except OSError as error:
+        fail("cannot read %s: %s" % (path, error))
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        name = match.group(2)
+        if name.startswith("\\"):
+            name = name[1:]
+        pins = {pin: net.strip() for pin, net in PIN.findall(match.group(3))}
+        instances[name] = (match.group(1), pins)
+    if not instances:
+        fail("no cells found in %s" % path)
+    return instances
+
+
+# CHAIN REPORT
+def read_chains(path):
+    chains = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail("cannot read the chain report %s: %s" % (path, error))
+    for line in lines:
+        header = re.match(r"chain (\d+) (\S+) (\d+)\s*$", line)
+        if header:
+            if int(header.group(1)) != len(chains):
+                fail("chain %s out of order in %s" % (header.group(1), path))
+            chains.append({"domain": header.group(2), "length": int(header.group(3)), "registers": []})
+        elif line.strip():
+            if not chains:
+                fail("register before the first chain line in %s" % path)
+            chains[-1]["registers"].append(unescape(line.strip()))
+    if not chains:
+        fail("no chains in %s" % path)
+    for index, chain in enumerate(chains):
+        if len(chain["registers"]) != chain["length"]:
+            fail("chain %d lists %d registers, its header says %d" % (index, len(chain["registers"]), chain["length"]))
+    return chains
+
+
+chains = read_chains(arguments.chains)
+netlist = read_netlist(arguments.netlist)
+reference = read_netlist(arguments.reference)
+modeled = set(re.findall(r"^module\s+(\w+)", open(arguments.models).read(), re.MULTILINE))
+
+# REGISTERS
+gates = sorted(name for name, (cell, _) in reference.items() if GATE_CELL.match(cell))
+gate_of_net = {reference[name][1].get("GCLK"): name for name in gates}
+chained = set()
+registers = []
+for chain_index, chain in enumerate(chains):
+    for position, name in enumerate(chain["registers"]):
+        if name in chained:
+            fail("%s stands twice in the chain report" % name)
+        chained.add(name)
+        if name not in netlist or not FLOP_CELL.match(netlist[name][0]):
+            fail("chain %d register %s is not a flop of %s" % (chain_index, name, arguments.netlist))
+        if name not in reference:
+            fail("chain %d register %s is missing from %s" % (chain_index, name, arguments.reference))
+        cell, pins = reference[name]
+        if cell not in modeled:
+            fail("no register model for %s (%s) in %s" % (cell, name, arguments.models))
+        registers.append({"name": name, "chain": chain_index, "position": position,
+                          "gate": gate_of_net.get(pins.get("CLK"))})
+
+unchained = sorted(name for name, (cell, _) in reference.items() if FLOP_CELL.match(cell) and name not in chained)
+if unchained:
+    fail("%d registers of %s are in no chain, first %s" % (len(unchained), arguments.reference, unchained[0]))
+missing_gates = [name for name in gates if name not in netlist or not GATE_CELL.match(netlist[name][0])]
+if missing_gates:
+    fail("%d clock gates of the reference are missing from %s, first %s"
+         % (len(missing_gates), arguments.netlist, missing_gates[0]))
+
+# PATTERNS
+if arguments.patterns < 1:
+    fail("at least one pattern is needed")
+biased = {}
+for register in registers:
+    value = CROSSING_BIAS.get(register_base(register["name"]))
+    if value is not None:
+        biased[(register["chain"], register["position"])] = value
+if len(biased) != len(CROSSING_BIAS):
+    fail("%d of the %d biased registers found in the chains" % (len(biased), len(CROSSING_BIAS)))
+
+generator = random.Random(arguments.seed)
+patterns = []
+for index in range(arguments.patterns):
+    density = DENSITIES[index % len(DENSITIES)]
+    loads = []
+    for chain_index, chain in enumerate(chains):
+        bits = ["1" if generator.random() < density else "0" for _ in range(chain["length"])]
+        if index % 2 == 0:
+            for (bias_chain, position), value in biased.items():
+                if bias_chain == chain_index:
+                    bits[position] = value
+        loads.append("".join(bits))
+    inputs = {
+        "smp_data": generator.getrandbits(12),
+        "smp_valid": generator.getrandbits(1),
+        "apb_psel": generator.getrandbits(1),
+        "apb_penable": generator.getrandbits(1),
+        "apb_pwrite": generator.getrandbits(1),
+        "apb_paddr": generator.getrandbits(10) << 2,
+        "apb_pwdata": generator.getrandbits(32),
+    }
+    patterns.append({"density": density, "biased": index % 2 == 0, "inputs": inputs, "loads": loads})
+
+# OUTPUT FILES
+os.makedirs(arguments.output, exist_ok=True)
+with open(os.path.join(arguments.output, "patterns.txt"), "w") as file:
+    file.write("chains %d\n" % len(chains))
+    for index, chain in enumerate(chains):
+        file.write("chain %d %s %d\n" % (index, chain["domain"], chain["length"]))
+    file.write("gates %d\n" % len(gates))
+    file.write("patterns %d\n" % len(patterns))
+    for index, pattern in enumerate(patterns):
+        inputs = pattern["inputs"]
+        file.write("pattern %d\n" % index)
+        file.write("inputs %03x %x %x %x %x %03x %08x\n" % (
+            inputs["smp_data"], inputs["smp_valid"], inputs["apb_psel"], inputs["apb_penable"],
+            inputs["apb_pwrite"], inputs["apb_paddr"], inputs["apb_pwdata"]))
+        for chain_index, load in enumerate(pattern["loads"]):
+            file.write("load %d %s\n" % (chain_index, load))
+
+with open(os.path.join(arguments.output, "capture_gates.svh"), "w") as file:
+    file.write("task automatic sample_gates(output string states);\n")
+    file.write("  states = \"\";\n")
+    for name in gates:
+        file.write("  states = {states, bit_text(dut.\\%s .GCLK)};\n" % name)
+    file.write("endtask\n")
+
+with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
+    file.write("task automatic deposit_registers();\n")
+    for register in registers:
+        file.write("  dut.\\%s .register.state = loaded[%d][%d];\n"
+                   % (register["name"], register["chain"], register["position"]))
+    file.write("endtask\n\n")
+    file.write("task automatic sample_registers();\n")
+    for register in registers:
+        file.write("  present[%d][%d] = dut.\\%s .register.state;\n"
+                   % (register["chain"], register["position"], register["name"]))
+        file.write("  upcoming[%d][%d] = dut.\\%s .register.next_state;\n"
+                   % (register["chain"], register["position"], register["name"]))
+    file.write("endtask\n")
+
+with open(os.path.join(arguments.output, "plan.json"), "w") as file:
+    json.dump({"seed": arguments.seed, "chains": chains, "gates": gates, "registers": registers,
+               "patterns": patterns}, file, indent=1)
+
+print("%d patterns (seed %d) for %d registers in %d chains, %d clock gates, %d registers behind them"
+      % (len(patterns), arguments.seed, len(registers), len(chains), len(gates),
+         sum(1 for register in registers if register["gate"])))
