@@ -144,7 +144,7 @@ for index, pattern in enumerate(patterns):
 
 # SUMMARY
 print("compared %d register bits over %d patterns, %d changed at the capture edge" % (compared, len(patterns), changed_total))
-print("masked %d bits with an unknown reference value:" % masked)
+print("masked %d bits with an unknown reference value%s" % (masked, ":" if masked else ""))
 for group, count in masked_groups.most_common():
     print("  %5d %s" % (count, group))
 if failures:

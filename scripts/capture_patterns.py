@@ -17,6 +17,7 @@ arguments = parser.parse_args()
 
 GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
 FLOP_CELL = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
+MACRO_CELL = re.compile(r"sky130_sram_\w+$")
 
 # Ones in each pattern's loaded bits, in turn. Sparse and dense loads close and open more
 # clock gates than an even load does.
@@ -134,6 +135,11 @@ for chain_index, chain in enumerate(chains):
 unchained = sorted(name for name, (cell, _) in reference.items() if FLOP_CELL.match(cell) and name not in chained)
 if unchained:
     fail("%d registers of %s are in no chain, first %s" % (len(unchained), arguments.reference, unchained[0]))
+macros = sorted(name for name, (cell, _) in reference.items() if MACRO_CELL.match(cell))
+missing_macros = [name for name in macros if name not in netlist or netlist[name][0] != reference[name][0]]
+if missing_macros:
+    fail("%d macros of the reference are missing from %s, first %s"
+         % (len(missing_macros), arguments.netlist, missing_macros[0]))
 missing_gates = [name for name in gates if name not in netlist or not GATE_CELL.match(netlist[name][0])]
 if missing_gates:
     fail("%d clock gates of the reference are missing from %s, first %s"
@@ -171,7 +177,9 @@ for index in range(arguments.patterns):
         "apb_paddr": generator.getrandbits(10) << 2,
         "apb_pwdata": generator.getrandbits(32),
     }
-    patterns.append({"density": density, "biased": index % 2 == 0, "inputs": inputs, "loads": loads})
+    reads = [generator.getrandbits(32) for _ in macros]
+    patterns.append({"density": density, "biased": index % 2 == 0, "inputs": inputs, "loads": loads,
+                     "reads": reads})
 
 # OUTPUT FILES
 os.makedirs(arguments.output, exist_ok=True)
@@ -180,6 +188,7 @@ with open(os.path.join(arguments.output, "patterns.txt"), "w") as file:
     for index, chain in enumerate(chains):
         file.write("chain %d %s %d\n" % (index, chain["domain"], chain["length"]))
     file.write("gates %d\n" % len(gates))
+    file.write("macros %d\n" % len(macros))
     file.write("patterns %d\n" % len(patterns))
     for index, pattern in enumerate(patterns):
         inputs = pattern["inputs"]
@@ -187,6 +196,7 @@ with open(os.path.join(arguments.output, "patterns.txt"), "w") as file:
         file.write("inputs %03x %x %x %x %x %03x %08x\n" % (
             inputs["smp_data"], inputs["smp_valid"], inputs["apb_psel"], inputs["apb_penable"],
             inputs["apb_pwrite"], inputs["apb_paddr"], inputs["apb_pwdata"]))
+        file.write("reads %s\n" % " ".join("%08x" % word for word in pattern["reads"]))
         for chain_index, load in enumerate(pattern["loads"]):
             file.write("load %d %s\n" % (chain_index, load))
 
@@ -195,6 +205,12 @@ with open(os.path.join(arguments.output, "capture_gates.svh"), "w") as file:
     file.write("  states = \"\";\n")
     for name in gates:
         file.write("  states = {states, bit_text(dut.\\%s .GCLK)};\n" % name)
+    file.write("endtask\n")
+
+with open(os.path.join(arguments.output, "capture_macros.svh"), "w") as file:
+    file.write("task automatic deposit_macros(input int pattern);\n")
+    for index, name in enumerate(macros):
+        file.write("  dut.\\%s .dout0 = read_words[pattern][%d];\n" % (name, index))
     file.write("endtask\n")
 
 with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
@@ -212,9 +228,9 @@ with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
     file.write("endtask\n")
 
 with open(os.path.join(arguments.output, "plan.json"), "w") as file:
-    json.dump({"seed": arguments.seed, "chains": chains, "gates": gates, "registers": registers,
+    json.dump({"seed": arguments.seed, "chains": chains, "gates": gates, "macros": macros, "registers": registers,
                "patterns": patterns}, file, indent=1)
 
-print("%d patterns (seed %d) for %d registers in %d chains, %d clock gates, %d registers behind them"
+print("%d patterns (seed %d) for %d registers in %d chains, %d clock gates, %d registers behind them, %d macros"
       % (len(patterns), arguments.seed, len(registers), len(chains), len(gates),
-         sum(1 for register in registers if register["gate"])))
+         sum(1 for register in registers if register["gate"]), len(macros)))

@@ -13,14 +13,17 @@
   } held_inputs_t;
 
   typedef string chain_text_t [CHAINS];
+  typedef logic [31:0] words_t [$];
 
   int           chain_length [CHAINS];
   string        chain_domain [CHAINS];
   int           longest;
   int           gate_count;
+  int           macro_count;
   int           pattern_count;
   held_inputs_t held_inputs [$];
   chain_text_t  load_text [$];
+  words_t       read_words [$];
 
   function automatic string next_word(int file, string path);
     string word;
@@ -47,6 +50,7 @@
     int file;
     held_inputs_t inputs;
     chain_text_t loads;
+    words_t reads;
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -68,6 +72,7 @@
       longest = (chain_length[chain] > longest) ? chain_length[chain] : longest;
     end
     gate_count = next_number(file, path, "gates");
+    macro_count = next_number(file, path, "macros");
     pattern_count = next_number(file, path, "patterns");
     for (int pattern = 0; pattern < pattern_count; pattern++) begin
       if (next_number(file, path, "pattern") != pattern) begin
@@ -82,6 +87,12 @@
       inputs.apb_paddr   = next_word(file, path).atohex();
       inputs.apb_pwdata  = next_word(file, path).atohex();
       held_inputs.push_back(inputs);
+      expect_word(file, path, "reads");
+      reads.delete();
+      for (int macro = 0; macro < macro_count; macro++) begin
+        reads.push_back(next_word(file, path).atohex());
+      end
+      read_words.push_back(reads);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (next_number(file, path, "load") != chain) begin
           $fatal(1, "CAPTURE FAIL: pattern %0d chain %0d out of order in %s", pattern, chain, path);

@@ -53,6 +53,7 @@ module capture_reference_tb;
 
   `include "capture_registers.svh"
   `include "capture_gates.svh"
+  `include "capture_macros.svh"
 
   function automatic string outputs_text();
     return $sformatf("code_chip=%s code_strobe=%s code_subchip=%s code_valid=%s apb_prdata=%s apb_pready=%s apb_pslverr=%s",
@@ -83,6 +84,7 @@ module capture_reference_tb;
       end
     end
     deposit_registers();
+    deposit_macros(pattern);
     #(SCAN_PERIOD / 2.0);
 
     sample_registers();

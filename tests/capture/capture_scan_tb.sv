@@ -52,6 +52,7 @@ module capture_scan_tb;
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
 
   `include "capture_gates.svh"
+  `include "capture_macros.svh"
 
   function automatic string outputs_text();
     return $sformatf("code_chip=%s code_strobe=%s code_subchip=%s code_valid=%s apb_prdata=%s apb_pready=%s apb_pslverr=%s",
@@ -137,9 +138,12 @@ module capture_scan_tb;
         $fdisplay(result, "pattern %0d outputs %s", pattern - 1, captured_outputs);
       end
 
-      // One scan_clk pulse with scan_en low, both clock muxes passing scan_clk.
+      // One scan_clk pulse with scan_en low, both clock muxes passing scan_clk. The macro read
+      // words are set after the last shift read has reached dout0, while the read latches are open.
       if (pattern < pattern_count) begin
         scan_en = 1'b0;
+        #(SCAN_PERIOD / 4.0);
+        deposit_macros(pattern);
         @(posedge scan_clk);
         #(SCAN_PERIOD / 4.0);
         sample_gates(gates_text);

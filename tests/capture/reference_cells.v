@@ -78,7 +78,8 @@ module sky130_fd_sc_hd__edfxtp_1 (output Q, input CLK, input D, input DE);
 endmodule
 
 // MACROS
-// The patterns set no macro contents, so every macro read is unknown in the reference.
+// The patterns set no macro contents. The testbench sets the read word (dout0) before the
+// capture edge, as the scan run does in the kit's models, and port 1 stays unknown.
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input         clk0,
   input         csb0,
@@ -86,13 +87,12 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  [3:0]  wmask0,
   input  [7:0]  addr0,
   input  [31:0] din0,
-  output [31:0] dout0,
+  output logic [31:0] dout0,
   input         clk1,
   input         csb1,
   input  [7:0]  addr1,
   output [31:0] dout1
 );
-  assign dout0 = 'x;
   assign dout1 = 'x;
 endmodule
 
@@ -103,12 +103,11 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input  [3:0]  wmask0,
   input  [8:0]  addr0,
   input  [31:0] din0,
-  output [31:0] dout0,
+  output logic [31:0] dout0,
   input         clk1,
   input         csb1,
   input  [8:0]  addr1,
   output [31:0] dout1
 );
-  assign dout0 = 'x;
   assign dout1 = 'x;
 endmodule
