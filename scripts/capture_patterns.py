@@ -26,8 +26,10 @@ DENSITIES = (0.5, 0.2, 0.8)
 # CROSSING BIAS
 # Random loads rarely leave a request taken by the core or a read answer waiting on the APB
 # side, so even patterns load both. The core then captures from the held request word, and
-# apb_prdata from the held response word. Names are registers without the synthesis suffix.
+# apb_prdata from the held response word. A profile read answer would take the core's reply
+# register instead, so none is due. Names are registers without the synthesis suffix.
 CROSSING_BIAS = {
+    "u_profile_accum.read_valid": "0",
     "u_apb_regs.u_cdc_handshake.core_valid": "1",
     "u_apb_regs.u_cdc_handshake.request": "1",
     "u_apb_regs.u_cdc_handshake.refused": "0",
