@@ -2,12 +2,13 @@
 # database in $block, place new cells only in runs of filler cells, and route only the nets given.
 
 # STAGE
-# A stage reads the libraries of both corners, its start database and the functional constraints.
-proc open_eco_stage {database} {
+# A stage reads the libraries of both corners, its start database and the functional constraints,
+# or the constraints of the mode given.
+proc open_eco_stage {database {sdc ""}} {
     global block eco_dir reports signal_layers clock_layers dont_use_cells
     read_libraries
     read_db $database
-    source $::env(SDC_FUNC)
+    source [expr {$sdc eq "" ? $::env(SDC_FUNC) : $sdc}]
     source $::env(PLATFORM_DIR)/setRC.tcl
     set_dont_use $dont_use_cells
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -36,6 +37,27 @@ proc write_net_list {path names} {
         }
     }
     close $file
+}
+
+# The lines of one section of a stage's report, trimmed.
+proc report_section {path heading} {
+    set lines {}
+    set inside 0
+    set found 0
+    set file [open $path]
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\S} $line]} {
+            set inside [string match "$heading*" $line]
+            incr found $inside
+        } elseif {$inside && [string trim $line] ne ""} {
+            lappend lines [string trim $line]
+        }
+    }
+    close $file
+    if {!$found} {
+        error "$path has no section '$heading'"
+    }
+    return $lines
 }
 
 proc net_of {name} {
@@ -313,4 +335,83 @@ proc reroute_nets {nets drc_report antenna_report} {
         detailed_route -output_drc $drc_report -verbose 1
         check_antennas -report_file $antenna_report
     }
+}
+
+# SIGN-OFF'S EXTRACTION
+# The open extractor with sign-off's settings reads the DEF in a session of its own, as in the
+# release's routed trim. The layout tool's own extractor reads the far ends of long nets a few
+# percent faster, and is read beside it for the record only.
+proc read_signoff_parasitics {name} {
+    global eco_dir flow_dir
+    set def $eco_dir/$name.def
+    write_def $def
+    foreach corner {ss ff} {
+        set spef $eco_dir/${name}_$corner.spef
+        exec env EXTRACT_CORNER=$corner EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir extract.tcl] \
+            > $eco_dir/logs/${name}_$corner.log 2>@1
+        read_spef -corner $corner $spef
+    }
+}
+
+# LIMITS
+# The slew at the worst pin and the capacitance at the driver of each net, each with its limit,
+# read from the timer's limit report at ss. A net with neither in the report stops the stage.
+proc net_limits {name} {
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+    }
+    if {$net eq ""} {
+        error "new net $name is not in the timing graph"
+    }
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -net $net -verbose -corner ss -digits 4
+    }
+    set result {}
+    set section {}
+    set pin {}
+    foreach line [split $text \n] {
+        if {[regexp {^max slew\s*$} $line]} {
+            set section slew
+        } elseif {[regexp {^max capacitance\s*$} $line]} {
+            set section cap
+        } elseif {[regexp {^Pin (\S+) } $line -> pin]} {
+        } elseif {[regexp {^max (slew|capacitance)\s+([-0-9.]+)\s*$} $line -> kind limit]} {
+            dict set result ${section}_limit $limit
+            dict set result ${section}_pin $pin
+        } elseif {[regexp {^(slew|capacitance)\s+([-0-9.]+)\s*$} $line -> kind value]} {
+            dict set result $section $value
+        } elseif {[regexp {^(Slack|-+)|^\s*$} $line]} {
+        } else {
+            error "unparsed line in the limit report of $name: '$line'"
+        }
+    }
+    if {![dict exists $result slew] && ![dict exists $result cap]} {
+        error "the limit report of $name has no slew and no capacitance check"
+    }
+    return $result
+}
+
+# FINAL VIEWS AND GDS
+# The stream is written in the hand-off form (no flow markings, boundary without the keep-out), so
+# that the file that sign-off's decks read is the file that is delivered.
+proc write_final_views {} {
+    global eco_dir flow_dir fill_cells tap_master macro_masters cell_gds sram_gds_dir keepout_size
+    write_db $eco_dir/6_final.odb
+    write_def $eco_dir/6_final.def
+    write_verilog -remove_cells [concat $fill_cells $tap_master] $eco_dir/6_final.v
+
+    set technology $eco_dir/6_final.lyt
+    file copy -force $::env(PLATFORM_DIR)/sky130hd.lyt $technology
+    set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) [lmap macro $macro_masters {file normalize $::env(VIEWS_DIR)/$macro.lef}]]
+    set gds_files [concat $cell_gds [lmap macro $macro_masters {file join $sram_gds_dir $macro.gds}]]
+    exec klayout -zz -r $flow_dir/stream_gds.py \
+        -rd tech=[file normalize $technology] -rd def_file=[file normalize $eco_dir/6_final.def] \
+        -rd lefs=[join [lmap path $lefs {file normalize $path}]] -rd gds_files=[join $gds_files] \
+        -rd out_file=[file normalize $eco_dir/6_final.stream.gds] >@ stdout 2>@ stderr
+    exec $::env(PYTHON_EXE) scripts/handoff_gds.py --input $eco_dir/6_final.stream.gds --output $eco_dir/6_final.tmp.gds \
+        --layer-map $::env(PLATFORM_DIR)/sky130hd.lyt --keepout $keepout_size >@ stdout 2>@ stderr
+    file delete $eco_dir/6_final.stream.gds
+    file rename -force $eco_dir/6_final.tmp.gds $eco_dir/6_final.gds
 }
