@@ -136,8 +136,8 @@ equivalence: $(EQ_DIR)/$(EQ_STAGE).pass
 include handoff.mk
 
 # SIGN-OFF
-# make signoff rebuilds release 1.0 and its 1.1 ECO, and runs each sign-off configuration and the
-# project checks on each layout. With -j 2 the two sign-off runs go side by side.
+# make signoff rebuilds release 1.0 and its ECOs of releases 1.1 and 1.2, and runs each sign-off
+# configuration and the project checks on each layout. With -j 2 two sign-off runs go side by side.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -170,14 +170,14 @@ signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
 	@rm -f $(SIGNOFF_RESULT)
 	@$(MAKE) --no-print-directory signoff_checks
 
-signoff: signoff_release signoff_eco1
-	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt
-	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt
+signoff: signoff_release signoff_eco1 signoff_eco2
+	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt
+	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt
 
 # CI
 # Checks of the sources of release 1.0 and of the patched sources of release 1.1, the flow through
-# global placement, equivalence of its netlist, the early sign-off on the placed design and the
-# floorplan and scan targets.
+# global placement, equivalence of its netlist, the early sign-off on the placed design, the
+# floorplan and scan targets, and the scan shift and capture checks on the placed netlist.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -192,11 +192,14 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(DESIGN_DIR)/3_place.def --out build/signoff/ci_early
 	$(MAKE) floorplan_check
 	$(MAKE) scan_check SCAN_STAGE=3_place
+	$(MAKE) capture_check CAPTURE_STAGE=3_place CAPTURE_PATTERNS=2
 	$(MAKE) xcheck XCHECK_STAGE=3_place
 
 # PROJECT CHECKS
 include checks.mk
+include capture.mk
 include eco.mk
+include eco2.mk
 include bench.mk
 
 clean:

@@ -113,18 +113,16 @@ ECO_MAKE = $(MAKE) --no-print-directory $(ECO_GUARD) DESIGN_DIR=$(ECO_DIR) DESIG
            FLOORPLAN_CHECK_DB=$(ECO_DIR)/6_final.odb PROJECT_CHECKS="$(ECO_PROJECT_CHECKS)"
 
 # HAND-OFF
-# make handoff builds the set of release 1.1 from the ECO; release 1.0's set stays buildable.
+# make eco_handoff builds the set of release 1.1 and make handoff_release that of release 1.0.
 eco_handoff: $(ECO_DIR)/6_final.gds
 	@$(ECO_MAKE) handoff_views
-
-handoff: eco_handoff
 
 handoff_release: handoff_views
 
 # The release's timing views come first, since the ECO's checks compare its views with them.
-signoff_eco1: $(ECO_DIR)/6_final.gds $(HANDOFF_LIBS)
+signoff_eco1: $(ECO_DIR)/6_final.gds $(HANDOFF_LIBS) eco_handoff
 	@rm -f $(ECO_DIR)/signoff_result.txt
-	@$(ECO_MAKE) handoff_views $(ECO_DIR)/power_sources.toml
+	@$(ECO_MAKE) $(ECO_DIR)/power_sources.toml
 	@$(ECO_MAKE) signoff_checks
 
 endif
@@ -134,12 +132,13 @@ endif
 # up, and clock nets, of which only the leaves of new registers may change. The supply grid must be
 # the same.
 ECO_START_DEF ?= build/$(DESIGN)/6_final.def
+ECO_STEM ?= eco1
 
 eco_routing_check: $(DESIGN_DIR)/6_final.def $(ECO_START_DEF) scripts/check_eco_routing.py
 	@python3 scripts/check_eco_routing.py --start $(ECO_START_DEF) --final $(DESIGN_DIR)/6_final.def \
-	    --changed $(DESIGN_DIR)/reports/eco1_final_changed_nets.txt \
-	    --clock-nets $$(awk '/^clock$$/ {clock = 1; next} clock && NF {print $$2}' $(DESIGN_DIR)/reports/eco1_place.rpt) \
-	    --report $(DESIGN_DIR)/reports/eco1_routing.rpt
+	    --changed $(DESIGN_DIR)/reports/$(ECO_STEM)_final_changed_nets.txt \
+	    --clock-nets $$(awk '/^clock$$/ {clock = 1; next} clock && NF {print $$2}' $(DESIGN_DIR)/reports/$(ECO_STEM)_place.rpt) \
+	    --report $(DESIGN_DIR)/reports/$(ECO_STEM)_routing.rpt
 
 # TIMING VIEWS AGAINST THE START
 # The Liberty arcs of the ECO's hand-off views against those of release 1.0, corner by corner.
@@ -148,9 +147,9 @@ ECO_START_HANDOFF ?= build/$(DESIGN)/handoff
 eco_liberty_report: $(HANDOFF_LIBS) scripts/compare_liberty.py
 	@for corner in $(HANDOFF_CORNERS); do \
 	    python3 scripts/compare_liberty.py --start $(ECO_START_HANDOFF)/$(DESIGN)_$$corner.lib \
-	        --final $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt \
+	        --final $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib --report $(DESIGN_DIR)/reports/$(ECO_STEM)_liberty_$$corner.rpt \
 	        > /dev/null || exit 1; \
-	    echo "$$corner: $$(grep '^largest change [-0-9]' $(DESIGN_DIR)/reports/eco1_liberty_$$corner.rpt)"; \
+	    echo "$$corner: $$(grep '^largest change [-0-9]' $(DESIGN_DIR)/reports/$(ECO_STEM)_liberty_$$corner.rpt)"; \
 	done
 
 # One project check on the ECO layout: make eco_check CHECK=skew_check

@@ -3,7 +3,7 @@
 # since a view written with several corners loaded mixes them.
 HANDOFF_DIR = $(DESIGN_DIR)/handoff
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_MODES := func shift
+HANDOFF_MODES ?= func shift
 HANDOFF_LIB_ss = $(LIB_SLOW)
 HANDOFF_LIB_tt = $(LIB_TYPICAL)
 HANDOFF_LIB_ff = $(LIB_FAST)
@@ -41,9 +41,9 @@ $(HANDOFF_SPEFS) &: $(STAMP_DIR)/handoff_parasitics.sha
 	    openroad -no_splash -exit -threads $(THREADS) flow/extract.tcl))
 
 # CONSTRAINTS
-# Both modes at each corner, with the port budgets resolved against that corner's routed tree.
+# Each mode at each corner, with the port budgets resolved against that corner's routed tree.
 handoff_sdc_INPUTS = scripts/handoff_sdc.tcl scripts/handoff_clock.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/6_final.odb \
-                     $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF_SPEFS) $(VIEW_FILES)
+                     $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(HANDOFF_SPEFS) $(VIEW_FILES)
 handoff_sdc_SETTINGS = $(PNR_VERSION)
 
 $(HANDOFF_SDCS) &: $(STAMP_DIR)/handoff_sdc.sha

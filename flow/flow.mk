@@ -85,7 +85,7 @@ macro_input_check: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) script
 .PHONY: critical_paths
 critical_paths: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) $(subst CORNER,ff,$(SKEW_CHECK_SPEF)) \
                 scripts/report_critical_paths.tcl
-	@failed=0; for mode in func shift; do for corner in ss ff; do \
+	@failed=0; for mode in $(HANDOFF_MODES); do for corner in ss ff; do \
 	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(SKEW_CHECK_DB) PATHS_SPEF=$(subst CORNER,$$corner,$(SKEW_CHECK_SPEF)) \
 	  PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$(DESIGN_DIR)/reports/paths_$${mode}_$$corner.txt \
 	    $(PNR) $(PNR_FLAGS) scripts/report_critical_paths.tcl > $(LOG_DIR)/paths_$${mode}_$$corner.log 2>&1 || failed=1; \

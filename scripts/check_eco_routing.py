@@ -44,7 +44,7 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--final", required=True)
     parser.add_argument("--changed", required=True, help="nets whose pins the patch changed")
-    parser.add_argument("--clock-nets", nargs="*", default=[], help="clock nets that gained a sink")
+    parser.add_argument("--clock-nets", nargs="*", default=[], help="clock nets that the ECO changes")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -80,7 +80,7 @@ def main():
     lines.append(f"clock nets rerouted   {len(clocks)}")
     for name in clocks:
         kind = "trunk" if name in trunks else "leaf"
-        owner = "the new register's" if name in arguments.clock_nets else "another"
+        owner = "changed by the ECO" if name in arguments.clock_nets else "another"
         lines.append(f"  {name} ({kind}, {owner})")
     if unexpected_clocks:
         failures.append(f"{len(unexpected_clocks)} clock trunks rerouted")

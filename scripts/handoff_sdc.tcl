@@ -2,10 +2,10 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] handoff_clock.tcl]
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
-set sources [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+set sources [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT) capture $::env(SDC_CAPTURE)]
 set libraries [dict create ss $::env(LIB_SLOW) tt $::env(LIB_TYPICAL) ff $::env(LIB_FAST)]
 if {![dict exists $libraries $corner] || ![dict exists $sources $mode]} {
-    error "HANDOFF_CORNER must be ss, tt or ff and HANDOFF_MODE func or shift, not '$corner' and '$mode'"
+    error "HANDOFF_CORNER must be ss, tt or ff and HANDOFF_MODE func, shift or capture, not '$corner' and '$mode'"
 }
 set source_sdc [dict get $sources $mode]
 set corner_name [regsub {^.*__} [file rootname [file tail [dict get $libraries $corner]]] {}]
