@@ -1,0 +1,101 @@
+include = [
+    "signoff/ranging_channel_eco2.limits.toml",
+    "signoff/ranging_channel.power.toml",
+    "signoff/ranging_channel.common.toml",
+]
+design = "build/ranging_channel_eco1/design.json"
+patience = 3
+
+[vars]
+layout = "build/ranging_channel_eco2"
+start = "build/ranging_channel_eco1"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# CAPTURE
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Each clock_mux output carries scan_clk under a name of its own in capture, as in shift.
+[[timing.clock]]
+name = "capture_core"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = "capture_apb"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+# The tester drives and strobes the functional ports in capture with the scan ports' budget, a
+# fifth of the scan period on each side.
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "code_*"
+modes = ["capture"]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The scan clock's branch into the pclk clock mux, from the placement report of the ECO: the
+# buffer and the delay chain, the branch net that now ends at the buffer, and the chain's nets.
+except = [
+    "eco2_scan_branch", "eco2_scan_delay0", "eco2_scan_delay1", "eco2_scan_delay2", "eco2_scan_delay3",
+    "net6859", "eco2_scan_branch_net", "eco2_scan_delay0_net", "eco2_scan_delay1_net",
+    "eco2_scan_delay2_net", "eco2_scan_delay3_net",
+]
+reason = """In capture both clock muxes pass scan_clk, and the pclk tree reached its registers 2.5 ns \
+(ss) and 0.9 ns (ff) before the clk_core tree. A clkbuf_16 at the start of scan_clk's branch into the \
+pclk mux and four delay cells beside the mux move the pclk tree later in scan mode only. The branch \
+net net6859 now ends at the buffer, and the buffer and the chain have nets of their own. The \
+functional trees from clk_core and pclk are unchanged."""
+
+# TARGETS OF THE ECO
+# Set from the reports of the placement and the final stage, ahead of the sign-off run. The ECO adds
+# a clkbuf_16 and four delay cells. Two more cells are allowed for antenna diodes on the new wires.
+[[goal]]
+figure = "cells_added"
+max = 7
+
+# No cell is taken out.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# Every start cell is locked around the detailed placement, and none is resized.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The ECO changes the pins of the branch net and adds five nets, and the router took up no
+# neighbour. Four neighbours are allowed.
+[[goal]]
+figure = "nets_rerouted"
+max = 10
