@@ -61,17 +61,20 @@ load_ff = 20
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The scan clock's branch into the pclk clock mux, from the placement report of the ECO: the
-# buffer and the delay chain, the branch net that now ends at the buffer, and the chain's nets.
+# buffer and the delay chain, and the mux, whose scan input now comes from the chain. The check
+# names cells, so the nets that changed with them (net6859, which now ends at the buffer, and the
+# five nets of the buffer and the chain) are given in the reason.
 except = [
     "eco2_scan_branch", "eco2_scan_delay0", "eco2_scan_delay1", "eco2_scan_delay2", "eco2_scan_delay3",
-    "net6859", "eco2_scan_branch_net", "eco2_scan_delay0_net", "eco2_scan_delay1_net",
-    "eco2_scan_delay2_net", "eco2_scan_delay3_net",
+    "u_apb_clock_mux.u_mux",
 ]
 reason = """In capture both clock muxes pass scan_clk, and the pclk tree reached its registers 2.5 ns \
 (ss) and 0.9 ns (ff) before the clk_core tree. A clkbuf_16 at the start of scan_clk's branch into the \
-pclk mux and four delay cells beside the mux move the pclk tree later in scan mode only. The branch \
-net net6859 now ends at the buffer, and the buffer and the chain have nets of their own. The \
-functional trees from clk_core and pclk are unchanged."""
+pclk mux (eco2_scan_branch) and four delay cells beside the mux (eco2_scan_delay0 to 3) move the pclk \
+tree later in scan mode only. The mux u_apb_clock_mux.u_mux keeps its place and its functional input, \
+and its scan input A1 now comes from the chain. The branch net net6859 now ends at the buffer, and \
+the buffer and the chain drive nets of their own. The functional trees from clk_core and pclk are \
+unchanged."""
 
 # TARGETS OF THE ECO
 # Set from the reports of the placement and the final stage, ahead of the sign-off run. The ECO adds
