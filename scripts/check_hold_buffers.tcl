@@ -1,9 +1,11 @@
 set limit 0.08                     ;# hold buffers over standard-cell area
-set hold_pattern hold*             ;# names that hold repair gives its cells
+# Names that hold repair gives its cells, and the scan clock delay of release 1.2, which mends hold
+# between the trees in capture.
+set hold_patterns {hold* eco2_scan_*}
 set physical_pattern {*__fill_* *__decap_* *__tapvpwrvgnd_*}
 
 proc check {} {
-    global limit hold_pattern physical_pattern
+    global limit hold_patterns physical_pattern
     set database $::env(HOLD_DB)
     if {![file readable $database]} {
         error "missing input $database"
@@ -31,7 +33,13 @@ proc check {} {
         }
         set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
         set cell_area [expr {$cell_area + $area}]
-        if {[string match $hold_pattern [$inst getName]]} {
+        set hold 0
+        foreach pattern $hold_patterns {
+            if {[string match $pattern [$inst getName]]} {
+                set hold 1
+            }
+        }
+        if {$hold} {
             if {![regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
                 error "[$inst getName] is named as a hold cell but is a [$master getName]"
             }
