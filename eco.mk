@@ -161,6 +161,6 @@ eco_check:
 ECO_PICTURE_AREA ?= 1560 1100 1860 1580
 
 eco_picture: $(ECO_DIR)/6_final.def eco/eco1_picture.tcl
-	ECO_DIR=$(ECO_DIR) PICTURE_AREA="$(ECO_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	ECO_DIR=$(ECO_DIR) PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_OUTPUT=$(ECO_DIR)/reports/eco1_patch.png QT_QPA_PLATFORM=offscreen \
 	PICTURE_CELLS="$$(awk '/^cells added/ {cells = 1; next} /^[^ ]/ {cells = 0} cells {print $$1}' $(ECO_DIR)/reports/eco1_place.rpt $(ECO_DIR)/reports/eco1_repair.rpt)" \
 	    openroad -no_splash -exit -gui -threads $(THREADS) eco/eco1_picture.tcl > $(ECO_DIR)/logs/eco1_picture.log 2>&1

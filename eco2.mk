@@ -112,9 +112,11 @@ capture_report_start:
 	    CAPTURE_SPEF=$(ECO_START_HANDOFF)/$(DESIGN)_CORNER.spef CAPTURE_REPORTS=$(DESIGN_DIR)/reports/capture_start
 
 # PICTURE OF THE CHANGE
-ECO2_PICTURE_AREA ?= 1560 1100 1860 1580
+# The branch buffer sits by its buf_6 at the south end, and the chain by the mux at the north end.
+ECO2_PICTURE_AREA ?= 1700 1120 1940 1720
 
 eco2_picture: $(ECO2_DIR)/6_final.def eco/eco1_picture.tcl
-	ECO_DIR=$(ECO2_DIR) PICTURE_AREA="$(ECO2_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	ECO_DIR=$(ECO2_DIR) PICTURE_AREA="$(ECO2_PICTURE_AREA)" PICTURE_OUTPUT=$(ECO2_DIR)/reports/eco2_branch.png QT_QPA_PLATFORM=offscreen \
 	PICTURE_CELLS="$$(awk '/^cells added/ {cells = 1; next} /^[^ ]/ {cells = 0} cells {print $$1}' $(ECO2_DIR)/reports/eco2_place.rpt)" \
+	PICTURE_NETS="$$(awk '/^nets changed/ {nets = 1; next} /^[^ ]/ {nets = 0} nets {print $$1}' $(ECO2_DIR)/reports/eco2_place.rpt)" \
 	    openroad -no_splash -exit -gui -threads $(THREADS) eco/eco1_picture.tcl > $(ECO2_DIR)/logs/eco2_picture.log 2>&1

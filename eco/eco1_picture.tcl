@@ -6,12 +6,18 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 read_def $::env(ECO_DIR)/6_final.def
 
 # PATCH
-# The cells that the ECO added are highlighted over the start layout, with wires and fill hidden.
+# The cells that the ECO added, and the nets named, are highlighted over the start layout, with
+# other wires and fill hidden.
 foreach name $::env(PICTURE_CELLS) {
     select -type Inst -name $name -highlight 0
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+    foreach name $::env(PICTURE_NETS) {
+        select -type Net -name $name -highlight 1
+    }
 }
 foreach option {"Nets/Signal" "Nets/Power" "Nets/Ground" "Nets/Clock" "Nets/Reset" "Nets/Scan" "Misc/Instances/Pins"
         "Instances/Physical/Fill cell"} {
     gui::set_display_controls $option visible false
 }
-save_image -area $::env(PICTURE_AREA) -resolution 0.4 $::env(ECO_DIR)/reports/eco1_patch.png
+save_image -area $::env(PICTURE_AREA) -resolution 0.4 $::env(PICTURE_OUTPUT)
