@@ -175,15 +175,17 @@ signoff: signoff_release signoff_eco1 signoff_eco2
 	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt
 
 # CI
-# Checks of the sources of release 1.0 and of the patched sources of release 1.1, the flow through
-# global placement, equivalence of its netlist, the early sign-off on the placed design, the
-# floorplan and scan targets, and the scan shift and capture checks on the placed netlist.
+# Checks of the sources of release 1.0 and of the patched sources of release 1.1, which release 1.2
+# shares (its lock and design checks run too), the flow through global placement, equivalence of
+# its netlist, the early sign-off on the placed design, the floorplan and scan targets, and the scan
+# shift and capture checks on the placed netlist.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci_sources
 	$(MAKE) eco_sources
 	signoff run $(ECO_CONFIG) --only $(CI_SIGNOFF_CHECKS) -j $(THREADS) --out build/signoff/ci_eco1_sources
+	signoff run $(ECO2_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci_eco2_sources
 	$(MAKE) model_check
 	$(MAKE) lanes_check
 	$(MAKE) probe_check
