@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
+source [file join [file dirname [info script]] handoff_clock.tcl]
 
 set classes {core pclk pclk_to_core core_to_pclk ports macros clock_gating}
 set modes [dict create capture $::env(SDC_CAPTURE) func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
@@ -109,6 +110,7 @@ proc report_capture {corner report pairs} {
     }
     close $pair_file
     report_margins $out
+    report_latency $out
     close $out
 }
 
@@ -129,6 +131,25 @@ proc report_margins {out} {
     puts $out ""
     foreach clock {capture_core capture_apb} {
         puts $out [format "mean clock arrival at the registers of %s: %.3f ns" $clock [mean_clock_arrival $clock]]
+    }
+}
+
+# Scan clock latency of each tree, from the clock pin with the constraints' input driver and
+# without the OCV derates, as the hand-off gives the functional clocks' latency.
+proc report_latency {out} {
+    unset_timing_derate
+    puts $out ""
+    puts $out "scan clock latency without derates (ns)"
+    puts $out [format "  %-13s %9s %7s %8s %7s" clock registers mean earliest latest]
+    foreach clock {capture_core capture_apb} {
+        set latencies {}
+        dict for {pin entry} [clock_sinks $clock] {
+            lassign $entry edge early late
+            lappend latencies [expr {($early + $late) / 2.0}]
+        }
+        puts $out [format "  %-13s %9d %7.3f %8.3f %7.3f" $clock [llength $latencies] \
+            [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+            [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
     }
 }
 
