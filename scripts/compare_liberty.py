@@ -12,6 +12,11 @@ import argparse
 import re
 import sys
 
+# The writer sets the last index point of a table from the pin's largest slew, which an ECO can move
+# by a few femtoseconds. Larger moves of an index stop the comparison, since its values would then
+# be read at other slews.
+INDEX_TOLERANCE = 1e-4             # ns or pF
+
 TABLES = ("cell_rise", "cell_fall", "rise_transition", "fall_transition", "rise_constraint", "fall_constraint")
 
 
@@ -146,14 +151,20 @@ def main():
         raise SystemExit(f"the views hold different arcs: only in the start {missing}, only in the final {extra}")
     changes = []
     values = 0
+    index_change = 0.0
     for key in sorted(start):
         if set(start[key]) != set(final[key]):
             raise SystemExit(f"{key}: different tables")
         for table, fields in start[key].items():
             other = final[key][table]
             for field in ("index_1", "index_2"):
-                if fields.get(field) != other.get(field):
+                first, second = fields.get(field), other.get(field)
+                if (first is None) != (second is None) or (first is not None and len(first) != len(second)):
                     raise SystemExit(f"{key} {table}: {field} differs")
+                for x, y in zip(first or [], second or []):
+                    index_change = max(index_change, abs(x - y))
+                if index_change > INDEX_TOLERANCE:
+                    raise SystemExit(f"{key} {table}: {field} differs by {index_change:g}")
             if len(fields["values"]) != len(other["values"]):
                 raise SystemExit(f"{key} {table}: tables of different size")
             worst = max(zip(fields["values"], other["values"]), key=lambda pair: abs(pair[1] - pair[0]))
@@ -164,6 +175,7 @@ def main():
         file.write(f"start {arguments.start}\nfinal {arguments.final}\n")
         file.write(f"arcs {len(start)}, tables {len(changes)}, values {values}\n")
         file.write(f"largest change {changes[0][0] * 1000:.1f} ps\n")
+        file.write(f"largest change of a table index {index_change:g}\n")
         unchanged = sum(1 for change in changes if change[0] == 0)
         file.write(f"tables unchanged {unchanged} of {len(changes)}\n")
         file.write("largest changes (ps, pin, related pin, type, sense, table, start value in ns)\n")
