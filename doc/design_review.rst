@@ -187,3 +187,33 @@ These cases were found in a second reading of the plan as fixed above.
        registers again before the next ACQUIRE.
      - ``registers`` run (the configuration travels only with ACQUIRE), and
        the ``reset_apb`` and ``reset_core`` runs
+
+Capture mode
+============
+
+This case was found when the capture mode was first timed, on the routed
+layout of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - In capture both clock muxes pass scan_clk, and the pclk tree reached
+       its registers 2.5 ns (ss) and 0.9 ns (ff) before the clk_core tree. A
+       pclk register that feeds a clk_core register through a short path
+       (the request word, the core-alive flag) failed hold by up to 1.89 ns,
+       so the tester would capture a wrong value. Neither func nor shift
+       times these paths for hold.
+     - high
+     - A clkbuf_16 and four delay cells on scan_clk's branch into the pclk
+       clock mux move the pclk tree later in scan mode only (release 1.2).
+     - sign-off timing of the ``capture`` mode at ss and ff, the capture
+       report by path class, and ``make capture_check``, which compares the
+       bits that the routed netlist captures with the synthesized netlist's
+       next state

@@ -1036,10 +1036,12 @@ Clocks, modes and scan
    * - scan_clk
      - ``scan_clk``, south
      - 40.0 ns
-     - every flop in shift mode
+     - every flop in shift and capture
 
-The modes are ``func`` and ``shift``. In ``func``, ``scan_mode`` and
-``scan_en`` are 0. In ``shift`` both are 1 and only scan_clk is defined. Each
+The modes are ``func``, ``shift`` and ``capture``. In ``func``, ``scan_mode``
+and ``scan_en`` are 0. In ``shift`` both are 1, and in ``capture``
+``scan_mode`` is 1 and ``scan_en`` is 0. Only scan_clk is defined in the two
+test modes. Each
 functional clock passes one ``clock_mux`` at its root, which selects scan_clk
 when ``scan_mode`` is 1. Clock gates (``clock_gate`` around
 sky130_fd_sc_hd__sdlclkp_4, test enable on ``scan_en``) are instantiated in
@@ -1066,6 +1068,39 @@ domains, none ends on the first stage of a synchronizer, and chains run within
 a skew group or from a later to an earlier group, to avoid hold buffers. The
 scan outputs are tied low in the RTL and connected by stitching in the layout.
 In scan mode the synchronized resets are held inactive.
+
+Capture
+-------
+
+A scan test holds ``scan_mode`` at 1 throughout, ``rst_core_n`` and
+``presetn`` at 1, and ``clk_core`` and ``pclk`` at 0. The tester shifts a
+pattern in with ``scan_en`` at 1, drops ``scan_en`` to 0 for one scan_clk
+pulse, and raises it again to shift the result out while the next pattern
+shifts in. During the capture pulse the sample and APB inputs hold the
+pattern's values, and every register and clock gate takes its functional
+next state once. The tester drives the functional inputs and strobes the
+functional outputs within a fifth of the scan period of the edge, as for the
+scan ports, counted from the mean arrival of the tree that clocks their
+registers.
+
+Both clock muxes pass scan_clk in capture, so the two trees share one source
+and every path between them is timed as a synchronous path, for setup and
+hold, with no exception. The trees must therefore arrive together in scan
+mode. From release 1.2 a buffer and a delay chain on scan_clk's branch into
+the pclk clock mux bring the pclk tree's mean arrival within 0.05 ns of the
+clk_core tree's at ss and ff. The mux deselects that input in ``func``, so
+the functional trees are unchanged.
+
+Capture does not test:
+
+- the SRAM arrays and their address, write and port-1 logic beyond the
+  registers that drive them, since the macros are in no chain,
+- transition faults at speed, since the scan clock is the only capture clock
+  and one pulse launches nothing that a second edge could catch,
+- the functional inputs of the clock muxes and the asynchronous resets of
+  the reset synchronizers, which ``scan_mode`` holds inactive,
+- the clock gates' test enable, which is 0 in capture and is exercised by
+  shift.
 
 Resets
 ======
