@@ -4,10 +4,11 @@ Integration notes
 
 ``ranging_channel`` is one flat hard block in sky130hd, 2,541.5 um by
 1,819.68 um, with eight SRAM macros inside. ``make handoff`` builds the views
-below for release 1.1 from the layout of its ECO into
-``build/ranging_channel_eco1/handoff``, and the owner of the transponder's top
-level receives that folder. ``make handoff_release`` builds release 1.0's set
-into ``build/ranging_channel/handoff``. The macros have a
+below for release 1.2 from the layout of its ECO into
+``build/ranging_channel_eco2/handoff``, and the owner of the transponder's top
+level receives that folder. ``make eco_handoff`` builds release 1.1's set into
+``build/ranging_channel_eco1/handoff`` and ``make handoff_release`` release
+1.0's into ``build/ranging_channel/handoff``. The macros have a
 typical Liberty view only, which we derate by 2.2 at ss and 0.65 at ff, so
 every timing figure that rests on them is an estimate.
 
@@ -24,10 +25,10 @@ Views
      - The final layout with the kit's cell and SRAM layouts merged. Pins are
        on the pin purpose (datatype 16) with a drawing copy (20) and a label
        (5). The boundary (235/4) is the die less the keep-out. The flow's
-       blockage markings are left out, since they are no mask data. In release
-       1.1 the ECO writes its GDS in this form, and the hand-off file is a copy
-       of the file that sign-off's DRC and LVS ran on. Release 1.0's hand-off
-       GDS was converted after sign-off and no deck read it.
+       blockage markings are left out, since they are no mask data. From
+       release 1.1 each ECO writes its GDS in this form, and the hand-off file
+       is a copy of the file that sign-off's DRC and LVS ran on. Release 1.0's
+       hand-off GDS was converted after sign-off and no deck read it.
    * - ``ranging_channel.lef``
      - Abstract with an L-shaped outline (see Outline and keep-out).
    * - ``ranging_channel_ss.lib``, ``_tt.lib``, ``_ff.lib``
@@ -40,9 +41,10 @@ Views
      - Parasitics of the final layout with the kit's max, nominal and min
        rules and its cut resistances, the same files that sign-off extracts
        and times.
-   * - ``ranging_channel_func.sdc``, ``ranging_channel_shift.sdc``
-     - Constraints of both modes, with the port budgets resolved against the
-       routed tree at ss. The files ending in ``_tt.sdc`` and ``_ff.sdc``
+   * - ``ranging_channel_func.sdc``, ``ranging_channel_shift.sdc``,
+       ``ranging_channel_capture.sdc``
+     - Constraints of each mode, with the port budgets resolved against the
+       routed tree at ss. Release 1.0 and 1.1 have no capture file. The files ending in ``_tt.sdc`` and ``_ff.sdc``
        resolve them at the other corners.
    * - ``ranging_channel_clock_latency.txt``
      - Clock arrivals at every corner (see Clocks).
@@ -141,13 +143,21 @@ Timing
      - scan_clk in the pclk tree
      - 8 max, 0 min
      - 8 max, 0 min
+   * - ``smp_*``, ``code_*``, ``scan_in[6:0]``, ``scan_out[6:0]`` (capture)
+     - scan_clk in the clk_core tree
+     - 8 max, 0 min
+     - 8 max, 0 min
+   * - ``apb_*``, ``scan_in[7]``, ``scan_out[7]`` (capture)
+     - scan_clk in the pclk tree
+     - 8 max, 0 min
+     - 8 max, 0 min
 
 The budgets count from the mean arrival of the clock at the block's
 registers. Each SDC gives them as plain numbers for its corner. An input
 delay is the budget plus the late arrival at the register nearest that mean
 (``-max``) or the early one (``-min``), and an output delay is the budget less
-the same arrival. The scan clocks of the shift mode are generated at the
-clock muxes, and the timer adds the arrival at the mux to their port delays
+the same arrival. The scan clocks of the shift and capture modes are
+generated at the clock muxes, and the timer adds the arrival at the mux to their port delays
 itself, so that part is taken off. A comment above the budgets names the
 register and its arrivals. The files source nothing and read no variable of
 the flow.
@@ -242,16 +252,11 @@ the block's own synchronizers, so the top may release them in any cycle. Each
 may be applied alone. A core access on APB is served when its setup phase
 starts 300 ns or more after ``rst_core_n`` rises.
 
-Scan
+Test
 ====
 
-Only the shift mode is constrained. To shift, the tester:
-
-- holds ``scan_mode`` and ``scan_en`` at 1, ``rst_core_n`` and ``presetn`` at
-  1 and ``clk_core`` and ``pclk`` at 0,
-- keeps the sample and APB inputs still, and ignores the code and APB outputs,
-- clocks ``scan_clk`` at up to 25 MHz, driving ``scan_in[i]`` and sampling
-  ``scan_out[i]`` within the budgets above.
+The block is full scan with eight chains, and only the scan clock is used in
+test. Both test modes are constrained and signed off from release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +264,81 @@ Only the shift mode is constrained. To shift, the tester:
    * - chains
      - tree
      - flops
-   * - 0, 2, 4
+   * - 0, 2, 4, 5
      - clk_core
      - 851
-   * - 1, 3, 5, 6
+   * - 1, 3, 6
      - clk_core
      - 850
    * - 7
      - pclk
      - 339
+
+To shift, the tester:
+
+- holds ``scan_mode`` and ``scan_en`` at 1, ``rst_core_n`` and ``presetn`` at
+  1 and ``clk_core`` and ``pclk`` at 0,
+- keeps the sample and APB inputs still, and ignores the code and APB outputs,
+- clocks ``scan_clk`` at up to 25 MHz, driving ``scan_in[i]`` and sampling
+  ``scan_out[i]`` within the budgets above.
+
+To capture, the tester keeps ``scan_mode``, the resets and the functional
+clocks as in shift, applies the pattern's sample and APB inputs, drops
+``scan_en`` to 0 for exactly one ``scan_clk`` pulse and raises it again
+before the next rising edge. Every register and clock gate then takes its
+functional next state once, and the next shift unloads it. The functional
+inputs and outputs have the scan ports' budget in capture (the table above).
+
+ATPG must model:
+
+- the SRAM macros as memories or black boxes whose outputs are unknown, since
+  shift and capture clock them with whatever address and enables the chains
+  hold, and their contents are never loaded,
+- the read latch on each macro's ``dout0`` (``u_sram.read_data``), transparent
+  while ``clk0`` is low, between the macro and the read-capture registers,
+- the clock gates (sdlclkp) with their test enable on ``scan_en``, open in
+  shift and following the functional enable in capture,
+- the held resets: ``scan_mode`` blocks both asynchronous resets and holds the
+  synchronized resets inactive, so no reset pin can be tested and the
+  synchronizer flops shift and capture like any other register,
+- both clock muxes selecting ``scan_clk``, so the functional clock inputs are
+  untestable.
+
+Scan clock latency in release 1.2, from the ``scan_clk`` pin with the
+constraints' ``sky130_fd_sc_hd__buf_4`` driver and without derates, read in
+the capture mode's session of each corner on the routed layout of run 11
+(``reports/capture_capture_ss.rpt`` and ``_ff.rpt`` of
+``build/ranging_channel_eco2``):
+
+.. list-table:: Scan clock arrivals (ns)
+   :header-rows: 1
+
+   * - tree
+     - corner
+     - register mean
+     - registers
+   * - clk_core
+     - ss
+     - 5.553
+     - 4.261 to 5.735
+   * - pclk
+     - ss
+     - 5.581
+     - 5.555 to 5.605
+   * - clk_core
+     - ff
+     - 1.999
+     - 1.544 to 2.081
+   * - pclk
+     - ff
+     - 2.011
+     - 2.004 to 2.018
+
+In release 1.0 and 1.1 the pclk tree reached its registers about 2.5 ns (ss)
+and 0.9 ns (ff) before the clk_core tree in scan mode, and capture was not
+timed. The scan-mode arrivals of release 1.2 differ from the functional ones
+in the Clocks table, because ``scan_clk`` enters in the south and reaches the
+muxes through its own buffers.
 
 Shift writes the SRAM macros, so their contents are unknown after scan. The
 block clears the bins after the next core reset or ACQUIRE. In functional use
@@ -304,9 +375,9 @@ same block:
   eco_check CHECK=eco_liberty_report``, the Liberty arcs move by at most
   11.4 ps at ss, 5.0 ps at tt and 2.7 ps at ff. The largest change is the
   clock-to-output of ``scan_out[7]``, the end of the pclk chain, by 11.4 ps
-  at ss; every other arc moves by 4.1 ps or less. Its cause was not traced;
-  the wires rerouted next to the patch change the extracted coupling of their
-  neighbours.
+  at ss; every other arc moves by 4.1 ps or less. The ECO net ``eco1_net5``
+  runs on the next met2 track beside ``net6883``, which a ``buf_1`` drives on
+  that path, and adds 0.52 fF to it (Run 11 record).
 - Insertion delay, skew outside the groups and every group of the schedule
   are as in release 1.0 within 1 ps. The new register hangs on a leaf of the
   base tree (3.12 ns at ss, 1.20 ns at ff).
@@ -322,4 +393,35 @@ What changed for the top:
   chain 5, which now holds 851 flops, between ``u_acq_ctrl.lock_tol[1]`` and
   ``u_acq_ctrl.dwell_count[4]``. A tester's patterns for chain 5 need one more
   shift cycle.
+
+Release 1.2
+===========
+
+Release 1.2 times the capture mode and closes it as an ECO on the routed
+database of release 1.1. There is no functional change, and ``rtl/`` stays
+release 1.0's. The top sees the same block:
+
+- Ports, pin shapes, pin order, outline, the placement of every start cell
+  and the functional clock trees are those of release 1.1. Sign-off's frozen
+  check compares them with release 1.1's routed layout.
+- The LEF is byte for byte the LEF of release 1.1.
+- Port budgets, the functional constraints, clocks and the skew schedule are
+  unchanged. Against release 1.1, measured on the final layout of run 11 by
+  ``make eco2_check CHECK=eco_liberty_report``, the Liberty arcs move by at
+  most 10.5 ps at ss, 8.0 ps at tt and 4.8 ps at ff. The largest are the
+  clock-to-output arcs of ``apb_prdata[16]`` (+10.5 ps) and
+  ``apb_prdata[23]`` (-10.4 ps) at ss. The branch's wire moved, so the
+  extracted capacitance of 129 nets changed by more than 0.1 fF, the largest
+  neighbour by 2.8 fF. Which of them moves these arcs was not traced.
+
+What changed for the top:
+
+- The netlist, the SPEF and the GDS, with five cells added on ``scan_clk``'s
+  branch into the pclk clock mux: a ``clkbuf_16`` (``eco2_scan_branch``) by
+  the branch's buffer at the south end, and ``eco2_scan_delay0`` to ``3``
+  (two ``clkdlybuf4s50_1``, a ``clkdlybuf4s18_1`` and a ``clkbuf_1``) beside
+  ``u_apb_clock_mux.u_mux``.
+- The scan-mode arrival of the pclk tree, which is now that of the clk_core
+  tree (the table under Test), and the capture constraints, which are new.
+- The scan chains are those of release 1.1.
 

@@ -1,4 +1,71 @@
 =================
+Release notes 1.2
+=================
+
+Release 1.2 times the scan capture mode and closes what that timing found. In
+capture both clock muxes pass ``scan_clk``, and the pclk tree reached its
+registers 2.5 ns (ss) and 0.9 ns (ff) before the clk_core tree, so up to 238
+endpoints of the crossing from pclk into clk_core missed hold, by up to
+1.89 ns. Release
+1.2 delays ``scan_clk``'s branch into the pclk clock mux, as an ECO on the
+routed database of release 1.1 made by ``make eco2_final``. It is signed off
+with its own configuration, ``signoff/ranging_channel_eco2.toml``, which has
+all three modes and a frozen table against release 1.1. Run 11 built
+releases 1.0, 1.1 and 1.2 from a clean clone of commit d165bb0
+(the record of run 11).
+
+Changes
+=======
+
+- The ``capture`` mode (``constraints/capture.sdc``): ``scan_mode`` 1 and
+  ``scan_en`` 0, both trees timed from ``scan_clk`` with no exception between
+  them, the functional ports against the tester with a fifth of the scan
+  period on each side, and the resets held inactive.
+- Layout: a ``clkbuf_16`` at the start of the branch and four delay cells
+  beside the mux, 5 cells added, none removed, no start cell moved or
+  resized, 6 nets rerouted. The functional trees and the scan chains are
+  unchanged.
+- A capture check (``make capture_check``) shifts patterns through all eight
+  chains of the routed netlist, pulses one capture and compares every
+  captured bit with the synthesized netlist's next state.
+- The hand-off set adds the capture constraints at each corner. The
+  integration notes gain a Test section with the capture procedure, what ATPG
+  must model and the scan clock latencies.
+- No RTL, model, testbench or interface change.
+
+Figures
+=======
+
+From run 11. Timing, power and IR rest on the
+derated typical-only SRAM views and are estimates.
+
+- ``SIGNOFF PASS ranging_channel_eco2``, with capture timed at ss, tt and
+  ff, and ``SIGNOFF PASS`` from ``--release`` on the same layout
+  (31 checks passed). Every project check passed.
+- Capture hold +0.258 ns at ss, +0.143 at tt and +0.067 at ff. Between the
+  trees: +0.495 and +0.421 ns at ss, +0.069 and +0.067 ns at ff (pclk into
+  clk_core, clk_core into pclk).
+- Func and shift slacks as in release 1.1 within 2 ps. Hold buffers 0.53%
+  (480 cells, the new cells counted).
+- Every new net at most 37.9% of its slew and capacitance limits at ss on
+  sign-off's extraction, and the branch net that now ends at the buffer
+  72.4% (it was 96.8% in release 1.1).
+- Liberty arcs against release 1.1: at most 10.5 ps at ss, 8.0 at tt and
+  4.8 at ff.
+
+Open
+====
+
+- As in release 1.1: the three mutant survivors caught only by
+  ``make probe_check``, the derated typical-only SRAM timing, the component
+  chips compared with a vendor's listing only, the acquisition rule measured
+  at the nominal word only, and the bit-15 read patch larger than needed.
+- The capture hold margin between the trees is 67 ps at ff. The delay was set
+  from the measured window, which the OCV derates leave 0.14 ns wide at ff.
+- The capture check sets the macros' read words in both runs, which a tester
+  can't do, and checks no timing.
+
+=================
 Release notes 1.1
 =================
 

@@ -7,7 +7,7 @@ ss_100C_1v60 in the func mode, read at registers, since the SRAM read latches bo
 clocks are ideal. Every figure that rests on the derated SRAM views is an estimate. Run 5
 was stopped during DRC once run 6 was built. From run 7 on, the figures are read with
 sign-off's extraction, and run 7's are those of its last trial layout, which run 8 rebuilt
-exactly.
+exactly. Run 11's hold is that of the capture mode, which runs before it did not time.
 
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold      Overflow     DRC    Cell area    Record
@@ -22,6 +22,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 8      clean build, release 1.0        sign-off     +0.82     0         +0.136    0 (real)     0      373,115 um2  `run 8`_
 9      lock-lost ECO, release 1.1      sign-off     +0.82     0         +0.136    0 (real)     0      373,398 um2  `run 9`_
 10     post-route repair, 1.1 signed   sign-off     +0.82     0         +0.136    0 (real)     0      373,413 um2  `run 10`_
+11     capture timed, 1.2 signed       sign-off     +0.82     0         +0.067    0 (real)     0      373,472 um2  `run 11`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -32,6 +33,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 8: run8_release.rst
 .. _run 9: run9_eco1.rst
 .. _run 10: run10_eco1.rst
+.. _run 11: run11_eco2.rst
 
 Other records
 =============

@@ -29,3 +29,18 @@ ranging_channel_eco1,setup_slack_ns,0
 ranging_channel_eco1,synth_cells,29942
 ranging_channel_eco1,timed_endpoints,28053
 ranging_channel_eco1,wire_length_um,1.59708e+06
+ranging_channel_eco2,bench_correlate_cycles,2059
+ranging_channel_eco2,bench_dropped_samples,0
+ranging_channel_eco2,cell_area_um2,373472
+ranging_channel_eco2,core_area_um2,4.52972e+06
+ranging_channel_eco2,die_area_um2,4.62472e+06
+ranging_channel_eco2,excepted_endpoints,1438
+ranging_channel_eco2,exceptions,30
+ranging_channel_eco2,hold_slack_ns,0.067459
+ranging_channel_eco2,max_delays_ns,102
+ranging_channel_eco2,period_ns,12
+ranging_channel_eco2,power_mw,63.2226
+ranging_channel_eco2,setup_slack_ns,0
+ranging_channel_eco2,synth_cells,29942
+ranging_channel_eco2,timed_endpoints,41453
+ranging_channel_eco2,wire_length_um,1.59737e+06
