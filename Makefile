@@ -19,6 +19,14 @@ NETLIST := $(DESIGN_DIR)/synth.v
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
+# SPEED GRADE SETTINGS
+# The clk_core period, the skew schedule and the pin plan are settings of the shared flow. A speed
+# grade's make sets them (grade.mk); a release keeps these defaults and places its own pins.
+CLK_CORE_PERIOD_NS ?= 12.0
+SKEW_SCHEDULE ?= flow/skew_schedule.tcl
+PIN_PLAN ?=
+CAPTURE_BALANCE ?= 0
+
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SC_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -31,7 +39,7 @@ LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 export DESIGN_DIR NETLIST SDC_FUNC SDC_SHIFT VIEWS_DIR THREADS PLATFORM_DIR TECH_LEF SC_LEF \
-       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR
+       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE
 
 include tools/tools.mk
 
@@ -85,7 +93,7 @@ RTL_INCLUDES := $(if $(wildcard $(DESIGN_JSON)),$(call json_list,inc))
 
 synth_INPUTS := $(DESIGN_JSON) $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FUNC) $(LIB_SLOW) $(TECH_LEF) $(SC_LEF) \
                 $(foreach macro,$(SRAM_MACROS),$(VIEWS_DIR)/$(macro)_ss_flow.lib $(VIEWS_DIR)/$(macro).lef)
-synth_SETTINGS := $(SYNTH_VERSION) $(DONT_USE_CELLS)
+synth_SETTINGS := $(SYNTH_VERSION) $(DONT_USE_CELLS) $(CLK_CORE_PERIOD_NS)
 
 $(NETLIST): $(STAMP_DIR)/synth.sha
 	@mkdir -p $(LOG_DIR) $(DESIGN_DIR)/reports
@@ -202,6 +210,7 @@ include checks.mk
 include capture.mk
 include eco.mk
 include eco2.mk
+include grade.mk
 include bench.mk
 
 clean:

@@ -1,7 +1,7 @@
 .PHONY: lanes_check probe_check
 
 BENCH_TOP := ranging_channel_tb
-BENCH_PERIOD_NS := 12
+BENCH_PERIOD_NS := $(CLK_CORE_PERIOD_NS)
 
 # A run passes when the simulator exits 0, the testbench prints BENCH PASS and no BENCH FAIL.
 # $(call bench_verdict,LOG)

@@ -70,7 +70,7 @@ BENCH_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json, 
 
 overflow_check: $(SIM_MACRO_MODELS)
 	$(call run_check,overflow_check,BENCH PASS,$(call simulate,ranging_channel_tb,\
-	    $(RTL_FILES) $(BENCH_FILES),$(RTL_INCLUDES),$(SIM_LIBRARIES),+test=overflow +period_ns=12))
+	    $(RTL_FILES) $(BENCH_FILES),$(RTL_INCLUDES),$(SIM_LIBRARIES),+test=overflow +period_ns=$(BENCH_PERIOD_NS)))
 
 # REFERENCE MODEL
 # The unit tests of the model and the acquisition rule; model_long runs C4 over every start state.

@@ -101,7 +101,7 @@ $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(DESIGN_DIR)/6_final.odb
 HANDOFF_SCHEDULE = $(HANDOFF_DIR)/$(DESIGN)_skew_schedule.txt \
                    $(foreach corner,ss ff,$(HANDOFF_DIR)/$(DESIGN)_skew_check_$(corner).txt)
 
-$(HANDOFF_SCHEDULE) &: $(DESIGN_DIR)/6_final.odb $(HANDOFF_SPEFS) flow/skew_schedule.tcl scripts/check_skew.tcl
+$(HANDOFF_SCHEDULE) &: $(DESIGN_DIR)/6_final.odb $(HANDOFF_SPEFS) $(SKEW_SCHEDULE) scripts/check_skew.tcl
 	-@$(MAKE) --no-print-directory $(STAGE_GUARD) skew_check SKEW_CHECK_OUT=$(HANDOFF_DIR)
 	@for file in $(HANDOFF_SCHEDULE); do test -f $$file || { echo "no $$file"; exit 1; }; done
 

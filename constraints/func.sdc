@@ -1,7 +1,9 @@
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
 # CLOCKS
-create_clock -name clk_core -period 12.0 [get_ports clk_core]
+# clk_core runs at 12.0 ns, or at the speed grade's period, given as CLK_CORE_PERIOD_NS.
+set core_period [expr {[info exists ::env(CLK_CORE_PERIOD_NS)] ? $::env(CLK_CORE_PERIOD_NS) : 12.0}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name pclk -period 50.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.36 [get_clocks {clk_core pclk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk_core pclk}]
@@ -52,7 +54,7 @@ set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock pclk [get_ports presetn]
 # Both resets are asserted asynchronously and released through reset_sync. The bound keeps
 # the assertion inside one cycle of its domain, and a hold check has no meaning on these inputs.
-set_max_delay -ignore_clock_latency 12.0 -from [get_ports rst_core_n]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]
 set_max_delay -ignore_clock_latency 50.0 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
@@ -61,8 +63,8 @@ set_false_path -hold -from [get_ports presetn]
 # pclk and clk_core are asynchronous. Requests and acknowledges cross through two-flop
 # synchronizers and their data words are held until the handshake completes, so each
 # crossing is bounded to one clk_core period and is not checked for hold.
-set_max_delay -ignore_clock_latency 12.0 -from [get_clocks pclk] -to [get_clocks clk_core]
-set_max_delay -ignore_clock_latency 12.0 -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 

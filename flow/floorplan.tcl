@@ -273,7 +273,58 @@ set_io_pin_constraint -pin_names $north_pins \
     -region top:[expr {$north_right + 10}]-[expr {$core_right - 10}]
 set_io_pin_constraint -pin_names [get_ports scan_*] \
     -region bottom:[expr {$south_right + 10}]-[expr {$core_right - 10}]
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 15
+# A speed grade takes the pins of release 1.2 from its pin plan (PIN_PLAN), unchanged in shape,
+# layer and order, so that it drops into the same top.
+proc place_planned_pins {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set file [open $path]
+    set planned 0
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string match #* $line]} {
+            continue
+        }
+        set fields [split [regsub -all { +} [string trim $line] { }] { }]
+        switch -- [lindex $fields 0] {
+            units {
+                if {[lindex $fields 1] != [$block getDbUnitsPerMicron]} {
+                    error "$path: units [lindex $fields 1] differ from the database's"
+                }
+            }
+            pin {
+                lassign $fields - name layer_name x0 y0 x1 y1
+                set bterm [$block findBTerm $name]
+                set layer [$tech findLayer $layer_name]
+                if {$bterm eq "NULL" || $layer eq "NULL" || [llength $fields] != 7} {
+                    error "$path: unread line '$line'"
+                }
+                foreach bpin [$bterm getBPins] {
+                    odb::dbBPin_destroy $bpin
+                }
+                set bpin [odb::dbBPin_create $bterm]
+                odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+                $bpin setPlacementStatus PLACED
+                incr planned
+            }
+            default {
+                error "$path: unread line '$line'"
+            }
+        }
+    }
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "$path: port [$bterm getName] has no pin in the plan"
+        }
+    }
+    puts "Pins: $planned placed from $path"
+}
+
+if {[info exists ::env(PIN_PLAN)] && $::env(PIN_PLAN) ne ""} {
+    place_planned_pins $::env(PIN_PLAN)
+} else {
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance 15
+}
 
 # POWER GRID
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^(VPWR|VPB|vccd1)$} -power

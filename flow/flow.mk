@@ -1,26 +1,31 @@
 # SHARED SETTINGS
-FLOW_SETTINGS = flow/setup.tcl flow/skew_schedule.tcl $(NPC_PADDING)
+FLOW_SETTINGS = flow/setup.tcl $(SKEW_SCHEDULE) $(NPC_PADDING)
+FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE)
 
 # FLOORPLAN
-floorplan_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) flow/scan.tcl $(NETLIST) $(SDC_FUNC) $(VIEW_FILES)
+floorplan_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) flow/scan.tcl $(NETLIST) $(SDC_FUNC) $(VIEW_FILES) $(PIN_PLAN)
+floorplan_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call run_stage,floorplan)
 
 # PLACEMENT
 place_INPUTS = flow/place.tcl $(FLOW_SETTINGS) flow/scan.tcl $(DESIGN_DIR)/2_floorplan.odb $(SDC_FUNC) $(VIEW_FILES)
+place_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v &: $(STAMP_DIR)/place.sha
 	$(call run_stage,place)
 
 # CLOCK TREE
 cts_INPUTS = flow/cts.tcl flow/clock.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/3_place.odb $(SDC_FUNC) $(VIEW_FILES)
+cts_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.v &: $(STAMP_DIR)/cts.sha
 	$(call run_stage,cts)
 
 # ROUTING
 route_INPUTS = flow/route.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/4_cts.odb $(SDC_FUNC) $(VIEW_FILES)
+route_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.v &: $(STAMP_DIR)/route.sha
 	$(call run_stage,route)
@@ -45,12 +50,14 @@ picture: $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png
 
 # SKEW TRIM ON THE ROUTED TREE
 eco_INPUTS = flow/eco.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES)
+eco_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 	$(call run_stage,eco)
 
 # FINISH
 finish_INPUTS = flow/finish.tcl flow/stream_gds.py $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb $(SDC_FUNC) $(VIEW_FILES)
+finish_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.v &: $(STAMP_DIR)/finish.sha
 	$(call run_stage,finish)
@@ -63,7 +70,7 @@ SKEW_CHECK_SPEF ?= $(DESIGN_DIR)/handoff/$(DESIGN)_CORNER.spef
 SKEW_CHECK_OUT ?= $(DESIGN_DIR)/handoff
 
 skew_check: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) $(subst CORNER,ff,$(SKEW_CHECK_SPEF)) \
-            flow/skew_schedule.tcl scripts/check_skew.tcl
+            $(SKEW_SCHEDULE) scripts/check_skew.tcl
 	@mkdir -p $(SKEW_CHECK_OUT)
 	@failed=0; for corner in ss ff; do \
 	  SKEW_CORNER=$$corner SKEW_DB=$(SKEW_CHECK_DB) SKEW_SPEF=$(subst CORNER,$$corner,$(SKEW_CHECK_SPEF)) \

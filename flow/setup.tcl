@@ -53,7 +53,8 @@ set scan_sync_patterns {*sync* *_reset.stage*}   ;# two-flop synchronizers of da
 
 # Skew groups in order of clock arrival, latest first, as {name offset_ns {instance patterns}}.
 # Flops outside every group are at offset 0. Chains run from later to earlier groups only.
-set skew_schedule_file [file join [file dirname [info script]] skew_schedule.tcl]
+set skew_schedule_file [expr {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""
+    ? $::env(SKEW_SCHEDULE) : [file join [file dirname [info script]] skew_schedule.tcl]}]
 set scan_skew_groups {}
 
 # PLACEMENT

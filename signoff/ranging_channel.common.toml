@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"

@@ -13,3 +13,12 @@ layout = "build/ranging_channel"
 synth = "$layout/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -15,6 +15,15 @@ synth = "$layout/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

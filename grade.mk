@@ -1,0 +1,100 @@
+# SPEED GRADE 2.0
+# The 100 MHz grade is a new implementation of release 1.1's function, from RTL to GDS, in a folder
+# of its own. Its sources are the frozen sources with release 1.1's patches and then the grade's
+# own (grade/*.patch); its layout comes from the shared flow with the grade's period, skew schedule
+# and pin plan, and with the trees balanced in scan mode in the clock tree stage.
+GRADE := $(DESIGN)_100mhz
+GRADE_DIR := build/$(GRADE)
+GRADE_PERIOD_NS := 10.0
+GRADE_SOURCE_DIR := $(GRADE_DIR)/src
+GRADE_JSON := $(GRADE_DIR)/design.json
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_CONFIG := signoff/$(GRADE).toml
+GRADE_SCHEDULE := grade/skew_schedule.tcl
+GRADE_PINS := grade/pins.txt
+# GRADE_RTL=release synthesizes release 1.1's function unchanged at the grade's period: the trial
+# that the grade's patch answers.
+GRADE_RTL ?= grade
+
+.PHONY: grade_sources grade_synth grade_place grade_cts grade_route grade_finish grade_handoff signoff_grade \
+        grade_check grade_pins grade_pins_check grade_picture grade_paths
+
+ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
+
+# PATCHED SOURCES
+grade_sources_INPUTS := $(ECO_PATCHES) $(if $(filter grade,$(GRADE_RTL)),$(GRADE_PATCHES)) $(ECO_SOURCES) $(RELEASE_JSON)
+grade_sources_SETTINGS := $(GRADE_PERIOD_NS) $(GRADE_RTL)
+
+$(GRADE_JSON): $(STAMP_DIR)/grade_sources.sha
+	@rm -rf $(GRADE_SOURCE_DIR)
+	@mkdir -p $(GRADE_SOURCE_DIR)
+	cp -r rtl model tb tests $(GRADE_SOURCE_DIR)/
+	@for patch in $(ECO_PATCHES) $(if $(filter grade,$(GRADE_RTL)),$(GRADE_PATCHES)); do \
+	    echo "patch -p1 < $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SOURCE_DIR) < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; \
+	prefix = sys.argv[2] + "/"; \
+	design = json.load(open(sys.argv[1])); \
+	design["files"] = [prefix + path for path in design["files"]]; \
+	design["inc"] = [prefix + path for path in design["inc"]]; \
+	design["model"] = prefix + design["model"]; \
+	design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
+	design["bench"]["data"] = [prefix + path for path in design["bench"]["data"]]; \
+	clock = [clock for clock in design["clocks"] if clock["port"] == "clk_core"][0]; \
+	clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]); \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(GRADE_SOURCE_DIR) $@ $(GRADE_PERIOD_NS)
+
+grade_sources: $(GRADE_JSON)
+
+# THE GRADE'S FLOW
+# A make of the grade's folder with the grade's settings. The shared views are built by this make
+# alone and never remade by the grade's.
+GRADE_GUARD := $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(GRADE_JSON),-o $(file))
+GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check
+GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_GUARD) DESIGN_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_JSON) \
+             CLK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SKEW_SCHEDULE=$(GRADE_SCHEDULE) PIN_PLAN=$(GRADE_PINS) \
+             CAPTURE_BALANCE=1 SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_RUN=build/signoff/$(GRADE) \
+             HANDOFF_MODES="func shift capture" STAGE_GUARD="$(GRADE_GUARD)" PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
+
+grade_synth: $(GRADE_JSON) views
+	@$(GRADE_MAKE) synth
+
+grade_place: $(GRADE_JSON) views
+	@$(GRADE_MAKE) place
+
+grade_cts: $(GRADE_JSON) views
+	@$(GRADE_MAKE) cts
+
+grade_route: $(GRADE_JSON) views
+	@$(GRADE_MAKE) route
+
+grade_finish: $(GRADE_JSON) views
+	@$(GRADE_MAKE) finish
+
+grade_handoff: grade_finish
+	@$(GRADE_MAKE) handoff_views
+
+signoff_grade: grade_finish
+	@rm -f $(GRADE_DIR)/signoff_result.txt
+	@$(GRADE_MAKE) handoff_views $(GRADE_DIR)/power_sources.toml
+	@$(GRADE_MAKE) signoff_checks
+
+# One target in the grade's folder: make grade_check CHECK=skew_check
+grade_check: $(GRADE_JSON) views
+	@$(GRADE_MAKE) $(CHECK)
+
+endif
+
+# PIN PLAN
+# grade/pins.txt is generated from release 1.2's final DEF by scripts/pin_plan.py. make grade_pins
+# writes it again; make grade_pins_check compares it with a fresh copy.
+GRADE_PINS_START ?= build/$(DESIGN)_eco2/6_final.def
+
+grade_pins: $(GRADE_PINS_START) scripts/pin_plan.py
+	python3 scripts/pin_plan.py $(GRADE_PINS_START) $(GRADE_PINS)
+
+grade_pins_check: $(GRADE_PINS_START) scripts/pin_plan.py
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/pin_plan.py $(GRADE_PINS_START) $(LOG_DIR)/pins_from_start.txt
+	@diff -q $(GRADE_PINS) $(LOG_DIR)/pins_from_start.txt && echo "PIN PLAN PASS: $(GRADE_PINS) equals the plan of $(GRADE_PINS_START)"

@@ -1,0 +1,77 @@
+include = [
+    "signoff/ranging_channel_100mhz.limits.toml",
+    "signoff/ranging_channel.power.toml",
+    "signoff/ranging_channel.common.toml",
+]
+design = "build/ranging_channel_100mhz/design.json"
+patience = 3
+
+[vars]
+layout = "build/ranging_channel_100mhz"
+pins_from = "build/ranging_channel_eco2"
+
+[files]
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# MODES
+# The functional constraints take the grade's clk_core period.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CLK_CORE_PERIOD_NS = "10.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Each clock_mux output carries scan_clk under a name of its own in capture, as in shift.
+[[timing.clock]]
+name = "capture_core"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = "capture_apb"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+# The tester drives and strobes the functional ports in capture with the scan ports' budget, a
+# fifth of the scan period on each side.
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "code_*"
+modes = ["capture"]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# DROP-IN
+# The grade keeps release 1.2's ports, pin shapes, layers, pin order and outline. Its cells and
+# its tree are its own.
+[frozen]
+start = "$pins_from/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """A new implementation of release 1.1's function at 10.0 ns, placed and routed afresh, that \
+drops into the top of release 1.2: only the ports, pins, pin order and outline are held."""
