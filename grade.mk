@@ -17,7 +17,7 @@ GRADE_PINS := grade/pins.txt
 GRADE_RTL ?= grade
 
 .PHONY: grade_sources grade_synth grade_place grade_cts grade_route grade_finish grade_handoff signoff_grade \
-        grade_check grade_pins grade_pins_check grade_picture grade_paths
+        grade_check grade_pins grade_pins_check grade_picture path_classes
 
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
 
@@ -98,3 +98,22 @@ grade_pins_check: $(GRADE_PINS_START) scripts/pin_plan.py
 	@mkdir -p $(LOG_DIR)
 	python3 scripts/pin_plan.py $(GRADE_PINS_START) $(LOG_DIR)/pins_from_start.txt
 	@diff -q $(GRADE_PINS) $(LOG_DIR)/pins_from_start.txt && echo "PIN PLAN PASS: $(GRADE_PINS) equals the plan of $(GRADE_PINS_START)"
+
+# PATHS BY CLASS
+# Setup paths at ss of each mode by class, on the placed database with the skew schedule as ideal
+# offsets (or on a routed one with PATH_CLASSES_SPEF=...CORNER.spef): make path_classes, or
+# make grade_check CHECK=path_classes for the grade.
+PATH_CLASSES_DB ?= $(DESIGN_DIR)/3_place.odb
+PATH_CLASSES_SPEF ?=
+PATH_CLASSES_MODES ?= func shift capture
+PATH_CLASSES_TAG ?= $(basename $(notdir $(PATH_CLASSES_DB)))
+
+path_classes: $(PATH_CLASSES_DB) scripts/report_path_classes.tcl
+	@mkdir -p $(DESIGN_DIR)/reports $(LOG_DIR)
+	@failed=0; for mode in $(PATH_CLASSES_MODES); do \
+	  PATHS_DB=$(PATH_CLASSES_DB) PATHS_MODE=$$mode $(if $(PATH_CLASSES_SPEF),PATHS_SPEF=$(subst CORNER,ss,$(PATH_CLASSES_SPEF))) \
+	  PATHS_REPORT=$(DESIGN_DIR)/reports/path_classes_$(PATH_CLASSES_TAG)_$$mode.txt \
+	    $(PNR) $(PNR_FLAGS) scripts/report_path_classes.tcl > $(LOG_DIR)/path_classes_$$mode.log 2>&1 || failed=1; \
+	  grep -h 'FAIL' $(LOG_DIR)/path_classes_$$mode.log; \
+	  sed -n '4,18p' $(DESIGN_DIR)/reports/path_classes_$(PATH_CLASSES_TAG)_$$mode.txt; \
+	done; exit $$failed
