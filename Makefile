@@ -26,6 +26,7 @@ CLK_CORE_PERIOD_NS ?= 12.0
 SKEW_SCHEDULE ?= flow/skew_schedule.tcl
 PIN_PLAN ?=
 CAPTURE_BALANCE ?= 0
+EARLY_GROUPS ?=
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -39,7 +40,7 @@ LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 export DESIGN_DIR NETLIST SDC_FUNC SDC_SHIFT VIEWS_DIR THREADS PLATFORM_DIR TECH_LEF SC_LEF \
-       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE
+       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS
 
 include tools/tools.mk
 
@@ -144,8 +145,9 @@ equivalence: $(EQ_DIR)/$(EQ_STAGE).pass
 include handoff.mk
 
 # SIGN-OFF
-# make signoff rebuilds release 1.0 and its ECOs of releases 1.1 and 1.2, and runs each sign-off
-# configuration and the project checks on each layout. With -j 2 two sign-off runs go side by side.
+# make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2 and the 100 MHz grade of
+# release 2.0, and runs each sign-off configuration and the project checks on each layout. With
+# -j 2 two sign-off runs go side by side.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -178,15 +180,17 @@ signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
 	@rm -f $(SIGNOFF_RESULT)
 	@$(MAKE) --no-print-directory signoff_checks
 
-signoff: signoff_release signoff_eco1 signoff_eco2
-	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt
-	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt
+signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade
+	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt $(GRADE_DIR)/signoff_result.txt
+	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt \
+	    $(GRADE_DIR)/signoff_result.txt
 
 # CI
 # Checks of the sources of release 1.0 and of the patched sources of release 1.1, which release 1.2
 # shares (its lock and design checks run too), the flow through global placement, equivalence of
 # its netlist, the early sign-off on the placed design, the floorplan and scan targets, and the scan
-# shift and capture checks on the placed netlist.
+# shift and capture checks on the placed netlist. For the 100 MHz grade: its lock, design and bench
+# checks, and its flow through global placement with equivalence and the early sign-off.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -204,6 +208,11 @@ ci:
 	$(MAKE) scan_check SCAN_STAGE=3_place
 	$(MAKE) capture_check CAPTURE_STAGE=3_place CAPTURE_PATTERNS=2
 	$(MAKE) xcheck XCHECK_STAGE=3_place
+	$(MAKE) grade_sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_grade_sources
+	$(MAKE) grade_place
+	$(MAKE) grade_check CHECK=equivalence EQ_STAGE=3_place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/3_place.def --out build/signoff/ci_grade_early
 
 # PROJECT CHECKS
 include checks.mk

@@ -12,6 +12,9 @@ GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_SCHEDULE := grade/skew_schedule.tcl
 GRADE_PINS := grade/pins.txt
+# The write-launch registers stay on the base tree, since the grade's schedule holds them at the
+# base; the macros and the NCO keep their early branch.
+GRADE_EARLY_GROUPS := MACRO NCO
 # GRADE_RTL=release synthesizes release 1.1's function unchanged at the grade's period: the trial
 # that the grade's patch answers.
 GRADE_RTL ?= grade
@@ -54,7 +57,7 @@ GRADE_GUARD := $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(GRADE_JSON),-o $(fi
 GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_GUARD) DESIGN_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_JSON) \
              CLK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SKEW_SCHEDULE=$(GRADE_SCHEDULE) PIN_PLAN=$(GRADE_PINS) \
-             CAPTURE_BALANCE=1 SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_RUN=build/signoff/$(GRADE) \
+             CAPTURE_BALANCE=1 EARLY_GROUPS="$(GRADE_EARLY_GROUPS)" SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_RUN=build/signoff/$(GRADE) \
              HANDOFF_MODES="func shift capture" STAGE_GUARD="$(GRADE_GUARD)" PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
 
 grade_synth: $(GRADE_JSON) views
@@ -75,7 +78,8 @@ grade_finish: $(GRADE_JSON) views
 grade_handoff: grade_finish
 	@$(GRADE_MAKE) handoff_views
 
-signoff_grade: grade_finish
+# Release 1.2's final layout comes first, since the frozen check compares the pins with it.
+signoff_grade: grade_finish $(ECO2_DIR)/6_final.def
 	@rm -f $(GRADE_DIR)/signoff_result.txt
 	@$(GRADE_MAKE) handoff_views $(GRADE_DIR)/power_sources.toml
 	@$(GRADE_MAKE) signoff_checks

@@ -61,7 +61,11 @@ proc clock_sinks {net} {
         }
         set inst [$iterm getInst]
         if {[is_tree_cell $inst]} {
-            lappend sinks {*}[clock_sinks [[output_of $inst] getNet]]
+            # An antenna load that the router's repair hangs on a clock net drives nothing.
+            set output [output_of $inst]
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend sinks {*}[clock_sinks [$output getNet]]
+            }
         } elseif {[regexp {dlclkp} [[$inst getMaster] getName]]} {
             lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
         } else {

@@ -11,54 +11,9 @@ set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 # Placement estimates read the routed clock trunks 0.1 to 0.2 ns slower than extraction does, so
 # the delay cells of the schedule are trimmed again on the routed tree, in rounds with a fresh
 # extraction each, since a new delay cell has no wire until its net is routed and extracted. The
-# open extractor with sign-off's settings reads the layout, so that the trim aims at the
-# latencies that sign-off and the skew check measure.
-set flow_dir [file dirname [info script]]
-proc read_parasitics {name} {
-    global flow_dir
-    set def $::env(DESIGN_DIR)/$name.def
-    write_def $def
-    foreach corner {ss ff} {
-        set spef $::env(DESIGN_DIR)/${name}_$corner.spef
-        exec env EXTRACT_CORNER=$corner EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
-            openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir extract.tcl] \
-            > $::env(DESIGN_DIR)/logs/${name}_$corner.log 2>@1
-        read_spef -corner $corner $spef
-    }
-}
-
-# ECO ROUTE
-# Cells outside the change are locked, so that only new and resized cells move, and every net on
-# a pin of a changed cell is routed again.
-proc eco_route {changed} {
-    global block reports
-    set kept {}
-    foreach inst [$block getInsts] {
-        if {[$inst getName] ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend kept $inst
-        }
-    }
-    global_route -start_incremental
-    detailed_placement
-    foreach inst $kept {
-        $inst setPlacementStatus PLACED
-    }
-    foreach name $changed {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $reports/5_eco_drc.rpt -verbose 1
-}
+# open extractor with sign-off's settings reads the layout (read_parasitics), so that the trim
+# aims at the latencies that sign-off and the skew check measure.
+source [file join [file dirname [info script]] routed.tcl]
 
 # SCHEDULE CLUSTERS
 # A cluster is a tap of the early branch, a late clock gate, or a leaf of the base tree whose

@@ -1,6 +1,6 @@
 # SHARED SETTINGS
 FLOW_SETTINGS = flow/setup.tcl $(SKEW_SCHEDULE) $(NPC_PADDING)
-FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE)
+FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS)
 
 # FLOORPLAN
 floorplan_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) flow/scan.tcl $(NETLIST) $(SDC_FUNC) $(VIEW_FILES) $(PIN_PLAN)
@@ -17,11 +17,15 @@ $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v &: $
 	$(call run_stage,place)
 
 # CLOCK TREE
-cts_INPUTS = flow/cts.tcl flow/clock.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/3_place.odb $(SDC_FUNC) $(VIEW_FILES)
+cts_INPUTS = flow/cts.tcl flow/clock.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/3_place.odb $(SDC_FUNC) $(VIEW_FILES) \
+             $(if $(filter 1,$(CAPTURE_BALANCE)),flow/capture_balance.tcl scripts/handoff_clock.tcl $(SDC_CAPTURE))
 cts_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.v &: $(STAMP_DIR)/cts.sha
 	$(call run_stage,cts)
+	$(if $(filter 1,$(CAPTURE_BALANCE)),$(call run_stage,capture_balance))
+	$(if $(filter 1,$(CAPTURE_BALANCE)),@CAPTURE_BALANCE_CORNER=ss $(PNR) $(PNR_FLAGS) flow/capture_balance.tcl \
+	    > $(LOG_DIR)/capture_balance_ss.log 2>&1 || { tail -n 40 $(LOG_DIR)/capture_balance_ss.log; exit 1; })
 
 # ROUTING
 route_INPUTS = flow/route.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/4_cts.odb $(SDC_FUNC) $(VIEW_FILES)
@@ -49,14 +53,29 @@ $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png: $(DESIGN_DIR)/$(PICTURE_STAGE).def f
 picture: $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png
 
 # SKEW TRIM ON THE ROUTED TREE
-eco_INPUTS = flow/eco.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES)
+eco_INPUTS = flow/eco.tcl flow/routed.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES)
 eco_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 	$(call run_stage,eco)
 
+# CAPTURE HOLD
+# Where the trees are balanced in scan mode, the crossing paths that still miss hold in capture on
+# the routed layout get hold buffers, at ff and then at tt, each corner a session.
+capture_hold_INPUTS = flow/capture_hold.tcl flow/routed.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb \
+                      $(SDC_CAPTURE) $(VIEW_FILES)
+
+$(DESIGN_DIR)/5_capture.odb $(DESIGN_DIR)/5_capture.v &: $(STAMP_DIR)/capture_hold.sha
+	@for corner in ff tt; do \
+	  echo "capture_hold $$corner: $(LOG_DIR)/capture_hold_$$corner.log"; \
+	  CAPTURE_HOLD_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/capture_hold.tcl > $(LOG_DIR)/capture_hold_$$corner.log 2>&1 \
+	    || { tail -n 40 $(LOG_DIR)/capture_hold_$$corner.log; exit 1; }; \
+	done
+
 # FINISH
-finish_INPUTS = flow/finish.tcl flow/stream_gds.py $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb $(SDC_FUNC) $(VIEW_FILES)
+FINISH_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_capture,5_eco)
+export FINISH_DB
+finish_INPUTS = flow/finish.tcl flow/stream_gds.py $(FLOW_SETTINGS) $(DESIGN_DIR)/$(FINISH_DB).odb $(SDC_FUNC) $(VIEW_FILES)
 finish_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.v &: $(STAMP_DIR)/finish.sha

@@ -160,7 +160,9 @@ set macro_clock_slew 0.12          ;# ns at the slow corner on the macro clock p
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_reach 1500.0             ;# um of early trunk for each driver
 set tap_cell sky130_fd_sc_hd__clkbuf_16
-set early_groups {MACRO WRITE NCO} ;# groups that hang on the early branch
+# Groups that hang on the early branch. A speed grade whose schedule puts a group at the base may
+# leave it on the base tree (EARLY_GROUPS).
+set early_groups [expr {[info exists ::env(EARLY_GROUPS)] && $::env(EARLY_GROUPS) ne "" ? $::env(EARLY_GROUPS) : {MACRO WRITE NCO}}]
 set tap_fanout {MACRO 12 WRITE 6 NCO 12}   ;# pins for each driver of the early branch
 set delay_threshold 0.06           ;# ns early before a delay cell is added
 set delay_cells {
@@ -205,7 +207,7 @@ set antenna_margin 30              ;# percent below the antenna ratio limits
 # FINISH
 # Filler cells only, since decap cells put in after routing can break spacing to the wires.
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-set finish_input 5_eco.odb
+set finish_input [expr {[info exists ::env(FINISH_DB)] && $::env(FINISH_DB) ne "" ? "$::env(FINISH_DB).odb" : "5_eco.odb"}]
 set kit_dir [file normalize [file join [file dirname $::env(LIB_SLOW)] .. .. ..]]
 set cell_gds [file join $kit_dir libs.ref sky130_fd_sc_hd gds sky130_fd_sc_hd.gds]
 set sram_gds_dir [file join $kit_dir libs.ref sky130_sram_macros gds]

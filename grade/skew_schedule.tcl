@@ -1,48 +1,52 @@
-# Planned clk_core latencies in ns at the register, latch and macro clock pins, at the slow (ss)
-# and fast (ff) corners, as extracted from the routed tree. They are the tree's own delays,
-# without the OCV derates of the constraints. Every clk_core sink outside the groups belongs to the
-# base. The fast column is the first routed reading, since the delay cells, the early trunks and
-# the tree do not scale alike between the corners.
+# Planned clk_core latencies of the 100 MHz grade in ns at the register, latch and macro clock pins,
+# at the slow (ss) and fast (ff) corners, as extracted from the routed tree, without the OCV
+# derates of the constraints. Every clk_core sink outside the groups belongs to the base.
+#
+# At 10.0 ns the release's offsets were read again on the routed trial of release 1.1's function
+# (the speed grade record, paths by class at 10.0 ns). The read latches left 2.4 ns of slack into
+# the bank capture registers with the macros 0.61 ns early and the capture registers 0.42 ns late,
+# while the fold into din0 had 0.17 ns and paid the whole macro advance. Every offset therefore
+# returns to the base: the groups stay, so that their branches are built and checked as before,
+# with latencies equal to the base's.
 
-base -ss 2.86 -ff 1.09 -reason {
+base -ss 3.20 -ff 1.20 -reason {
     The tree behind the clock mux at the clk_core pin, with a clock gate in front of most
-    registers.
+    registers. The routed trial reached its base registers at 3.00 to 3.46 ns (ss) and 1.13 to
+    1.30 ns (ff), above the release's 2.86 ns, so the plan takes the middle of that reading.
 }
 
-group MACRO -ss 2.26 -ff 0.86 -cells {
+group MACRO -ss 3.20 -ff 1.20 -cells {
     *u_sram.u_macro
     *u_sram.read_data*
 } -reason {
-    Read data comes after the falling edge of clk0, so an early macro clock gives each read more
-    time. The advance is 0.6 ns rather than 1.0 ns. The trunk to bin 5, 2.8 mm from the clock pin,
-    arrives only about that far ahead of the tree, and the read data latches borrow 1.1 to 1.3 ns
-    of their 5.5 ns open phase, so the read keeps time in hand. The latches share the clock net of
-    their macro.
+    No advance. The read data latches borrow into their open phase, and the latch-to-capture paths
+    kept 2.4 ns at ss with the release's 0.61 ns advance; without it they keep about 1.4 ns with
+    the capture registers at the base. Every path into din0, addr0, csb0 and web0 gains the
+    advance, and the fold into din0 had the least slack of the macro paths. The macros stay on
+    their own early branch, whose taps carry the delay up to the base.
 }
 
-group WRITE -ss 2.56 -ff 0.97 -cells {
+group WRITE -ss 3.20 -ff 1.20 -cells {
     *u_sram.macro_select_n*
     *u_sram.macro_write_n*
     *u_sram.macro_address*
 } -reason {
-    Launches csb0, web0 and addr0 early, to return half of the input setup time that the early
-    macro clock takes. Each bank's write_zero select stays at the base, since sign-off counts
-    it among the registers on port paths, which must lie within 0.5 ns of the mean arrival. The profile's write_data register stays at the base, since it shares the
-    drain pipeline's clock gate with the other drain registers and its path into din0 keeps over
-    8 ns of slack.
+    At the base with the macros. The early launch returned input setup time that an early macro
+    clock took, which no longer arises. The last register of scan chain 6 is a macro_write_n, and
+    sign-off counts it among the port registers, which must lie within 0.5 ns of the mean arrival;
+    the release's 0.3 ns advance put it 0.72 ns ahead at ss on the trial.
 }
 
-group CAPTURE -ss 3.06 -ff 1.15 -cells {
+group CAPTURE -ss 3.20 -ff 1.20 -cells {
     *u_bin_bank.capture_data*
     u_profile_accum.g_macro*.capture_data*
 } -reason {
-    More time for the read data through the latches, while the fold adder into din0 and the
-    profile sum still have a full cycle. The delay is 0.2 ns rather than 0.3 ns, because the
-    branches behind the clock gates already reach 3.3 ns and every sink must stay under the
-    3.5 ns insertion limit after routing.
+    At the base. The read data reaches these registers with over a nanosecond to spare without a
+    late clock, and their paths through the fold adder into din0 and into the broadcast register
+    gain the time that a late clock took from them.
 }
 
-group NCO -ss 2.90 -ff 1.10 -cells {
+group NCO -ss 3.20 -ff 1.20 -cells {
     u_code_nco.phase*
     u_code_nco.g_component*.count*
 } -reason {
@@ -50,7 +54,7 @@ group NCO -ss 2.90 -ff 1.10 -cells {
     so the loop is held to the base.
 }
 
-group LANE -ss 3.06 -ff 1.17 -cells {
+group LANE -ss 3.20 -ff 1.20 -cells {
     u_corr_sequencer.broadcast_copy*
     u_corr_sequencer.code_taps*
     u_corr_sequencer.lane_first*
@@ -58,5 +62,6 @@ group LANE -ss 3.06 -ff 1.17 -cells {
     g_lane*.u_corr_lane.accumulator*
 } -reason {
     Keeps the broadcast register, its fan-out to every lane and the 40-bit accumulate loops in
-    one group, as late as the bank capture that feeds the broadcast register.
+    one group, at the base with the bank capture that feeds the broadcast register. Skew cannot
+    help the accumulate loop, which lies inside the group.
 }

@@ -199,7 +199,7 @@ proc report {} {
     } else {
         puts $file "# parasitics [file tail $spef], propagated clocks."
     }
-    puts $file "# clk_core period [get_property [get_clocks clk_core] period] ns where defined; endpoints with setup slack up to $limit ns are classed."
+    puts $file "# clocks [join [lmap clock [all_clocks] {format "%s %.1f ns" [get_name $clock] [get_property $clock period]}] {, }]; endpoints with setup slack up to $limit ns are classed."
     puts $file [format "worst setup slack %.3f ns, total negative slack %.2f ns" [worst_slack -max] [total_negative_slack -max]]
     puts $file ""
     puts $file [format "%-13s %7s %7s %8s  %s" class failing "< $limit" worst "worst path"]
