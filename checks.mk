@@ -73,9 +73,10 @@ overflow_check: $(SIM_MACRO_MODELS)
 	    $(RTL_FILES) $(BENCH_FILES),$(RTL_INCLUDES),$(SIM_LIBRARIES),+test=overflow +period_ns=$(BENCH_PERIOD_NS)))
 
 # REFERENCE MODEL
-# The unit tests of the model and the acquisition rule; model_long runs C4 over every start state.
+# The unit tests of the model and of the acquisition rule at the nominal and the 100 MHz words;
+# model_long runs C4 over every start state.
 model_check:
-	cd model && python3 -m unittest test_ranging_model
+	cd model && python3 -m unittest test_ranging_model test_speed_grade
 
 model_long:
 	cd model && LONG_RUNS=1 python3 -m unittest test_ranging_model.NominalWordTest

@@ -31,10 +31,12 @@ group WRITE -ss 3.20 -ff 1.20 -cells {
     *u_sram.macro_write_n*
     *u_sram.macro_address*
 } -reason {
-    At the base with the macros. The early launch returned input setup time that an early macro
-    clock took, which no longer arises. The last register of scan chain 6 is a macro_write_n, and
-    sign-off counts it among the port registers, which must lie within 0.5 ns of the mean arrival;
-    the release's 0.3 ns advance put it 0.72 ns ahead at ss on the trial.
+    At the base with the macros, and left on the base tree rather than the early branch, whose
+    taps could not carry the 0.9 ns of delay that the base needs behind the trunk. The early
+    launch returned input setup time that an early macro clock took, which no longer arises. The
+    last register of scan chain 6 is a macro_write_n, and sign-off counts it among the port
+    registers, which must lie within 0.5 ns of the mean arrival; the release's 0.3 ns advance put
+    it 0.72 ns ahead at ss on the trial.
 }
 
 group CAPTURE -ss 3.20 -ff 1.20 -cells {

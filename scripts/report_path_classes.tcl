@@ -106,7 +106,7 @@ proc apply_schedule {} {
     foreach pin [get_pins -hierarchical */CLK] {
         lappend pins $pin
     }
-    foreach pin [get_pins -hierarchical */GATE] {
+    foreach pin [get_pins -hierarchical */GATE_N] {
         lappend pins $pin
     }
     foreach pin [get_pins -hierarchical */clk0] {
