@@ -12,9 +12,11 @@ GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
 GRADE_CONFIG := signoff/$(GRADE).toml
 GRADE_SCHEDULE := grade/skew_schedule.tcl
 GRADE_PINS := grade/pins.txt
-# The write-launch registers stay on the base tree, since the grade's schedule holds them at the
-# base; the macros and the NCO keep their early branch.
+# The grade's schedule has no WRITE group; the macros and the NCO keep their early branch.
 GRADE_EARLY_GROUPS := MACRO NCO
+# The routed trim of the grade resizes and chains hundreds of base leaves, and a 0.25 ns edge at ss
+# left 83 clock pins over sign-off's 150 ps at tt on the trial; 0.22 ns keeps them under it.
+GRADE_CLOCK_SLEW := 0.22
 # GRADE_RTL=release synthesizes release 1.1's function unchanged at the grade's period: the trial
 # that the grade's patch answers.
 GRADE_RTL ?= grade
@@ -57,7 +59,8 @@ GRADE_GUARD := $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(GRADE_JSON),-o $(fi
 GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_GUARD) DESIGN_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_JSON) \
              CLK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SKEW_SCHEDULE=$(GRADE_SCHEDULE) PIN_PLAN=$(GRADE_PINS) \
-             CAPTURE_BALANCE=1 EARLY_GROUPS="$(GRADE_EARLY_GROUPS)" SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_RUN=build/signoff/$(GRADE) \
+             CAPTURE_BALANCE=1 EARLY_GROUPS="$(GRADE_EARLY_GROUPS)" \
+             CLOCK_SLEW_TARGET=$(GRADE_CLOCK_SLEW) SIGNOFF_CONFIG=$(GRADE_CONFIG) SIGNOFF_RUN=build/signoff/$(GRADE) \
              HANDOFF_MODES="func shift capture" STAGE_GUARD="$(GRADE_GUARD)" PROJECT_CHECKS="$(GRADE_PROJECT_CHECKS)"
 
 grade_synth: $(GRADE_JSON) views

@@ -1,6 +1,6 @@
 # SHARED SETTINGS
 FLOW_SETTINGS = flow/setup.tcl $(SKEW_SCHEDULE) $(NPC_PADDING)
-FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS)
+FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS) $(CLOCK_SLEW_TARGET)
 
 # FLOORPLAN
 floorplan_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) flow/scan.tcl $(NETLIST) $(SDC_FUNC) $(VIEW_FILES) $(PIN_PLAN)
@@ -59,21 +59,23 @@ eco_SETTINGS = $(FLOW_SWITCHES)
 $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 	$(call run_stage,eco)
 
-# CAPTURE HOLD
-# Where the trees are balanced in scan mode, the crossing paths that still miss hold in capture on
-# the routed layout get hold buffers, at ff and then at tt, each corner a session.
-capture_hold_INPUTS = flow/capture_hold.tcl flow/routed.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb \
-                      $(SDC_CAPTURE) $(VIEW_FILES)
+# CLOSURE
+# Where the trees are balanced in scan mode (the grade), the last misses are repaired on the routed
+# layout with sign-off's extraction: slew at ss in func, then capture hold at ff, tt and ss, each
+# corner a session.
+closure_INPUTS = flow/closure.tcl flow/routed.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb \
+                 $(SDC_FUNC) $(SDC_CAPTURE) $(VIEW_FILES)
+closure_SETTINGS = $(FLOW_SWITCHES)
 
-$(DESIGN_DIR)/5_capture.odb $(DESIGN_DIR)/5_capture.v &: $(STAMP_DIR)/capture_hold.sha
-	@for corner in ff tt; do \
-	  echo "capture_hold $$corner: $(LOG_DIR)/capture_hold_$$corner.log"; \
-	  CAPTURE_HOLD_CORNER=$$corner $(PNR) $(PNR_FLAGS) flow/capture_hold.tcl > $(LOG_DIR)/capture_hold_$$corner.log 2>&1 \
-	    || { tail -n 40 $(LOG_DIR)/capture_hold_$$corner.log; exit 1; }; \
+$(DESIGN_DIR)/5_closure.odb $(DESIGN_DIR)/5_closure.v &: $(STAMP_DIR)/closure.sha
+	@for step in slew capture_ff capture_tt capture_ss; do \
+	  echo "closure $$step: $(LOG_DIR)/closure_$$step.log"; \
+	  CLOSURE_STEP=$$step $(PNR) $(PNR_FLAGS) flow/closure.tcl > $(LOG_DIR)/closure_$$step.log 2>&1 \
+	    || { tail -n 40 $(LOG_DIR)/closure_$$step.log; exit 1; }; \
 	done
 
 # FINISH
-FINISH_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_capture,5_eco)
+FINISH_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_closure,5_eco)
 export FINISH_DB
 finish_INPUTS = flow/finish.tcl flow/stream_gds.py $(FLOW_SETTINGS) $(DESIGN_DIR)/$(FINISH_DB).odb $(SDC_FUNC) $(VIEW_FILES)
 finish_SETTINGS = $(FLOW_SWITCHES)

@@ -155,7 +155,9 @@ set clock_tree_cells {
     sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set clock_mux_cell sky130_fd_sc_hd__mux2_8   ;# drives the wire from the clk_core pin to the tree
-set clock_slew_target 0.25         ;# ns at the slow corner, under 0.15 at the typical one
+# ns at the slow corner, under 0.15 at the typical one; a grade whose trim resizes many leaves may
+# ask for a sharper edge (CLOCK_SLEW_TARGET)
+set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne "" ? $::env(CLOCK_SLEW_TARGET) : 0.25}]
 set macro_clock_slew 0.12          ;# ns at the slow corner on the macro clock pins
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_reach 1500.0             ;# um of early trunk for each driver

@@ -6,16 +6,23 @@
 # (the speed grade record, paths by class at 10.0 ns). The read latches left 2.4 ns of slack into
 # the bank capture registers with the macros 0.61 ns early and the capture registers 0.42 ns late,
 # while the fold into din0 had 0.17 ns and paid the whole macro advance. Every offset therefore
-# returns to the base: the groups stay, so that their branches are built and checked as before,
-# with latencies equal to the base's.
+# returns to the base. The groups that have branches of their own stay, so that those branches are
+# built and checked as before, with latencies equal to the base's. The release's WRITE group, whose
+# early launch returned the input setup time that an early macro clock took, is dropped: its
+# registers are base registers again, on leaves that the routed trim reaches. On the trial its
+# registers stayed 0.43 ns ahead on untrimmed leaves, and the last register of scan chain 6, a
+# macro_write_n that sign-off counts among the port registers, must lie within 0.5 ns of the mean
+# arrival.
 
-base -ss 3.20 -ff 1.20 -reason {
+base -ss 3.00 -ff 1.13 -reason {
     The tree behind the clock mux at the clk_core pin, with a clock gate in front of most
-    registers. The routed trial reached its base registers at 3.00 to 3.46 ns (ss) and 1.13 to
-    1.30 ns (ff), above the release's 2.86 ns, so the plan takes the middle of that reading.
+    registers. On the routed trial, before the trim, the base registers came at 2.62 to 3.09 ns
+    (ss) and the gated branches at 2.95 to 3.22 ns; a base of 3.20 ns made the trim delay some
+    560 leaves. The plan takes 3.00 ns, near the gated branches, so that fewer leaves are trimmed
+    and the edges stay sharp.
 }
 
-group MACRO -ss 3.20 -ff 1.20 -cells {
+group MACRO -ss 3.00 -ff 1.13 -cells {
     *u_sram.u_macro
     *u_sram.read_data*
 } -reason {
@@ -26,20 +33,7 @@ group MACRO -ss 3.20 -ff 1.20 -cells {
     their own early branch, whose taps carry the delay up to the base.
 }
 
-group WRITE -ss 3.20 -ff 1.20 -cells {
-    *u_sram.macro_select_n*
-    *u_sram.macro_write_n*
-    *u_sram.macro_address*
-} -reason {
-    At the base with the macros, and left on the base tree rather than the early branch, whose
-    taps could not carry the 0.9 ns of delay that the base needs behind the trunk. The early
-    launch returned input setup time that an early macro clock took, which no longer arises. The
-    last register of scan chain 6 is a macro_write_n, and sign-off counts it among the port
-    registers, which must lie within 0.5 ns of the mean arrival; the release's 0.3 ns advance put
-    it 0.72 ns ahead at ss on the trial.
-}
-
-group CAPTURE -ss 3.20 -ff 1.20 -cells {
+group CAPTURE -ss 3.00 -ff 1.13 -cells {
     *u_bin_bank.capture_data*
     u_profile_accum.g_macro*.capture_data*
 } -reason {
@@ -48,7 +42,7 @@ group CAPTURE -ss 3.20 -ff 1.20 -cells {
     gain the time that a late clock took from them.
 }
 
-group NCO -ss 3.20 -ff 1.20 -cells {
+group NCO -ss 3.00 -ff 1.13 -cells {
     u_code_nco.phase*
     u_code_nco.g_component*.count*
 } -reason {
@@ -56,7 +50,7 @@ group NCO -ss 3.20 -ff 1.20 -cells {
     so the loop is held to the base.
 }
 
-group LANE -ss 3.20 -ff 1.20 -cells {
+group LANE -ss 3.00 -ff 1.13 -cells {
     u_corr_sequencer.broadcast_copy*
     u_corr_sequencer.code_taps*
     u_corr_sequencer.lane_first*

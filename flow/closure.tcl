@@ -1,0 +1,98 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+
+# CLOSURE ON THE ROUTED LAYOUT
+# The last misses are repaired on the routed database with sign-off's extraction, one corner a
+# session (CLOSURE_STEP), each step starting from the last one's database:
+#   slew        ss, functional constraints: repair of slew, capacitance and fanout, since routed
+#               port nets can come out slower than their placement estimate;
+#   capture_ff  ff, capture constraints: hold buffers on the crossing paths that still miss after
+#               the clock tree stage balanced the trees on placement estimates;
+#   capture_tt  tt, and capture_ss at ss, the same.
+# The capture clocks are generated clocks, whose latencies mix corners in a session with several.
+set step $::env(CLOSURE_STEP)
+set steps [dict create \
+    slew [list ss $::env(SDC_FUNC) 5_eco.odb] \
+    capture_ff [list ff $::env(SDC_CAPTURE) 5_closure.odb] \
+    capture_tt [list tt $::env(SDC_CAPTURE) 5_closure.odb] \
+    capture_ss [list ss $::env(SDC_CAPTURE) 5_closure.odb]]
+if {![dict exists $steps $step]} {
+    error "CLOSURE_STEP must be slew, capture_ff, capture_tt or capture_ss, not '$step'"
+}
+lassign [dict get $steps $step] corner sdc input
+set libraries [dict create ff $::env(LIB_FAST) tt $::env(LIB_TYPICAL) ss $::env(LIB_SLOW)]
+set reports $::env(DESIGN_DIR)/reports
+set capture_hold_margin 0.03
+
+set_thread_count $::env(THREADS)
+read_liberty [dict get $libraries $corner]
+foreach macro $macro_masters {
+    read_liberty $::env(VIEWS_DIR)/${macro}_${corner}_flow.lib
+}
+read_db $::env(DESIGN_DIR)/$input
+source $sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $npc_padded_cells -left 1 -right 1
+set block [ord::get_db_block]
+
+proc crossing_slacks {} {
+    set slacks {}
+    foreach {from to} {capture_core capture_apb capture_apb capture_core} {
+        set path [lindex [find_timing_paths -path_delay min -from [get_clocks $from] -to [get_clocks $to] \
+            -group_path_count 1] 0]
+        lappend slacks [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+    }
+    return $slacks
+}
+
+read_parasitics 5_closure_$step [list $corner]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set file [open $reports/5_closure_$step.rpt w]
+puts $file "# Written by flow/closure.tcl: step $step at $corner on sign-off's extraction."
+if {$step eq "slew"} {
+    proc limit_violations {} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        set text [sta::redirect_string_end]
+        return [regexp -all {VIOLATED} $text]
+    }
+    puts $file "before: [limit_violations] pins over a slew, capacitance or fanout limit"
+    repair_design_with_scan_enable
+} else {
+    puts $file [format "before: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
+        [worst_slack -min] {*}[crossing_slacks]]
+    repair_timing -hold -hold_margin $capture_hold_margin -max_buffer_percent $hold_buffer_percent
+}
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $name
+    }
+}
+if {[llength $changed]} {
+    eco_route $changed
+    read_parasitics 5_closure_${step}_after [list $corner]
+}
+check_antennas -report_file $reports/5_closure_${step}_antennas.rpt
+if {$step eq "slew"} {
+    puts $file "after: [limit_violations] pins over a slew, capacitance or fanout limit"
+} else {
+    puts $file [format "after: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
+        [worst_slack -min] {*}[crossing_slacks]]
+}
+puts $file "cells added or resized [llength $changed]"
+foreach name $changed {
+    puts $file "  $name [[[$block findInst $name] getMaster] getName]"
+}
+close $file
+puts [read [set file [open $reports/5_closure_$step.rpt]]][close $file]
+
+write_db $::env(DESIGN_DIR)/5_closure.odb
+write_verilog $::env(DESIGN_DIR)/5_closure.v
