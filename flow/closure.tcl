@@ -24,6 +24,7 @@ lassign [dict get $steps $step] corner sdc input
 set libraries [dict create ff $::env(LIB_FAST) tt $::env(LIB_TYPICAL) ss $::env(LIB_SLOW)]
 set reports $::env(DESIGN_DIR)/reports
 set capture_hold_margin 0.03
+set closure_slew_limit 0.65     ;# ns, 0.1 under the constraints' limit of 0.75
 
 set_thread_count $::env(THREADS)
 read_liberty [dict get $libraries $corner]
@@ -56,18 +57,38 @@ foreach inst [$block getInsts] {
 set file [open $reports/5_closure_$step.rpt w]
 puts $file "# Written by flow/closure.tcl: step $step at $corner on sign-off's extraction."
 if {$step eq "slew"} {
-    proc limit_violations {} {
-        sta::redirect_string_begin
-        report_check_types -max_slew -max_capacitance -max_fanout -violators
-        set text [sta::redirect_string_end]
+    # Violations as the extracted parasitics give them. Repair sizes by its own wire estimate, which
+    # read the long routed nets of the trial 0.1 ns faster than extraction, so it works to a limit
+    # 0.1 ns under the constraints' and the result is read on a fresh extraction.
+    proc limit_violations {name} {
+        global reports
+        set path $reports/5_closure_${name}_limits.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators > $path
+        set text [read [set in [open $path]]][close $in]
         return [regexp -all {VIOLATED} $text]
     }
-    puts $file "before: [limit_violations] pins over a slew, capacitance or fanout limit"
+    puts $file "before: [limit_violations slew_before] pins over a slew, capacitance or fanout limit"
+    set_max_transition $closure_slew_limit [current_design]
     repair_design_with_scan_enable
+    source $sdc
 } else {
     puts $file [format "before: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
         [worst_slack -min] {*}[crossing_slacks]]
+    # With one corner loaded, hold repair sizes drivers down wherever this corner's setup allows,
+    # which on the trial broke the slew limit at ss (a clkbuf_8 on a 0.5 mm net became a buf_2),
+    # even with -skip_size_down. The cells in place are held untouchable, so that it only adds
+    # buffers.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
     repair_timing -hold -hold_margin $capture_hold_margin -max_buffer_percent $hold_buffer_percent
+    foreach inst $held {
+        $inst setDoNotTouch 0
+    }
 }
 set changed {}
 foreach inst [$block getInsts] {
@@ -82,7 +103,7 @@ if {[llength $changed]} {
 }
 check_antennas -report_file $reports/5_closure_${step}_antennas.rpt
 if {$step eq "slew"} {
-    puts $file "after: [limit_violations] pins over a slew, capacitance or fanout limit"
+    puts $file "after: [limit_violations slew_after] pins over a slew, capacitance or fanout limit"
 } else {
     puts $file [format "after: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
         [worst_slack -min] {*}[crossing_slacks]]
