@@ -75,9 +75,11 @@ eco2_handoff: $(ECO2_LAYOUT)
 handoff: eco2_handoff
 
 # Release 1.1's views come first, since the checks of release 1.2 compare with them.
-signoff_eco2: $(ECO2_LAYOUT) eco_handoff
+# Its hand-off set comes from eco2_handoff, which the grade's checks read too, so that one make
+# writes it.
+signoff_eco2: $(ECO2_LAYOUT) eco_handoff eco2_handoff
 	@rm -f $(ECO2_DIR)/signoff_result.txt
-	@$(ECO2_MAKE) handoff_views $(ECO2_DIR)/power_sources.toml
+	@$(ECO2_MAKE) $(ECO2_DIR)/power_sources.toml
 	@$(ECO2_MAKE) signoff_checks
 
 # One project check on the layout of release 1.2: make eco2_check CHECK=capture_check

@@ -21,7 +21,7 @@ GRADE_CLOCK_SLEW := 0.22
 # that the grade's patch answers.
 GRADE_RTL ?= grade
 
-.PHONY: grade_sources grade_synth grade_place grade_cts grade_route grade_finish grade_handoff signoff_grade \
+.PHONY: grade_sources grade_synth grade_place grade_cts grade_route grade_finish grade_handoff signoff_grade grade_lef_check \
         grade_check grade_pins grade_pins_check grade_picture path_classes
 
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
@@ -56,7 +56,7 @@ grade_sources: $(GRADE_JSON)
 # A make of the grade's folder with the grade's settings. The shared views are built by this make
 # alone and never remade by the grade's.
 GRADE_GUARD := $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(GRADE_JSON),-o $(file))
-GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check
+GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check grade_lef_check grade_pins_check
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_GUARD) DESIGN_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_JSON) \
              CLK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SKEW_SCHEDULE=$(GRADE_SCHEDULE) PIN_PLAN=$(GRADE_PINS) \
              CAPTURE_BALANCE=1 EARLY_GROUPS="$(GRADE_EARLY_GROUPS)" \
@@ -81,8 +81,9 @@ grade_finish: $(GRADE_JSON) views
 grade_handoff: grade_finish
 	@$(GRADE_MAKE) handoff_views
 
-# Release 1.2's final layout comes first, since the frozen check compares the pins with it.
-signoff_grade: grade_finish $(ECO2_DIR)/6_final.def
+# Release 1.2's final layout and hand-off set come first, since the frozen check and the abstract
+# comparison read them.
+signoff_grade: grade_finish eco2_handoff
 	@rm -f $(GRADE_DIR)/signoff_result.txt
 	@$(GRADE_MAKE) handoff_views $(GRADE_DIR)/power_sources.toml
 	@$(GRADE_MAKE) signoff_checks
@@ -124,3 +125,11 @@ path_classes: $(PATH_CLASSES_DB) scripts/report_path_classes.tcl
 	  grep -h 'FAIL' $(LOG_DIR)/path_classes_$$mode.log; \
 	  sed -n '4,18p' $(DESIGN_DIR)/reports/path_classes_$(PATH_CLASSES_TAG)_$$mode.txt; \
 	done; exit $$failed
+
+# ABSTRACT AGAINST RELEASE 1.2
+# The grade's hand-off LEF must equal release 1.2's in outline and in every pin's direction, use,
+# layer and shape, in the same order.
+GRADE_LEF_START ?= build/$(DESIGN)_eco2/handoff/$(DESIGN).lef
+
+grade_lef_check: $(HANDOFF_DIR)/$(DESIGN).lef $(GRADE_LEF_START) scripts/compare_lef_pins.py
+	python3 scripts/compare_lef_pins.py $(GRADE_LEF_START) $(HANDOFF_DIR)/$(DESIGN).lef

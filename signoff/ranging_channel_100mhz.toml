@@ -10,10 +10,12 @@ patience = 3
 layout = "build/ranging_channel_100mhz"
 pins_from = "build/ranging_channel_eco2"
 
+# The GDS is the hand-off GDS (make grade_handoff), the flow's GDS without its blockage markings
+# and with the boundary drawn without the keep-out, so that the delivered file is the one signed off.
 [files]
 synth = "$layout/synth.v"
 def = "$layout/6_final.def"
-gds = "$layout/6_final.gds"
+gds = "$layout/handoff/ranging_channel.gds"
 
 # MODES
 # The functional constraints take the grade's clk_core period.
