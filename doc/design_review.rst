@@ -217,3 +217,88 @@ layout of release 1.1.
        report by path class, and ``make capture_check``, which compares the
        bits that the routed netlist captures with the synthesized netlist's
        next state
+
+Speed grade: 100 MHz
+====================
+
+These cases were found in a reading of the speed grade plan against the
+released specification, skew schedule, worst paths, RTL and testbench. Their
+fixes are in the specification's section Speed grade: 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-11
+     - The eight worst fold paths start at ``fold_sample[0]`` (base group,
+       not CAPTURE) and end at ``din0`` of bins 2 and 5, the farthest from
+       the fold engine, at +0.821 ns at 12.0 ns, so -1.179 ns at 10.0 ns. A
+       register after the adder in the WRITE group recovers about 0.3 ns of
+       schedule, under 0.1 ns of macro setup and 0.1 to 0.2 ns of tail,
+       0.6 ns at most, and leaves the route and the carry chain in the cycle
+       at about -0.6 ns.
+     - medium
+     - ``din0`` stays unregistered. The MACRO advance is taken back to the
+       base, which the read latches allow (+1.67 ns from latch to capture
+       register as routed), and every path into ``din0`` gains it. The
+       copy of the sample in each bank slice was not needed: placed at
+       10.0 ns the fold had +0.378 ns with the released offsets and
+       +0.978 ns with the grade's, and the routed trial +0.808 ns.
+     - trial placement at 10.0 ns at ss with scan, clock gates, OCV and
+       uncertainty, reporting the fold paths by start group and bank before
+       and after the change, and the routed trials (run record Speed grade
+       trial and closure)
+   * - DR-12
+     - With a read-to-write distance of three edges, the order R1, W2 of the
+       previous sample, R2, W1 puts the last sample's W2 at port edge c+6
+       after a swap in cycle c, where the correlator's second C1 read of the
+       same bank arrives. The one-access assertion fires, the C1 pass reads
+       one bin twice and another never, and half of all swaps at the full
+       sample rate hit it. No order of two reads and two writes at three
+       edges each fits one four-cycle slot, and the next sample reloads the
+       held set and address registers before the old W2 issues.
+     - high
+     - The released access order and an unregistered ``din0`` stay (DR-11).
+       A register after the adder is ruled out.
+     - ``fold`` and ``workload`` runs of the testbench as locked, with
+       samples at the full rate across every swap and the wrapper's
+       one-access assertion on, on the grade's RTL and routed netlist
+       (sign-off's ``bench`` and ``gatesim`` checks of
+       ``ranging_channel_100mhz``)
+   * - DR-13
+     - At 48 lanes the correlator makes 16 passes and reads for 2,008
+       cycles, so ``DWELL_MIN`` = 4 + 2,008 + 240 + 4 = 2,256. The testbench
+       expects 2,255 to be refused and two dwells at 2,256 to complete, and
+       bounds the correlation at 2,076 cycles (2,059 released). One added
+       cycle per pass either moves ``DWELL_MIN`` to 2,272, so the
+       testbench's ACQUIRE at 2,256 is refused, or, with ``DWELL_MIN`` kept,
+       runs the clear sweep 12 cycles past the next swap and leaves C2 bins
+       uncleared. At 16 lanes (41 passes) it is worse.
+     - high
+     - The passes stay back to back and the correlator reads in the released
+       cycles: the grade has no RTL change, since the lane loop closes at
+       10.0 ns (+0.366 ns placed, about +0.3 ns routed). A split 40-bit add,
+       had it been needed, would resolve its last carry on the way into the
+       shadow while the accumulator takes the next pass's first bin, within
+       the 17 cycles of room at 48 lanes.
+     - ``errors`` and ``lanes`` runs (``DWELL_MIN`` and the correlation
+       bound) and ``make lanes_check`` at 16, 32 and 48 lanes on the grade's
+       RTL, and ``FIGURE correlate_cycles`` of the ``workload`` run
+   * - DR-14
+     - The reset ``FREQ_NOM`` (0x0624DD2F, 103,079,215) gives 2.4 Mcps at
+       100 MHz. A release 1.2 driver that keeps the reset word slips
+       0.4 Mcps x 40.96 us, about 16 chips in every dwell of 4,096 cycles,
+       and never acquires. ID is unchanged because the testbench pins it, so
+       software cannot tell the grades apart.
+     - high
+     - Reset values stay. The interface and integration notes state that the
+       100 MHz grade needs ``FREQ_NOM`` = 85,899,346 for 2 Mcps, written
+       after every reset, and that the registers do not identify the grade.
+     - model run at the 100 MHz word (unit test ``test_speed_grade``) and an
+       RTL acquisition at that word (run record Acquisition at the 100 MHz
+       word)

@@ -8,7 +8,8 @@ below for release 1.2 from the layout of its ECO into
 ``build/ranging_channel_eco2/handoff``, and the owner of the transponder's top
 level receives that folder. ``make eco_handoff`` builds release 1.1's set into
 ``build/ranging_channel_eco1/handoff`` and ``make handoff_release`` release
-1.0's into ``build/ranging_channel/handoff``. The macros have a
+1.0's into ``build/ranging_channel/handoff``. Release 2.0, the 100 MHz speed
+grade, has its own set (Release 2.0: 100 MHz speed grade). The macros have a
 typical Liberty view only, which we derate by 2.2 at ss and 0.65 at ff, so
 every timing figure that rests on them is an estimate.
 
@@ -425,3 +426,57 @@ What changed for the top:
   tree (the table under Test), and the capture constraints, which are new.
 - The scan chains are those of release 1.1.
 
+Release 2.0: 100 MHz speed grade
+================================
+
+Release 2.0 runs clk_core at 10.0 ns (100 MHz) and is signed off as
+``ranging_channel_100mhz``. It is a new implementation of release 1.1's
+function from RTL to GDS, not an ECO, with the func, shift and capture modes
+of release 1.2. ``make grade_handoff`` builds its views into
+``build/ranging_channel_100mhz/handoff``. For the top it drops in for release
+1.2, and only the clock changes:
+
+- Ports, pin shapes, layers, pin order, the L-shaped outline of the LEF and
+  the keep-out are those of release 1.2. Sign-off's frozen check compares the
+  ports, pins, pin order and outline with release 1.2's final layout.
+- The hand-off constraints come in the same files for the same modes and
+  corners, with clk_core at 10.0 ns in func. The port budgets of the Timing
+  section stand in ns. The bounds on the crossing and on ``rst_core_n`` are
+  one clk_core period, so the reset has 10 ns from the pin.
+- pclk (50 ns) and scan_clk (40 ns) are unchanged, and so are the minimum
+  reset lengths in ns (24 ns is 2.4 clk_core cycles at 100 MHz).
+- clk_core's insertion delay stays within 3.5 ns, to match the datapath
+  neighbours.
+- The IR limit and its split stay as in the Power section (36 mV for the
+  block, 18 mV for the chip grid up to the strap ends). The analysis takes
+  4.8 mW per 256x32 macro and 6.0 mW per 512x32 macro, the figures at
+  83.33 MHz scaled to the clock, and they are estimates.
+
+The netlist, SPEF, GDS, Liberty views, clock arrivals, skew schedule and scan
+chain order are the grade's own, so a tester's patterns come from its chain
+file.
+
+Software on the 100 MHz grade must write ``FREQ_NOM`` = 85,899,346 after every
+reset, before the next ACQUIRE. The reset value 0x0624DD2F (103,079,215)
+gives 2.4 Mcps at 100 MHz, and a driver of release 1.2 that keeps it never
+acquires. The registers, ID included, do not identify the grade, so software
+must know the grade from outside the block. The Ranging channel interface
+gives the rule in full.
+
+Dwell counts on the 100 MHz grade come from the acquisition rule at the
+100 MHz word (specification, Sample lattice at the 100 MHz word): T2B needs
+2,304 + 400 / SNR folded samples and T4B 7,424 + 8,200 / SNR. The rule of
+the 83.33 MHz word falls short for T4B at this word (0.979 of start states at
+16.5 dB, against 0.99).
+
+Clock arrivals and hand-off figures of release 2.0
+--------------------------------------------------
+
+The arrivals are read from the routed tree of the grade's sign-off run in each
+corner's session, as for the Clocks table.
+
+.. Filled from the sign-off run of ranging_channel_100mhz.
+   Columns: clock, corner, register mean (ns), registers (ns), SRAM clk0 (ns),
+   insertion delay (ns), port slacks against sign-off (ps).
+   One row for clk_core and pclk at ss, tt and ff, and the scan clock of each
+   tree at ss and ff.

@@ -27,7 +27,7 @@ Ports
      - 1
      -
      - west
-     - 83.33 MHz core clock
+     - core clock, 83.33 MHz (100 MHz in release 2.0)
    * - ``rst_core_n``
      - in
      - 1
@@ -212,7 +212,7 @@ Register map
      - FREQ_NOM
      - RW, local
      - [31:0] nominal frequency word
-     - 0x0624DD2F (2 Mcps)
+     - 0x0624DD2F (2 Mcps at 83.33 MHz)
    * - 0x014
      - DWELL_LEN
      - RW, local
@@ -387,6 +387,26 @@ with PSLVERR when the core is in reset.
 
 Configuration registers can be written at any time. The core uses them only
 from the next ACQUIRE on.
+
+Frequency word and speed grade
+------------------------------
+
+``FREQ_NOM`` sets the chip rate, ``FREQ_NOM * f_core / 2^32`` for a clk_core
+frequency f_core. Its reset value, 0x0624DD2F (103,079,215), gives 2 Mcps at
+83.33 MHz, the clock of releases 1.0 to 1.2.
+
+Release 2.0 runs clk_core at 100 MHz, where the reset value gives 2.4 Mcps. On
+that grade software must write ``FREQ_NOM`` = 85,899,346 (0x051EB852) for
+2 Mcps after every reset, before the next ACQUIRE. An APB reset returns
+``FREQ_NOM`` to 0x0624DD2F. A core reset alone leaves ``FREQ_NOM`` as written,
+but the core's copy and ``FREQ_WORD`` hold 0x0624DD2F until the next ACQUIRE
+carries the register to the core. With the reset word the local code slips
+about 16 chips against a 2 Mcps uplink in every dwell of 4,096 cycles, and no
+acquisition resolves.
+
+The registers do not identify the grade. ID (0x524E0130) and every reset
+value are those of release 1.1, so software must know the grade from outside
+the block.
 
 Requests that meet
 ==================

@@ -1,4 +1,57 @@
 =================
+Release notes 2.0
+=================
+
+Release 2.0 is a speed grade of the ranging channel at 100 MHz, with clk_core
+at 10.0 ns in place of 12.0 ns. It has the function of release 1.1 and the
+func, shift and capture modes of release 1.2, and it drops in for release 1.2
+with the same ports, pin shapes, pin order, outline and keep-out. It is a new
+implementation from RTL to GDS, not an ECO, built by the grade's make targets
+in ``build/ranging_channel_100mhz`` and signed off with its own configuration,
+``signoff/ranging_channel_100mhz.toml``, which includes the same targets with
+clk_core at 10.0 ns and a frozen table against release 1.2.
+
+Changes
+=======
+
+- clk_core is 10.0 ns (100 MHz). pclk and scan_clk are unchanged, and every
+  port budget stands in ns.
+- Software must write ``FREQ_NOM`` = 85,899,346 after every reset for 2 Mcps.
+  The reset value 0x0624DD2F gives 2.4 Mcps at 100 MHz, and the registers, ID
+  included, do not identify the grade (Ranging channel interface).
+- ``rtl/`` stays release 1.0's. The grade's sources are release 1.1's patches
+  followed by the grade's own, which changes the fold and lane pipelines as
+  the specification describes (Speed grade: 100 MHz). The testbench and cases
+  are release 1.1's, unchanged.
+- The skew schedule is derived again for 10.0 ns at ss and ff.
+- The static IR analysis takes 4.8 mW per 256x32 macro and 6.0 mW per 512x32
+  macro.
+- The hand-off set is built by ``make grade_handoff`` and holds the same kinds
+  of views as release 1.2 (Integration notes, Release 2.0: 100 MHz speed
+  grade).
+
+Figures
+=======
+
+Timing, power and IR rest on the derated typical-only SRAM views and are
+estimates.
+
+.. Filled from the sign-off run of ranging_channel_100mhz: the verdict, setup
+   at registers and the worst read latch borrow at ss, hold at ss and ff,
+   insertion delay, skew outside the groups, group latencies against the
+   schedule, hold buffers, IR drop, power, placed cells and area, frozen check,
+   correlate_cycles and dropped_samples of the workload run, and the model and
+   RTL acquisition at the 100 MHz word.
+
+Open
+====
+
+- As in release 1.2, the SRAM timing is the derated typical-only view, and the
+  component chips are compared with a vendor's listing only.
+
+.. Further open items from the sign-off run and tb/pending.
+
+=================
 Release notes 1.2
 =================
 

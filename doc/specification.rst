@@ -25,6 +25,8 @@ test. Release 1.0 is signed off and its RTL and flow stay as they are. Release
 1.1 adds the ``lock_lost`` flag as an ECO on the routed database of release
 1.0. Its changes to the RTL, model, testbench and test cases are patches in
 ``eco/`` that the build applies to a copy, as the integration notes describe.
+Release 2.0 is a speed grade at 100 MHz with the function of release 1.1,
+built afresh from RTL to GDS (Speed grade: 100 MHz).
 Figures marked as estimates rest on the typical-only SRAM model.
 
 Units
@@ -215,7 +217,9 @@ counters are 0, and every rising edge adds the frequency word.
 
 The frequency word is ``FREQ_NOM`` from the core's configuration copy except
 in tracking, where the DLL adds its correction. The chip rate is
-``freq_word * 83.33 MHz / 2^32``, so the reset value 0x0624DD2F gives 2 Mcps.
+``freq_word * f_core / 2^32``, where f_core is the clk_core frequency, so at
+83.33 MHz the reset value 0x0624DD2F gives 2 Mcps. The 100 MHz grade needs
+another word (Speed grade: 100 MHz).
 
 Sample association
 ------------------
@@ -1027,7 +1031,7 @@ Clocks, modes and scan
      - domain
    * - clk_core
      - ``clk_core``, west
-     - 12.0 ns
+     - 12.0 ns (10.0 ns in release 2.0)
      - datapath, macros, NCO, DLL, core side of the crossing
    * - pclk
      - ``pclk``, north
@@ -1413,6 +1417,401 @@ each corner is checked against its own column.
 The reasons, the latencies and the check against the routed tree are in the
 Clock skew schedule. Skew outside the groups must stay within 0.6 ns, and
 each group within 150 ps of its planned offset.
+
+Speed grade: 100 MHz
+====================
+
+Release 2.0, signed off as ``ranging_channel_100mhz``, runs clk_core at
+10.0 ns (100 MHz) in place of 12.0 ns. It has the function of release 1.1,
+STATUS bit 15 included, and the three modes of release 1.2 (``func``,
+``shift`` and ``capture``). It is a new implementation from RTL to GDS, not
+an ECO, and it drops in for release 1.2. pclk (50.0 ns) and scan_clk
+(40.0 ns) are unchanged. Every target under Targets stands as written, in ns
+where it is given in ns. Only the clk_core period is new.
+
+What stays
+----------
+
+- The ports, pin shapes, pin order, outline and keep-out of release 1.2, so
+  the top changes nothing but its clock. Sign-off's frozen check holds the
+  ports, pins, pin order and outline to release 1.2's final layout.
+- The registers, their reset values and the ID register (0x524E0130 at
+  48 lanes). The testbench of release 1.1 pins them, and the grade's RTL must
+  pass that testbench as it stands. An item that fails is listed as pending
+  with its figure, never answered by a changed testbench.
+- The function and every cycle count. The fold schedule keeps its
+  read-add-write of four cycles with no bypass, and the clear takes
+  240 cycles. The correlator reads in the same cycles, so ``DWELL_MIN`` is
+  unchanged (2,256 at 48 lanes), and the correlation stays within the
+  testbench's bound of ``4 + T_corr + LANES + 16`` cycles (2,076 at 48 lanes).
+- The minimum reset lengths, which are given in ns. At 10.0 ns, 24 ns is
+  2.4 clk_core cycles and 100 ns is 10.
+- The macro places of release 1.2, unless the paths at 10.0 ns give a reason
+  to move one. Pins never move.
+
+What changes
+------------
+
+- clk_core is 10.0 ns in ``func``. The bounds on the crossing words and on the
+  core reset input are one clk_core period, so they become 10.0 ns as well.
+- No RTL change: the grade's RTL is release 1.1's (Pipeline of the grade).
+- The skew schedule is derived again for 10.0 ns at ss and ff.
+- Software must write the 100 MHz frequency word after every reset (Frequency
+  word below).
+- The static IR analysis takes the macro power scaled to the clock, 4.8 mW per
+  256x32 macro and 6.0 mW per 512x32 macro (40.8 mW, 22.7 mA at 1.8 V). The
+  3% limit and its split between block and chip grid are unchanged.
+
+Pipeline of the grade
+---------------------
+
+The grade has no RTL change of its own: release 1.1's RTL closes at 10.0 ns
+once the flow repairs at the new period and the skew schedule is derived again
+for it. The paths decided this. The plan foresaw two changes for the paths
+that had the least slack at 12.0 ns, each given here with the reading that
+answered it (the record Speed grade trial and closure has the tables, at ss
+with scan, clock gates, OCV and uncertainty in):
+
+- Fold into ``din0``. The plan foresaw a copy of the sample in each bank
+  slice. Placed at 10.0 ns with release 1.1's RTL and the released offsets,
+  the fold had +0.378 ns and the routed trial +0.171 ns; with the macro clock
+  taken back to the base it had +0.978 ns placed and +0.81 ns routed, which
+  the grade keeps.
+- Lane accumulate loop. The plan foresaw the ``first`` select out of the
+  adder, nearer broadcast copies and possibly a split 40-bit add. The loop had
+  +0.366 ns placed and +0.28 to +0.30 ns routed at 10.0 ns. Skew cannot help
+  it, and the loop closes without the change.
+
+``din0`` stays unregistered and the access order of the Fold schedule stays,
+as for every release: a register between the adder and ``din0`` would recover
+0.6 ns at most and leave the route and the carry chain in the cycle (Design
+review, DR-11), and with the port busy in every cycle no read-to-write
+distance of three edges fits a four-cycle slot (DR-12). The passes stay back
+to back and the correlator reads in the released cycles, so ``DWELL_MIN`` and
+the correlation time are release 1.1's (DR-13).
+
+Skew schedule of the grade
+--------------------------
+
+The grade's schedule (its own schedule file, read by the shared flow) puts
+every group at the base: 3.00 ns at ss and 1.13 ns at ff. It was derived from
+the routed trial of release 1.1's RTL at 10.0 ns with the released offsets
+(MACRO -0.61, WRITE -0.30, CAPTURE and LANE about +0.4 ns from the base as
+routed):
+
+- MACRO. The read data latches borrow into their open phase, and the
+  latch-to-capture paths kept +2.40 ns with the released advance, while every
+  path into ``din0``, ``addr0``, ``csb0`` and ``web0`` paid it, the fold into
+  ``din0`` with +0.17 ns left. The advance therefore comes back to the base,
+  which the read latches allow with over a nanosecond to spare (+1.67 ns
+  routed). The macros stay on their early branch, whose taps carry the delay
+  up to the base.
+- WRITE. With no macro advance there is no input setup to return, and the
+  group is dropped: its registers are base registers. Left as a group on the
+  base tree, its leaves stayed 0.43 ns ahead, untrimmed, and the last
+  register of scan chain 6 (a ``macro_write_n``) counts among the port
+  registers, which must lie within 0.5 ns of the mean arrival.
+- CAPTURE. At the base: the read data reaches the capture registers with time
+  to spare, and the fold adder and the broadcast register, which start there,
+  gain what a late clock took from them.
+- NCO. At the base, because its loop launches the bin index and the code
+  registers.
+- LANE. At the base with the bank capture that feeds the broadcast register.
+  Its accumulate loop lies within the group, so skew cannot help it.
+
+The base of 3.00 ns lies near the gated branches as routed (2.81 to 3.04 ns),
+so that the routed trim delays few leaves of the base tree. The grade's tree
+is built for a 0.22 ns edge at ss, against the release's 0.25 ns: the trim of
+the grade resizes and chains a few hundred leaves, and a 0.25 ns edge left
+clock pins over 150 ps at tt on the trial. The skew check holds every sink
+within the 3.5 ns insertion limit, skew outside the groups within 0.6 ns and
+every group within 150 ps of its latency, at ss and at ff.
+
+Frequency word
+--------------
+
+The chip rate is ``freq_word * f_core / 2^32`` (Code NCO). For 2 Mcps at
+100 MHz::
+
+    freq_word = 2e6 * 2^32 / 100e6 = 2^32 / 50 = 85,899,345.92
+
+which rounds to 85,899,346 (0x051EB852). The chip rate is then 2 Mcps within
+one part in 10^9, and the NCO advances 0.16 sub-chips per cycle, against 0.192
+at 83.33 MHz. The reset value 0x0624DD2F (103,079,215) gives
+``103,079,215 * 100e6 / 2^32 = 2.4 Mcps`` at 100 MHz. At that rate the local
+code slips about 16 chips in a dwell of 4,096 cycles against a 2 Mcps uplink,
+so software that keeps the reset word never acquires (Design review, DR-14).
+
+The reset values stay, because the testbench pins them. Software must write
+``FREQ_NOM`` = 85,899,346 after every reset on the 100 MHz grade, before the
+next ACQUIRE. No register, the ID included, tells the grades apart, so
+software must know the grade from outside the block. The Ranging channel
+interface states the rule for software.
+
+Timing budgets at 10.0 ns
+-------------------------
+
+Each budget below is the time between the launch and capture edges, moved by
+the offsets of the groups at each end and less the setup uncertainty of
+0.36 ns. Register and macro setup, and the derates of 5% on cells and nets
+(10% on the macros), come off the path's own delays as the timer applies them.
+Hold keeps its 0.05 ns uncertainty at every period.
+
+The budgets below take the released schedule's offsets at ss (MACRO -0.60,
+WRITE -0.30, CAPTURE +0.20, NCO 0, LANE +0.20 ns), from which the grade's
+schedule starts; in the grade every offset is zero, and a changed offset moves
+every budget that it enters by the same amount. The released slacks are read
+at ss from the final timing reports of release 1.1's routed layout, whose
+functional slacks release 1.2 keeps within 2 ps. The last column keeps the
+same path delays at 10.0 ns. A path that is not among the ten worst at
+12.0 ns has more than +0.988 ns there, which leaves open whether it passes at
+10.0 ns.
+
+.. list-table:: Budgets at ss (ns), T is the clk_core period
+   :header-rows: 1
+   :widths: 20 14 22 8 8 16 12
+
+   * - path
+     - groups
+     - budget
+     - 12.0 ns
+     - 10.0 ns
+     - released slack
+     - same delay at 10.0 ns
+   * - read latch, open phase
+     - ``clk0`` low
+     - T / 2
+     - 6.00
+     - 5.00
+     -
+     -
+   * - read latch, most it can borrow
+     - MACRO
+     - T / 2 - 0.20 (latency) - 0.34 (latch setup) - 0.02 (reconvergence)
+     - 5.44
+     - 4.44
+     - 1.26 borrowed (``g_bin[2]``, ``dout0[31]``)
+     - 1.26 borrowed
+   * - latch to capture register, after the borrow
+     - MACRO to CAPTURE
+     - T / 2 + 0.80 - 0.36 - 1.26
+     - 5.18
+     - 4.18
+     - above +0.988
+     - above -0.012
+   * - fold, sample into ``din0``
+     - base to MACRO
+     - T - 0.60 - 0.36
+     - 11.04
+     - 9.04
+     - +0.821 (``fold_sample[0]`` to bin 2)
+     - -1.179
+   * - fold, capture register into ``din0``
+     - CAPTURE to MACRO
+     - T - 0.80 - 0.36
+     - 10.84
+     - 8.84
+     - above +0.988
+     - above -1.012
+   * - lane accumulate loop
+     - LANE to LANE
+     - T - 0.36
+     - 11.64
+     - 9.64
+     - +0.985 (``lane_first[5]`` to lane 41)
+     - -1.015
+   * - NCO phase add and component advance
+     - NCO to NCO
+     - T - 0.36
+     - 11.64
+     - 9.64
+     - above +0.988
+     - above -1.012
+   * - profile shift, profile saturate
+     - base to base
+     - T - 0.36
+     - 11.64
+     - 9.64
+     - above +0.988
+     - above -1.012
+   * - profile add into ``write_data``
+     - CAPTURE to base
+     - T - 0.20 - 0.36
+     - 11.44
+     - 9.44
+     - above +0.988
+     - above -1.012
+   * - profile ``write_data`` into ``din0``
+     - base to MACRO
+     - T - 0.60 - 0.36
+     - 11.04
+     - 9.04
+     - above +8
+     - above +6
+   * - crossing words, both directions
+     - pclk and clk_core
+     - T (maximum delay, clock latency ignored)
+     - 12.00
+     - 10.00
+     - +2.52 (arrival 9.24, setup 0.24, ``core_word[181]`` to ``rsp_rdata[16]``)
+     - +0.52
+   * - core reset release (recovery)
+     - base to WRITE
+     - T - 0.30 - 0.36
+     - 11.34
+     - 9.34
+     - +5.01 (reset synchronizer to ``macro_write_n`` of bin 4)
+     - +3.01
+   * - samples in, setup
+     - port to register
+     - T - 5.4 - 0.36
+     - 6.24
+     - 4.24
+     -
+     -
+   * - samples in, hold
+     - port to register
+     - 0.5 - 0.05
+     - 0.45
+     - 0.45
+     -
+     -
+   * - code out
+     - register to port
+     - T - 4.8 - 0.36
+     - 6.84
+     - 4.84
+     -
+     -
+   * - APB in and out (pclk)
+     - port and register
+     - 50.0 - 25.0 - 0.36
+     - 24.64
+     - 24.64
+     -
+     -
+
+The port budgets count from the mean clock arrival at the registers, as the
+constraints give them. The read through the latch borrows the same time at
+both periods, because the macro's read delay counts from the falling edge of
+``clk0``. The half period takes the 1.0 ns from the latch-to-capture path
+instead.
+
+The profile macros are read through the same latches, so their reads take the
+read latch rows.
+
+With their released delays the fold path into ``din0`` and the lane loop
+would miss by 1.0 to 1.2 ns, and the crossing words would keep only +0.52 ns.
+Their delays do not stay: the flow repairs at the new period. On the grade's
+routed layout, with sign-off's extraction at ss, every class meets its
+budget; the record Speed grade trial and closure gives each class's count,
+worst slack and path at 12.0 ns and at 10.0 ns.
+
+Correlation time
+----------------
+
+The dwell that bounds the correlation is counted in cycles, so it is shorter in
+time at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 48 lanes
+     - kind
+     - cycles
+     - at 12.0 ns (us)
+     - at 10.0 ns (us)
+   * - shortest dwell in use
+     - the specification's limit (Targets)
+     - 4,096
+     - 49.152
+     - 40.96
+   * - ``DWELL_MIN``
+     - shortest dwell accepted
+     - 2,256
+     - 27.072
+     - 22.56
+   * - testbench bound, ``4 + T_corr + LANES + 16``
+     - the testbench's limit
+     - 2,076
+     - 24.912
+     - 20.76
+   * - T_swap of the released RTL
+     - measured by the testbench
+     - 2,059
+     - 24.708
+     - 20.59
+
+The 2,059 cycles were measured by the lane-count check on the released RTL
+(``FIGURE correlate_cycles``) and equal the rule of the Cycle budget. The
+grade's own figure is the workload run's ``FIGURE correlate_cycles`` on the
+grade's RTL, which sign-off holds to 4,096 and the testbench to 2,076.
+
+Sample lattice at the 100 MHz word
+----------------------------------
+
+At 0.16 sub-chips per cycle a sample every four cycles falls every
+0.64 sub-chips (16/25). The NCO's sub-chip pattern repeats every 50 cycles
+(1 chip) and the sample lattice every 25 samples (100 cycles, 2 chips),
+against 125 samples (12 chips) at the 83.33 MHz word.
+
+The lattice period shares the factor 2 with the range clock and nothing with
+the odd components (7, 11, 15, 19 and 23). Over 2L_k chips every chip of an
+odd component is therefore sampled in both chips of the lattice alike, and the
+two together place a sample every 0.32 sub-chips across it. No odd component
+is sampled in chips of one residue only, so the offset described under C4 at
+the nominal frequency word has no counterpart at this word. The range clock's
+period equals the lattice's, so each of its 16 bins takes one or two of every
+25 samples at places fixed by the lattice phase, against seven or eight of
+every 125 at the 83.33 MHz word.
+
+The word lies 0.08 units of 2^-32 above 2^32 / 50, so the lattice drifts by
+8 units of 2^-29 sub-chip every 25 samples, and a start state keeps its
+lattice phase through any acquisition.
+
+A chip at 2 Mcps now holds 12.5 samples, against 10.4 at 83.33 MHz. With
+independent samples at 100 MHz / 4, the conversion of the Acquisition
+integration becomes ``Pr/N0 = SNR + 71.0 dB-Hz``. The acquisition rule was
+measured at the 83.33 MHz word, and its self-noise term is fixed in chips. It
+was checked again at 85,899,346 in the model (unit test ``test_speed_grade``
+and the run record Acquisition at the 100 MHz word). C4 peaks on its true
+phase in all 16 lattice classes, with 0.493 of margin to the rounding window
+against 0.329 at the 83.33 MHz word. The code's own cross-correlation needs
+more samples at this word, since the same samples span a sixth fewer chips:
+
+.. list-table:: Acquisition rule at the 100 MHz word (samples that resolve 0.99 of start states)
+   :header-rows: 1
+
+   * - mode
+     - 83.33 MHz word
+     - 100 MHz word
+   * - T2B
+     - N = 1,792 + 600 / SNR
+     - N = 2,304 + 400 / SNR
+   * - T4B
+     - N = 5,888 + 8,600 / SNR
+     - N = 7,424 + 8,200 / SNR
+
+At the testbench level (16.5 dB) the released T4B rule of six dwells of
+4,096 cycles resolves 0.979 of start states at the 100 MHz word, under the
+0.99 that the rule is set for; the other released rows still pass. Software on
+the 100 MHz grade takes its dwell counts from the rule at the 100 MHz word.
+One acquisition and lock on the RTL at 10.0 ns at this word passes (T2B,
+three dwells), and the same run fails with the reset word left in
+``FREQ_NOM``.
+
+Testbench at 10.0 ns
+--------------------
+
+The grade's RTL runs the testbench of release 1.1 as it stands, at a clk_core
+period of 10.0 ns. Every run passes except ``reacquire``, whose lock edge
+cases the testbench defines only at 12.0 ns: it stops that run at 10.0 ns with
+"the lock edge cases need a clk_core period of 12 ns", after the acquisition
+that precedes them. Sign-off's coverage and mutant checks need every run to
+pass, and its gate-level check repeats the run on both netlists, so none of
+the three gives a figure at 10.0 ns. The grade's RTL is release 1.1's (Pipeline
+of the grade), whose reacquire run, coverage and mutant draw pass at 12.0 ns.
+The open items list these misses with that reason.
 
 Targets
 =======
