@@ -79,12 +79,14 @@ reason = """A new implementation of release 1.1's function at 10.0 ns, placed an
 drops into the top of release 1.2: only the ports, pins, pin order and outline are held."""
 
 # EXTRA BENCH
-# One acquisition and lock at the 100 MHz frequency word. The testbench reads its case from
-# tests/cases two folders above its own source, so tests/grade/tb links to the grade's copy of the
-# testbench (make grade_sources) and tests/grade/tests/cases holds the case, written by
-# tests/grade/generate.py.
+# One acquisition and lock at the 100 MHz frequency word (tracking), and five relative loads of the
+# code NCO that each carry and borrow on their edge at 10.0 ns (offsets), which the locked runs miss
+# at this period. The testbench reads its case from tests/cases two folders above its own source, so
+# tests/grade/tb links to the grade's copy of the testbench (make grade_sources) and
+# tests/grade/tests/cases holds the cases, written by tests/grade/generate.py and
+# tests/grade/generate_loads.py.
 [[extra_bench]]
 top = "ranging_channel_tb"
 files = ["tests/grade/tb/ranging_tb_pkg.sv", "tests/grade/tb/ranging_channel_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = { acquisition_100mhz = "+test=tracking" }
+plusargs = { acquisition_100mhz = "+test=tracking", loads_100mhz = "+test=offsets" }
