@@ -20,10 +20,16 @@ Changes
   The reset value 0x0624DD2F gives 2.4 Mcps at 100 MHz, and the registers, ID
   included, do not identify the grade (Ranging channel interface).
 - ``rtl/`` stays release 1.0's. The grade's sources are release 1.1's patches
-  followed by the grade's own, which changes the fold and lane pipelines as
-  the specification describes (Speed grade: 100 MHz). The testbench and cases
-  are release 1.1's, unchanged.
-- The skew schedule is derived again for 10.0 ns at ss and ff.
+  and no patch of the grade's own: the paths at 10.0 ns closed with release
+  1.1's RTL once the flow repaired at the new period and the schedule was
+  derived again (specification, Speed grade: 100 MHz, Pipeline of the grade).
+  The testbench and cases are release 1.1's, unchanged.
+- The skew schedule puts every group at the base (3.00 ns at ss, 1.13 ns at
+  ff): the macro advance came back, since the read latches had over a
+  nanosecond to spare, and the WRITE group was dropped.
+- The trees are balanced in scan mode in the clock tree stage, and the last
+  slew and capture hold misses are repaired on the routed layout with
+  sign-off's extraction, in the flow's closure stage.
 - The static IR analysis takes 4.8 mW per 256x32 macro and 6.0 mW per 512x32
   macro.
 - The hand-off set is built by ``make grade_handoff`` and holds the same kinds

@@ -14,6 +14,21 @@ ranging_channel,setup_slack_ns,0
 ranging_channel,synth_cells,29770
 ranging_channel,timed_endpoints,28048
 ranging_channel,wire_length_um,1.59298e+06
+ranging_channel_100mhz,bench_correlate_cycles,2059
+ranging_channel_100mhz,bench_dropped_samples,0
+ranging_channel_100mhz,cell_area_um2,381990
+ranging_channel_100mhz,core_area_um2,4.52972e+06
+ranging_channel_100mhz,die_area_um2,4.62472e+06
+ranging_channel_100mhz,excepted_endpoints,1438
+ranging_channel_100mhz,exceptions,30
+ranging_channel_100mhz,hold_slack_ns,0.101088
+ranging_channel_100mhz,max_delays_ns,100
+ranging_channel_100mhz,period_ns,10
+ranging_channel_100mhz,power_mw,76.0465
+ranging_channel_100mhz,setup_slack_ns,0
+ranging_channel_100mhz,synth_cells,30624
+ranging_channel_100mhz,timed_endpoints,41453
+ranging_channel_100mhz,wire_length_um,1.58464e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
 ranging_channel_eco1,cell_area_um2,373413
