@@ -472,11 +472,51 @@ the 83.33 MHz word falls short for T4B at this word (0.979 of start states at
 Clock arrivals and hand-off figures of release 2.0
 --------------------------------------------------
 
-The arrivals are read from the routed tree of the grade's sign-off run in each
-corner's session, as for the Clocks table.
+.. list-table:: Clock arrivals of the 100 MHz grade from the clock pin (ns), run 13
+   :header-rows: 1
 
-.. Filled from the sign-off run of ranging_channel_100mhz.
-   Columns: clock, corner, register mean (ns), registers (ns), SRAM clk0 (ns),
-   insertion delay (ns), port slacks against sign-off (ps).
-   One row for clk_core and pclk at ss, tt and ff, and the scan clock of each
-   tree at ss and ff.
+   * - clock
+     - corner
+     - register mean
+     - registers
+     - SRAM ``clk0``
+   * - clk_core
+     - ss
+     - 2.960
+     - 2.851 to 3.277
+     - 2.983 to 3.070
+   * - clk_core
+     - tt
+     - 1.657
+     - 1.589 to 1.795
+     - 1.657 to 1.767
+   * - clk_core
+     - ff
+     - 1.122
+     - 1.074 to 1.192
+     - 1.093 to 1.183
+   * - pclk
+     - ss
+     - 2.093
+     - 2.072 to 2.113
+     -
+   * - pclk
+     - tt
+     - 1.120
+     - 1.103 to 1.127
+     -
+   * - pclk
+     - ff
+     - 0.741
+     - 0.723 to 0.752
+     -
+
+The arrivals are read from the routed tree of the grade in each corner's
+session, with the ``sky130_fd_sc_hd__buf_4`` driver of the constraints on the
+clock pin and without the derates, as for the Clocks table. Every group of the
+grade's schedule lies at the base, so the SRAM clocks arrive with the
+registers rather than 0.6 ns ahead of them. In scan mode the two trees are
+balanced for hold between them, not for equal arrival: the mean scan clock
+arrival is 3.980 ns at the clk_core registers and 4.556 ns at the pclk
+registers at ss, and 1.510 and 1.681 ns at ff. The hand-off constraints of the
+three modes read back every port slack within 4.5 ps of sign-off's.

@@ -39,23 +39,53 @@ Changes
 Figures
 =======
 
+From run 13, ``make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record`` on a clean
+clone of commit b3d6898 (record Run 13):
+
+- Sign-off: ``SIGNOFF OPEN ranging_channel_100mhz``. Every check of timing,
+  layout, power, the frozen pins and outline, equivalence and the RTL match
+  passed; bench, coverage, mutants and gatesim are open on the reacquire run,
+  which the testbench refuses at 10.0 ns (Open, below). ``--release`` fails on
+  those open items.
+- Setup met in func, shift and capture at ss, tt and ff; +0.475 ns at
+  registers at ss (the lane loop), the read latches borrowing. Hold +0.101 ns
+  worst (capture at ff), func +0.146 ns at ff.
+- clk_core insertion 3.085 ns at ss and 1.192 ns at ff; skew outside the
+  groups 0.201 ns; every group within its plan at ss and ff. Clock slew 131 ps
+  at tt.
+- Hold cells 0.99% of cell area (878 cells). IR drop 0.52% (VDD) and 0.46%
+  (VSS); power 76.0 mW on the workload at 10.0 ns. Both are estimates.
+- 30,624 synthesized cells, 381,990 um2 of placed cells, on release 1.2's
+  outline; pins, pin order and outline unchanged against release 1.2, and the
+  hand-off LEF equal to release 1.2's in outline and pins.
+- Correlation 2,059 cycles (20.59 us), no dropped sample.
+- Capture test on the routed netlist: 25,172 bits over 4 patterns, 0 masked.
+- Stand-in for coverage and mutants at 10.0 ns without the reacquire run:
+  lines 98.5%, branches 96.9%, mutants 30 of 30 and 17 of 20 in control logic.
+- Acquisition at the 100 MHz word: the model's rule there is T2B
+  2,304 + 400 / SNR and T4B 7,424 + 8,200 / SNR samples; one T2B acquisition
+  and lock on the RTL at 10.0 ns passes.
+
 Timing, power and IR rest on the derated typical-only SRAM views and are
 estimates.
-
-.. Filled from the sign-off run of ranging_channel_100mhz: the verdict, setup
-   at registers and the worst read latch borrow at ss, hold at ss and ff,
-   insertion delay, skew outside the groups, group latencies against the
-   schedule, hold buffers, IR drop, power, placed cells and area, frozen check,
-   correlate_cycles and dropped_samples of the workload run, and the model and
-   RTL acquisition at the 100 MHz word.
 
 Open
 ====
 
+- The locked testbench runs its reacquire lock edge cases only at 12 ns and
+  fails that run at 10.0 ns by its own guard. Sign-off's bench, coverage,
+  mutant and gate-level checks of the grade are open on it, and so is the
+  project's probe check; the grade is therefore not signed off. The grade's
+  RTL is release 1.1's, whose reacquire run passes at 12.0 ns.
+- Software must take its dwell counts from the rule at the 100 MHz word; the
+  released T4B rule resolves 0.979 of start states at this word. Only one T2B
+  acquisition was run on the RTL at the word.
+- The DLL gains and lock tolerance were set at 83.33 MHz and were not derived
+  again for 100 MHz.
+- The scan outputs keep their shift budget of 8.0 ns in func and have the
+  least setup slack at 10.0 ns.
 - As in release 1.2, the SRAM timing is the derated typical-only view, and the
   component chips are compared with a vendor's listing only.
-
-.. Further open items from the sign-off run and tb/pending.
 
 =================
 Release notes 1.2

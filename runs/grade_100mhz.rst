@@ -230,3 +230,19 @@ check, one change at a time from what the last trial showed.
        ss, slew repair at ss on the routed layout before capture hold
      - routed trim changed 291 cells (560 before); skew check passed at ss
        and ff (insertion 3.085 ns, outside skew 0.201 ns)
+   * - 5 (sign-off)
+     - whole sign-off run of trial 5
+     - every check passed but the open items and the slew limit at ss: 10
+       pins at 0.85 ns against 0.75 on one net whose clkbuf_8 driver the
+       one-corner capture hold repair at ff had sized down to a buf_2
+   * - 6
+     - capture hold repair holds the cells in place untouchable and only adds
+       buffers; the slew step reads violations on the extraction and repairs
+       to 0.65 ns
+     - sign-off: electrical, clocks, slack and every layout check passed; only
+       the testbench guard's items open. The same layout came out of runs 12
+       and 13 (record Run 13)
+
+The trials ran on copies of the repository at the commits of the time, in
+build folders of their own, and their reports are not kept; the tables above
+copy the figures they printed.

@@ -23,6 +23,8 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 9      lock-lost ECO, release 1.1      sign-off     +0.82     0         +0.136    0 (real)     0      373,398 um2  `run 9`_
 10     post-route repair, 1.1 signed   sign-off     +0.82     0         +0.136    0 (real)     0      373,413 um2  `run 10`_
 11     capture timed, 1.2 signed       sign-off     +0.82     0         +0.067    0 (real)     0      373,472 um2  `run 11`_
+12     100 MHz grade, four levels      sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
+13     grade stand-ins, record run     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -34,9 +36,24 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 9: run9_eco1.rst
 .. _run 10: run10_eco1.rst
 .. _run 11: run11_eco2.rst
+.. _run 13: run13_grade.rst
+
+Rows 12 and 13 give the 100 MHz grade at 10.0 ns (its worst setup at
+registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
+both.
 
 Other records
 =============
+
+- `Speed grade trial and closure <grade_100mhz.rst>`_: the paths by class at
+  12.0 and 10.0 ns, the grade's RTL decision and the trials of its schedule and
+  closure.
+- `Candidate RTL changes of the grade <grade_rtl.rst>`_: the fold and lane
+  changes that were measured at 10.0 ns and not taken.
+- `Acquisition at the 100 MHz word <acquisition_100mhz.rst>`_: the model and
+  the RTL at FREQ_NOM 85,899,346.
+- `A load test for survivor 9 at 10.0 ns <mutant9_100mhz.rst>`_: the extra
+  bench case for the one mutant that survives at 10.0 ns.
 
 - `Acquisition integration and C4 study <acquisition_study.rst>`_: the model
   runs behind the acquisition rule and the longer T4B tracking case.

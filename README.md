@@ -13,21 +13,64 @@ The picture is the routed design of run 8 (see runs/). The ECO of release 1.1 ch
 of it, shown in [its record](runs/run10_eco1.rst), and the ECO of release 1.2 adds five cells on
 the scan clock's branch into the pclk clock mux, shown in [its record](runs/run11_eco2.rst).
 
+Release 2.0 is a 100 MHz speed grade of the same function, a new implementation from the RTL on
+the same outline and pins. The picture below is its routed layout from run 13.
+
+![Routed layout of the 100 MHz grade](doc/figures/grade_100mhz_run13.png)
+
 ## Status
 
-Release 1.0 is **signed off** (run 8, [release notes](doc/release_notes.rst)), and so is release
-1.1, which adds STATUS bit 15 (`lock_lost`) as an ECO on release 1.0's routed database (run 10).
-Release 1.2 times the scan capture mode and closes its hold misses between the clock trees as an
-ECO on release 1.1's routed database, with no functional change. It is **signed off** (run 11).
-Run 11 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit
-d165bb0 with an empty build folder. It rebuilt the three releases and gave `SIGNOFF PASS` for
-`ranging_channel`, `ranging_channel_eco1` and `ranging_channel_eco2`, and every project check
-passed on the three layouts. `signoff run signoff/ranging_channel_eco2.toml --release` on the
-same 1.2 layout gave `SIGNOFF PASS ranging_channel_eco2` (31 passed). `signoff/pending` is
-empty. The figures below come from run 11 ([record](runs/run11_eco2.rst)); later commits change
-only documents and the recorded figures.
+Releases 1.0, 1.1 and 1.2 are **signed off** (runs 8, 10 and 11; [release notes](doc/release_notes.rst)).
+Run 13 rebuilt them from a clean clone and gave `SIGNOFF PASS` for `ranging_channel`,
+`ranging_channel_eco1` and `ranging_channel_eco2` with run 11's final DEFs (sha256 c137e4c5...,
+e92ab1f3... and 7cc9e4d7...), and every project check passed on the three layouts.
 
-The table gives release 1.2, from run 11.
+Release 2.0, the 100 MHz grade (`ranging_channel_100mhz`, clk_core at 10.0 ns), is **not signed
+off**. Its layout meets every timing, layout, power and frozen check in func, shift and capture at
+every corner, but sign-off ends `SIGNOFF OPEN`: the locked testbench runs its reacquire lock edge
+cases only at a clk_core period of 12 ns and fails that run by its own guard at 10.0 ns, and with
+it sign-off's coverage and mutant checks give no figure and its gate-level check fails that run on
+both netlists. The four items stand in `tb/pending` with the reason, and the project's probe check
+misses the same run. `signoff run signoff/ranging_channel_100mhz.toml --release` therefore fails on
+the open items. In their place, `make grade_function_check` runs sign-off's coverage and mutant
+checks at 10.0 ns without the reacquire run: lines 98.5%, branches 96.9%, mutants 30 of 30 and 17 of
+20 in control logic. The grade's RTL is release 1.1's, whose reacquire run, coverage and mutant draw
+pass at 12.0 ns.
+
+Run 13 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit b3d6898
+with an empty build folder ([record](runs/run13_grade.rst)). The figures below come from run 13;
+later commits change only documents and the recorded figures.
+
+### Release 2.0 (100 MHz grade), from run 13
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| clk_core period | 10.0 ns | 10.0 ns in func; pclk 50 ns, scan_clk 40 ns | sign-off |
+| Setup at ss, func, shift and capture | no violation | met; +0.475 ns at registers (lanes), read latches borrowing | sign-off, critical paths |
+| Ports at ss, func | samples 5.4/0.5 ns, code 4.8 ns, APB 25 ns | met; scan outputs +0.29 ns (sign-off), hand-off port slacks within 4.5 ps of sign-off in the three modes | sign-off, hand-off check |
+| Hold at ss, tt and ff, three modes | no violation | +0.101 ns worst (ff, capture); func +0.146 ns at ff | sign-off |
+| Capture hold between the trees | no violation | no miss at ss or ff in the capture report | capture report |
+| clk_core insertion delay | 3.5 ns or less | 3.085 ns at ss, 1.192 ns at ff | skew check |
+| Skew outside the groups, group offsets | 0.6 ns, within 150 ps | 0.201 ns at ss; every group within plan at ss and ff | skew check |
+| Clock slew at tt | 150 ps | 131 ps | sign-off |
+| Hold cells | under 8% of cell area | 0.99% (878 cells) | hold-buffer check |
+| Static IR drop per rail, 4.8 and 6.0 mW per macro | 3% or less | 0.52% VDD, 0.46% VSS (estimate) | sign-off |
+| Power, workload at 10.0 ns | none set | 76.0 mW (estimate) | sign-off |
+| Correlation, dropped samples | within 4,096 cycles (40.96 us), none | 2,059 cycles (20.59 us), 0 | sign-off bench figures |
+| Die area | 4,625,000 um2 or less | 4,624,717 um2 (2,541.5 x 1,819.68 um), release 1.2's outline | sign-off |
+| Pins and outline against release 1.2 | unchanged | unchanged (frozen check; abstract and pin plan checks) | sign-off, project checks |
+| Cells, cell area | about 34,000 | 30,624 synthesized, 381,990 um2 placed | sign-off |
+| DRC, LVS, routing, antennas on the hand-off GDS | clean | clean | sign-off |
+| Equivalence, RTL match | pass | pass | sign-off |
+| Testbench at 10.0 ns | every run | 11 of 12; reacquire refused by the testbench's 12 ns guard (open) | sign-off |
+| Coverage and mutants at 10.0 ns | 90%, 26 of 30 and 14 of 20 | no figure from sign-off (open); stand-in 98.5%/96.9%, 30 of 30, 17 of 20 | stand-in check |
+| Gate-level runs | every run from every start | 22 of 24; reacquire on both netlists (open) | sign-off |
+| Scan shift, capture, four-state reset, overflow, lanes | pass | pass; capture 25,172 bits, 0 masked | project checks |
+| Probe check | every run | 11 of 12; reacquire (open) | project check |
+
+### Release 1.2, from run 11
+
+The table gives release 1.2, from run 11; run 13 rebuilt the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,6 +105,15 @@ select might do, which is not built or proved yet (runs/run10_eco1.rst). The cap
 between the trees is 67 ps at ff, where the derates leave a window of 0.14 ns for the delay. The
 capture check sets the macros' read words in both of its simulations and checks no timing.
 
+For the 100 MHz grade, besides the open items above: timing, IR and power rest on the same derated
+SRAM views; the grade's acquisition rule at the 100 MHz word needs more samples than the rule of the
+83.33 MHz word (T4B at the testbench level resolves 0.979 of start states with the released rule;
+the specification gives the rule at 100 MHz), and only one T2B acquisition was run on the RTL at that
+word; the DLL gains and lock tolerance were set at 83.33 MHz and not derived again; the candidate RTL
+changes that the plan foresaw were measured and not taken ([record](runs/grade_rtl.rst)); the
+scan outputs keep their shift budget of 8.0 ns in func, which leaves them the least setup slack
+at 10.0 ns (+0.07 to +0.29 ns).
+
 ## Releases
 
 - Release 1.0: `make finish` builds its layout from `rtl/` in `build/ranging_channel`, and
@@ -72,6 +124,11 @@ capture check sets the macros' read words in both of its simulations and checks 
 - Release 1.2: `make eco2_final` adds the scan clock delay to release 1.1's routed database in
   `build/ranging_channel_eco2`, and `signoff/ranging_channel_eco2.toml` signs it off in the
   func, shift and capture modes.
+- Release 2.0, the 100 MHz grade: `make grade_finish` applies release 1.1's patches (and any
+  `grade/*.patch`, of which there is none) to a copy of the sources and runs the shared flow with
+  clk_core at 10.0 ns, the grade's schedule (`grade/skew_schedule.tcl`) and release 1.2's pin plan
+  (`grade/pins.txt`) in `build/ranging_channel_100mhz`, and `signoff/ranging_channel_100mhz.toml`
+  signs it off in the func, shift and capture modes.
 
 ## Use
 
@@ -81,13 +138,15 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's source, testbench, coverage and mutant checks of release 1.0 and of the patched sources of releases 1.1 and 1.2, the model's unit tests, the lane-count and probe runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, and the floorplan, scan shift, scan capture and reset checks |
-| `make signoff -j2` | release 1.0 from the RTL to GDS, the ECO of release 1.1 on its routed database and that of release 1.2 on 1.1's, the three sign-off runs (two side by side with `-j2`) and the project's own checks on each layout (skew schedule, macro inputs, hold buffers, scan shift, four-state reset, profile overflow, floorplan, lane counts, probes, hand-off constraints and abstract, critical paths, and for the ECOs their routing and Liberty views against the start; for release 1.2 also the capture report and the scan capture check) |
+| `make ci` | the test command: sign-off's source, testbench, coverage and mutant checks of release 1.0 and of the patched sources of releases 1.1 and 1.2, the model's unit tests, the lane-count and probe runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, and the floorplan, scan shift, scan capture and reset checks; for the 100 MHz grade its lock, design and testbench checks (open on the reacquire run), its flow through placement, equivalence of the placed netlist and the early sign-off. Nothing of releases 1.0 to 1.2 left CI to make room |
+| `make signoff -j2` | release 1.0 from the RTL to GDS, the ECO of release 1.1 on its routed database and that of release 1.2 on 1.1's, the 100 MHz grade from the RTL to GDS, the four sign-off runs (two side by side with `-j2`) and the project's own checks on each layout (skew schedule, macro inputs, hold buffers, scan shift, four-state reset, profile overflow, floorplan, lane counts, probes, hand-off constraints and abstract, critical paths, and for the ECOs their routing and Liberty views against the start; for release 1.2 and the grade also the capture report and the scan capture check; for the grade the abstract and pin plan against release 1.2 and the coverage and mutant stand-in) |
 | `make finish` | release 1.0's layout only, in `build/ranging_channel` |
 | `make eco_repair` | release 1.1's layout: the patched sources, their synthesis, the functional patch, its placement, routing and post-route repair, in `build/ranging_channel_eco1` |
 | `make eco2_final` | release 1.2's layout: the scan clock delay on release 1.1's, in `build/ranging_channel_eco2` |
 | `make handoff` | the hand-off set of release 1.2 below; `make eco_handoff` and `make handoff_release` build those of 1.1 and 1.0 |
 | `make eco_check CHECK=NAME`, `make eco2_check CHECK=NAME` | one project check on the layout of release 1.1 or 1.2 |
+| `make grade_finish`, `make grade_handoff`, `make grade_check CHECK=NAME` | the 100 MHz grade's layout, its hand-off set, and one target in its folder (for example `path_classes`, the setup paths by class) |
+| `make grade_function_check` | sign-off's coverage and mutant checks on the grade's sources at 10.0 ns without the reacquire run |
 
 build/ is a link to a cache folder and is never committed.
 
@@ -100,6 +159,11 @@ leaves the PLL keep-out free, Liberty and SPEF at ss, tt and ff, the netlist, se
 SDC of the func, shift and capture modes at each corner, the clock latencies, the scan chain order, and the skew
 schedule with its check against the routed tree. The [integration notes](doc/integration.rst)
 describe each view and how the top uses it.
+
+`make grade_handoff` writes the same set for the 100 MHz grade into
+`build/ranging_channel_100mhz/handoff`. Its GDS is the file that sign-off checked, its LEF equals
+release 1.2's in outline and pins, and its SDC give clk_core at 10.0 ns. Software on the grade
+writes FREQ_NOM = 85,899,346 after every reset; the registers do not identify the grade.
 
 ## Documents
 
