@@ -40,7 +40,7 @@ Figures
 =======
 
 From run 13, ``make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record`` on a clean
-clone of commit b3d6898 (record Run 13):
+clone of commit 29facf0 (record Run 13):
 
 - Sign-off: ``SIGNOFF OPEN ranging_channel_100mhz``. Every check of timing,
   layout, power, the frozen pins and outline, equivalence and the RTL match

@@ -2,13 +2,16 @@ Run 13: four levels from one commit, the 100 MHz grade open on the testbench's g
 ====================================================================================
 
 Run 13 is ``make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record`` on a clean
-clone of commit b3d6898 with an empty build folder. It rebuilt release 1.0
+clone of commit 29facf0 with an empty build folder. It rebuilt release 1.0
 from the RTL, the ECOs of releases 1.1 and 1.2 on it, and the 100 MHz grade of
 release 2.0 from the RTL, and ran the four sign-off configurations with the
 project's checks on each layout. Run 12 was the same command on commit
 f4d1940, before the grade's function stand-in and its second extra bench case
 were added; its layouts and figures were the same, and it is not listed
-separately below.
+separately below. A first start of run 13 on commit b3d6898 was stopped
+during release 1.0's sign-off, when CI showed that the grade's sign-off would
+stop with SIGNOFF ERROR on a ``tb/pending`` row for the probe check under the
+grade's own name; the row now stands under the key ``project``.
 
 Verdicts
 --------

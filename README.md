@@ -37,7 +37,7 @@ checks at 10.0 ns without the reacquire run: lines 98.5%, branches 96.9%, mutant
 20 in control logic. The grade's RTL is release 1.1's, whose reacquire run, coverage and mutant draw
 pass at 12.0 ns.
 
-Run 13 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit b3d6898
+Run 13 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit 29facf0
 with an empty build folder ([record](runs/run13_grade.rst)). The figures below come from run 13;
 later commits change only documents and the recorded figures.
 
