@@ -45,8 +45,8 @@ clone of commit 29facf0 (record Run 13):
 - Sign-off: ``SIGNOFF OPEN ranging_channel_100mhz``. Every check of timing,
   layout, power, the frozen pins and outline, equivalence and the RTL match
   passed; bench, coverage, mutants and gatesim are open on the reacquire run,
-  which the testbench refuses at 10.0 ns (Open, below). ``--release`` fails on
-  those open items.
+  which the testbench refuses at 10.0 ns (Open, below). ``--release`` ends
+  ``SIGNOFF FAIL`` on those four items (27 passed).
 - Setup met in func, shift and capture at ss, tt and ff; +0.475 ns at
   registers at ss (the lane loop), the read latches borrowing. Hold +0.101 ns
   worst (capture at ff), func +0.146 ns at ff.

@@ -141,7 +141,7 @@ Other figures: hold cells 0.99% (878 cells, 3,787 um2); macro input transition
 0.109 ns at most against 0.15; IR drop 0.52% (VDD) and 0.46% (VSS) with 4.8 and
 6.0 mW per macro; power 76.0 mW on the workload at 10.0 ns; 30,624 synthesized
 cells, 381,990 um2 of placed cells; DRC, LVS, routing and antennas clean on the
-hand-off GDS (sha256 6b7bae01..., the file that sign-off read); frozen ports,
+hand-off GDS (sha256 57a2c461..., the file that sign-off read); frozen ports,
 pins, pin order and outline unchanged against release 1.2's final DEF; the
 hand-off LEF equal to release 1.2's in outline and 125 pins; the pin plan equal
 to release 1.2's; hand-off port slacks within 4.5 ps of sign-off's in func,
@@ -152,8 +152,14 @@ masked) pass.
 ``--release``
 -------------
 
-``signoff run signoff/ranging_channel_100mhz.toml --release`` on run 13's
-grade layout: see the result below, added after the run.
+``signoff run signoff/ranging_channel_100mhz.toml --release -j 8`` on run
+13's grade layout, after the make::
+
+    SIGNOFF FAIL ranging_channel_100mhz (not signed off): 27 passed; failed: bench,
+    coverage, mutants, gatesim; not applicable: lock, levels, faults
+
+At a release nothing may be open, so the four open items of the testbench's
+12 ns guard fail it; every other check passed, record included.
 
 Layout
 ------

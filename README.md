@@ -31,8 +31,8 @@ every corner, but sign-off ends `SIGNOFF OPEN`: the locked testbench runs its re
 cases only at a clk_core period of 12 ns and fails that run by its own guard at 10.0 ns, and with
 it sign-off's coverage and mutant checks give no figure and its gate-level check fails that run on
 both netlists. The four items stand in `tb/pending` with the reason, and the project's probe check
-misses the same run. `signoff run signoff/ranging_channel_100mhz.toml --release` therefore fails on
-the open items. In their place, `make grade_function_check` runs sign-off's coverage and mutant
+misses the same run. `signoff run signoff/ranging_channel_100mhz.toml --release` on run 13's layout
+therefore ends `SIGNOFF FAIL` (27 passed; failed: bench, coverage, mutants, gatesim). In their place, `make grade_function_check` runs sign-off's coverage and mutant
 checks at 10.0 ns without the reacquire run: lines 98.5%, branches 96.9%, mutants 30 of 30 and 17 of
 20 in control logic. The grade's RTL is release 1.1's, whose reacquire run, coverage and mutant draw
 pass at 12.0 ns.
