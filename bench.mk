@@ -1,4 +1,4 @@
-.PHONY: lanes_check probe_check
+.PHONY: lanes_check probe_check lock_edge_mutants
 
 BENCH_TOP := ranging_channel_tb
 BENCH_PERIOD_NS := $(CLK_CORE_PERIOD_NS)
@@ -81,3 +81,29 @@ probe_check: $(SIM_MACRO_MODELS) $(PROBE_DIR)/rtl_probes.sv
 	done; \
 	if [ -n "$$failed" ]; then echo "PROBE CHECK FAIL:$$failed"; exit 1; fi; \
 	echo "PROBE CHECK PASS"
+
+# LOCK EDGE MUTANTS
+# Hand mutants of the lock-lost logic (tests/lock_edge/mutants.toml), each run through the reacquire
+# run with the RTL probes at release 1.1's period and at the grade's. Every mutant that the lock
+# edge cases kill at the first period must be killed at the others.
+LOCK_EDGE_MUTANTS := tests/lock_edge/mutants.toml
+LOCK_EDGE_PERIODS ?= 12.0 10.0
+LOCK_EDGE_DIR = $(CHECK_DIR)/lock_edge
+LOCK_EDGE_JOBS ?= 4
+
+lock_edge_mutants: $(SIM_MACRO_MODELS) $(PROBE_DIR)/rtl_probes.sv
+	@rm -rf $(LOCK_EDGE_DIR)
+	@names=$$(python3 scripts/lock_edge_mutants.py apply --mutants $(LOCK_EDGE_MUTANTS) --files "$(RTL_FILES)" \
+	    --out $(LOCK_EDGE_DIR)) || exit 1; \
+	for name in $$names; do \
+	    for period in $(LOCK_EDGE_PERIODS); do \
+	        log=$(LOCK_EDGE_DIR)/$$name/reacquire_$$period.log; \
+	        ( $(call simulate,$(BENCH_TOP),$(PROBE_DIR)/rtl_probes.sv $$(cat $(LOCK_EDGE_DIR)/$$name/files.txt) $(BENCH_FILES),\
+	            $(RTL_INCLUDES),$(SIM_LIBRARIES),+test=reacquire +period_ns=$$period) > $$log 2>&1; \
+	          echo "exit $$?" >> $$log ) & \
+	        while [ $$(jobs -rp | wc -l) -ge $(LOCK_EDGE_JOBS) ]; do sleep 1; done; \
+	    done; \
+	done; \
+	wait
+	python3 scripts/lock_edge_mutants.py judge --mutants $(LOCK_EDGE_MUTANTS) --out $(LOCK_EDGE_DIR) \
+	    --periods $(LOCK_EDGE_PERIODS) | tee $(LOCK_EDGE_DIR)/summary.txt; exit $${PIPESTATUS[0]}

@@ -22,7 +22,7 @@ GRADE_CLOCK_SLEW := 0.22
 GRADE_RTL ?= grade
 
 .PHONY: grade_sources grade_synth grade_place grade_cts grade_route grade_finish grade_handoff signoff_grade grade_lef_check \
-        grade_check grade_pins grade_pins_check grade_picture path_classes grade_function_check
+        grade_check grade_pins grade_pins_check grade_picture path_classes
 
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
 
@@ -56,7 +56,7 @@ grade_sources: $(GRADE_JSON)
 # A make of the grade's folder with the grade's settings. The shared views are built by this make
 # alone and never remade by the grade's.
 GRADE_GUARD := $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(GRADE_JSON),-o $(file))
-GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check grade_lef_check grade_pins_check grade_function_check
+GRADE_PROJECT_CHECKS := $(PROJECT_CHECKS) capture_report capture_check grade_lef_check grade_pins_check lock_edge_mutants
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_GUARD) DESIGN_DIR=$(GRADE_DIR) DESIGN_JSON=$(GRADE_JSON) \
              CLK_CORE_PERIOD_NS=$(GRADE_PERIOD_NS) SKEW_SCHEDULE=$(GRADE_SCHEDULE) PIN_PLAN=$(GRADE_PINS) \
              CAPTURE_BALANCE=1 EARLY_GROUPS="$(GRADE_EARLY_GROUPS)" \
@@ -133,19 +133,3 @@ GRADE_LEF_START ?= build/$(DESIGN)_eco2/handoff/$(DESIGN).lef
 
 grade_lef_check: $(HANDOFF_DIR)/$(DESIGN).lef $(GRADE_LEF_START) scripts/compare_lef_pins.py
 	python3 scripts/compare_lef_pins.py $(GRADE_LEF_START) $(HANDOFF_DIR)/$(DESIGN).lef
-
-# FUNCTION CHECKS WITHOUT THE REACQUIRE RUN
-# Sign-off's coverage and mutant draw need every run to pass, and the locked testbench refuses its
-# reacquire run at 10.0 ns (tb/pending). This stand-in runs both on the grade's sources at 10.0 ns
-# with the other runs and the extra bench; the open items stay listed.
-GRADE_FUNCTION_JSON := $(GRADE_DIR)/function/design.json
-
-grade_function_check: $(GRADE_JSON)
-	@mkdir -p $(dir $(GRADE_FUNCTION_JSON))
-	python3 -c 'import json, sys; \
-	design = json.load(open(sys.argv[1])); \
-	runs = [run for run in design["bench"]["plusargs"] if run != "+test=reacquire"]; \
-	assert len(runs) == len(design["bench"]["plusargs"]) - 1, "no reacquire run to leave out"; \
-	design["bench"]["plusargs"] = runs; \
-	json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GRADE_JSON) $(GRADE_FUNCTION_JSON)
-	signoff run signoff/$(GRADE)_function.toml --only coverage,mutants -j $(THREADS) --out build/signoff/$(GRADE)_function
