@@ -191,7 +191,8 @@ signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade
 # shares (its lock and design checks run too), the flow through global placement, equivalence of
 # its netlist, the early sign-off on the placed design, the floorplan and scan targets, and the scan
 # shift and capture checks on the placed netlist. For the 100 MHz grade: its lock, design and bench
-# checks, and its flow through global placement with equivalence and the early sign-off.
+# checks, the lock edge mutants, and its flow through global placement with equivalence and the
+# early sign-off.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -211,6 +212,7 @@ ci:
 	$(MAKE) xcheck XCHECK_STAGE=3_place
 	$(MAKE) grade_sources
 	signoff run $(GRADE_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_grade_sources
+	$(MAKE) grade_check CHECK=lock_edge_mutants
 	$(MAKE) grade_place
 	$(MAKE) grade_check CHECK=equivalence EQ_STAGE=3_place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/3_place.def --out build/signoff/ci_grade_early
