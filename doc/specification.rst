@@ -1804,15 +1804,14 @@ three dwells), and the same run fails with the reset word left in
 Testbench at 10.0 ns
 --------------------
 
-The grade's RTL runs the testbench of release 1.1 as it stands, at a clk_core
-period of 10.0 ns. Every run passes except ``reacquire``, whose lock edge
-cases the testbench defines only at 12.0 ns: it stops that run at 10.0 ns with
-"the lock edge cases need a clk_core period of 12 ns", after the acquisition
-that precedes them. Sign-off's coverage and mutant checks need every run to
-pass, and its gate-level check repeats the run on both netlists, so none of
-the three gives a figure at 10.0 ns. The grade's RTL is release 1.1's (Pipeline
-of the grade), whose reacquire run, coverage and mutant draw pass at 12.0 ns.
-The open items list these misses with that reason.
+The grade's RTL runs release 1.1's testbench at a clk_core period of 10.0 ns.
+The lock edge cases of the reacquire run start each timed access on a pclk
+falling edge at a fixed phase of clk_core. The testbench takes that phase from
+the fewest clk_core cycles that span whole pclk cycles: 25 cycles (six pclk
+cycles) at 12.0 ns and 5 cycles (one pclk cycle) at 10.0 ns. A period whose
+span is even or longer than 100 cycles fails the run. A STATUS read takes its
+snapshot 120 ns after the start of the access, and a command is applied
+120 ns after it, at both periods (10 and 12 clk_core cycles).
 
 Targets
 =======
