@@ -463,11 +463,51 @@ acquires. The registers, ID included, do not identify the grade, so software
 must know the grade from outside the block. The Ranging channel interface
 gives the rule in full.
 
-Dwell counts on the 100 MHz grade come from the acquisition rule at the
-100 MHz word (specification, Sample lattice at the 100 MHz word): T2B needs
-2,304 + 400 / SNR folded samples and T4B 7,424 + 8,200 / SNR. The rule of
-the 83.33 MHz word falls short for T4B at this word (0.979 of start states at
-16.5 dB, against 0.99).
+Software sets the registers below with every ACQUIRE. The dwell count for N
+folded samples is ``ceil(4 * N / DWELL_LEN)``, with N from the acquisition rule
+of the grade's word (specification, Sample lattice at the 100 MHz word), and
+the loop settings come from the specification's Loop and lock settings. The rule of the
+83.33 MHz word falls short for T4B at this word (0.979 of start states at
+16.5 dB, against 0.99). The reset values of ``DLL_CFG`` and ``LOCK_CFG`` lose
+lock at either clock, so both are written on every grade.
+
+.. list-table:: What software writes, and the rule for the dwell count
+   :header-rows: 1
+
+   * - register
+     - 100 MHz grade
+     - releases 1.0 to 1.2 (83.33 MHz)
+   * - ``FREQ_NOM``
+     - 85,899,346 (0x051EB852)
+     - 103,079,215 (0x0624DD2F, the reset value)
+   * - ``DLL_CFG``
+     - 0x00090C00 (KP 0, KI 12, 512 samples an update)
+     - 0x00090C00
+   * - ``LOCK_CFG``
+     - 0x0300EA60 (LOCK_TOL 60,000, LOCK_COUNT 3)
+     - 0x0300EA60
+   * - rule, T2B
+     - N = 2,304 + 400 / SNR
+     - N = 1,792 + 600 / SNR
+   * - rule, T4B
+     - N = 7,424 + 8,200 / SNR
+     - N = 5,888 + 8,600 / SNR
+   * - ``DWELL_COUNT``, T2B at 16.5 dB, ``DWELL_LEN`` 4,096
+     - 3
+     - 2
+   * - ``DWELL_COUNT``, T4B at 16.5 dB, ``DWELL_LEN`` 4,096
+     - 8
+     - 6
+   * - ``DWELL_COUNT``, T4B at 0 dB and -6 dB, ``DWELL_LEN`` 16,384
+     - 4 and 10
+     - 4 and 10
+
+With these settings the loop keeps lock with a code Doppler of up to
+146 chips/s (6,285 units of the word) that ``FREQ_NOM`` leaves, the largest
+that the specification implies, and lags by under a tenth of a sub-chip at
+A = 1000 in T2B. Because of the sample lattice at the grade's word, the locked
+code may stand up to about 0.2 sub-chips from the received code at high SNR,
+against 0.05 at 83.33 MHz (specification, Loop and lock settings).
 
 Clock arrivals and hand-off figures of release 2.0
 --------------------------------------------------

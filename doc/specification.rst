@@ -1797,9 +1797,107 @@ At the testbench level (16.5 dB) the released T4B rule of six dwells of
 4,096 cycles resolves 0.979 of start states at the 100 MHz word, under the
 0.99 that the rule is set for; the other released rows still pass. Software on
 the 100 MHz grade takes its dwell counts from the rule at the 100 MHz word.
-One acquisition and lock on the RTL at 10.0 ns at this word passes (T2B,
-three dwells), and the same run fails with the reset word left in
-``FREQ_NOM``.
+Three acquisitions on the RTL at 10.0 ns at this word pass: T2B in three
+dwells, which fails with the reset word left in ``FREQ_NOM``, T2B in three
+dwells with a code Doppler (Loop and lock settings), and T4B in eight dwells
+from a start state for which the six dwells of the 83.33 MHz rule give
+n = 677,129 instead of 150,449. The RTL gives that wrong n with six dwells, as
+the model does (the record DLL and lock settings at the 100 MHz word).
+
+Loop and lock settings
+----------------------
+
+The DLL counts in samples and cycles (DLL, lock and code outputs), so its
+loop per update is the same at both clocks:
+
+* One update of 2^DLL_LEN samples gives ``E - L = 2^DLL_LEN * A * rho / 4``
+  per sub-chip of lag, because each of the two four-sub-chip windows takes a
+  quarter of the samples. rho is the composite's correlation with the range
+  clock, 0.9387 in T4B and 0.6274 in T2B.
+* A word offset w moves the lead by ``4 * w / 2^29`` sub-chips a sample, so
+  the gains per update are ``Kp' = slope * 2^(DLL_LEN+2) / 2^(29+KP)`` and
+  ``Ki' = Kp' * 2^(KP-KI)``.
+* Only the update period changes, 2^(DLL_LEN+2) cycles (20.48 us at 10.0 ns
+  for 2^9 samples, 24.576 us at 12.0 ns). Natural frequency and noise
+  bandwidth in Hz are 1.2 times their 83.33 MHz values, and damping and lock
+  tolerance in sub-chips are unchanged.
+
+The sample lattice changes what ``LOCK_TOL`` sees. The samples fall at 25
+places of the range clock's 16 sub-chips, against 125 at the 83.33 MHz word,
+so at one lattice phase E - L is a staircase with treads of 0.32 sub-chips
+(0.064) and risers of ``2 * A * rho * 2^DLL_LEN / 25`` (``/ 125``). A locked
+loop sits on the tread next to zero, up to about 0.2 sub-chips from the
+received code (0.05 at 83.33 MHz), and its E - L without sample noise reaches
+0.68 of ``LOCK_TOL`` at the testbench's tracking levels, against 0.38 to 0.47.
+
+No value of ``DLL_CFG`` or ``LOCK_CFG`` was given for software before this
+grade. The values with which the release's testbench tracks hold at 100 MHz,
+and the 100 MHz grade uses them:
+
+.. list-table:: Loop settings of the 100 MHz grade
+   :header-rows: 1
+
+   * - register
+     - value
+     - fields
+   * - ``DLL_CFG``
+     - 0x00090C00
+     - KP 0, KI 12, DLL_LEN 9 (512 samples an update)
+   * - ``LOCK_CFG``
+     - 0x0300EA60
+     - LOCK_TOL 60,000, LOCK_COUNT 3
+
+.. list-table:: Figures of these settings, 83.33 MHz / 100 MHz
+   :header-rows: 1
+
+   * - level
+     - damping
+     - B_L (Hz)
+     - lock tolerance (sub-chips)
+     - margin of locked E - L to LOCK_TOL (sd of one update's noise)
+   * - T2B, A = 1500, sigma = 150
+     - 21.7
+     - 7,454 / 8,945
+     - 0.50
+     - 13.1 / 8.1
+   * - T4B, A = 1500, sigma = 150
+     - 26.5
+     - 14,289 / 17,147
+     - 0.33
+     - 15.6 / 8.1
+   * - T2B, A = 1000, sigma = 150
+     - 17.7
+     - 4,242 / 5,090
+     - 0.75
+     - 15.8 / 14.2
+   * - T4B, A = 300, sigma = 600
+     - 11.9
+     - 1,607 / 1,929
+     - 1.66
+     - 4.8 / 4.9
+
+A false loss needs three updates in a row beyond ``LOCK_TOL``, which the
+model puts below 1e-30 per update at the testbench's levels and between 1e-25
+and 2e-24 at -6 dB, at both clocks. Raising ``LOCK_TOL`` to restore the margin at
+16.5 dB would put it above the largest E - L that T4B gives at -6 dB
+(72,090), where no loss could then be seen. At 60,000 a T2B loop at -6 dB
+already cannot see a loss (its E - L saturates at 48,180), at either clock.
+
+The register reset values (0x00080A04, 0x04001000) lose lock again and again
+at either clock: their ``LOCK_TOL`` of 4,096 lies inside the E - L of the
+lattice and the code itself. Software must write both registers.
+
+The specification gives no code Doppler. The largest that it implies moves
+the code by one sub-chip between the middle of the longest integration of the
+rule tables (T4B at -6 dB, ten dwells of 16,384 cycles) and its load about
+3,500 cycles after the last dwell, since the rule counts a fractional lead
+within one sub-chip as resolved and the discriminator is linear to two. That
+is 6,285 units of the frequency word at 100 MHz (146 chips/s, 73 ppm), at
+which that row still loads within two sub-chips in 0.99 of start states. The
+loop lags by ``Doppler * 2^KP / slope`` (0.08 sub-chips at A = 1000 in T2B)
+until the integrator takes the Doppler over after 2^(KI-KP) = 4,096 updates
+(84 ms). The RTL tracks a step from 6,285 above the word to 6,285 below it
+without a loss.
 
 Testbench at 10.0 ns
 --------------------

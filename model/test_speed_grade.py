@@ -3,6 +3,7 @@ import unittest
 import numpy as np
 
 import acquisition_study as study
+import dll_study
 import ranging_model as model
 
 GRADE_WORD = 85899346  # 2 Mcps at 100 MHz
@@ -82,6 +83,88 @@ class GradeLatticeTest(unittest.TestCase):
             self.assertTrue(good.all(), "unresolved in %d of %d states" % (np.count_nonzero(~good), good.size))
             c4 = deviations[:, 3] - deviations[:, 0]
             self.assertLessEqual(np.abs(c4).max(), 1 if fractional else 0)
+
+
+class GradeLoopTest(unittest.TestCase):
+    """DLL_CFG and LOCK_CFG at the 100 MHz word against 83.33 MHz."""
+
+    def test_block_simulation_matches_model(self):
+        """The study's block-at-a-time loop gives the model's updates exactly, noise-free."""
+        level = dll_study.Level("check", True, 1500)
+        for _, _, word in dll_study.CLOCKS:
+            for settings in (dll_study.RELEASED, dll_study.RESET):
+                start = model.CodeNco(word, 0x12345678, 4321)
+                dll, _ = model.track(settings.config(word, True), 1.0, 4 * settings.samples * 12, amplitude=1500,
+                                     start=start)
+                trace = dll_study.simulate(word, settings, level, 1, 12, lead=1.0, starts=[start.position()])
+                self.assertEqual([update[0] for update in dll.updates], list(trace.errors[:, 0]))
+                self.assertEqual([update[1] for update in dll.updates], list(trace.words[:, 0]))
+                self.assertEqual([update[2] for update in dll.updates], list(trace.locked[:, 0]))
+
+    def test_same_loop_per_update(self):
+        """The slope of the model's E - L and the loop per update are those of 83.33 MHz, so the
+        bandwidth in Hz follows the clock."""
+        self.assertEqual(dll_study.CLOCKS[1][2], GRADE_WORD)
+        level = dll_study.TESTBENCH_LEVELS[0]
+        settings = dll_study.GRADE
+        loops = [dll_study.linear_loop(settings, level, period_ns) for _, period_ns, _ in dll_study.CLOCKS]
+        self.assertTrue(np.allclose(loops[0].matrix, loops[1].matrix))
+        self.assertAlmostEqual(loops[1].noise_bandwidth() / loops[0].noise_bandwidth(), 1.2, places=6)
+        rng = np.random.default_rng(9)
+        quiet = dll_study.Level("check", True, 1500)
+        for _, _, word in dll_study.CLOCKS:
+            local = model.batch_positions(rng.integers(0, model.SPAN, 2000), settings.samples, freq_word=word)
+            lag = dll_study.errors(local, np.full(2000, -(1 << 28)), quiet, rng).mean()
+            lead = dll_study.errors(local, np.full(2000, 1 << 28), quiet, rng).mean()
+            self.assertAlmostEqual((lag - lead) / loops[0].gain, 1.0, delta=0.03)
+
+    def test_lattice_staircase(self):
+        """At one lattice phase E - L steps every 0.32 sub-chips at the 100 MHz word, against 0.064 at
+        83.33 MHz."""
+        self.assertEqual(dll_study.lattice_steps(dll_study.CLOCKS[0][2]), (0.064, 125))
+        self.assertEqual(dll_study.lattice_steps(GRADE_WORD), (0.32, 25))
+
+    def test_grade_settings_hold(self):
+        """The released values lock at the 100 MHz word and stay locked over 300 updates at the
+        testbench's T4B level, where the staircase is highest against LOCK_TOL, and at -6 dB."""
+        settings = dll_study.GRADE
+        for level in (dll_study.TESTBENCH_LEVELS[1], dll_study.SPECIFICATION_LEVELS[2]):
+            loop = dll_study.linear_loop(settings, level, 10.0)
+            settle = dll_study.settle_updates(loop)
+            trace = dll_study.simulate(GRADE_WORD, settings, level, 60, settle + 300, lead=1.0, seed=21)
+            figures = dll_study.LockFigures(GRADE_WORD, settings, level, trace, settle)
+            self.assertEqual(figures.locked, 1.0)
+            self.assertEqual(figures.losses, 0)
+            self.assertLess(figures.largest, 0.85 * settings.lock_tol)
+            self.assertGreater(figures.margin, 4.5)
+
+    def test_reset_settings_lose_lock(self):
+        """The reset values of DLL_CFG and LOCK_CFG lose lock again and again at either word."""
+        settings = dll_study.RESET
+        level = dll_study.SPECIFICATION_LEVELS[0]
+        for _, period_ns, word in dll_study.CLOCKS:
+            loop = dll_study.linear_loop(settings, level, period_ns)
+            settle = dll_study.settle_updates(loop)
+            trace = dll_study.simulate(word, settings, level, 40, settle + 300, lead=1.0, seed=22)
+            self.assertGreater(trace.losses(settle), 40)
+
+    def test_doppler(self):
+        """The implied Doppler moves the code one sub-chip from the middle of the longest
+        integration to its load. The -6 dB T4B row then still loads within two sub-chips, and with
+        twice that Doppler it does not. In tracking the loop lags by Doppler / slope."""
+        self.assertEqual(dll_study.DOPPLER, 6285)
+        level = dll_study.Level("rule", False, 300, 600.0)
+        samples = dll_study.LONGEST_INTEGRATION // 4
+        within = [np.mean(np.abs(dll_study.doppler_loads(GRADE_WORD, offset, False, samples, level, 300)) <= 2)
+                  for offset in (dll_study.DOPPLER, 2 * dll_study.DOPPLER)]
+        self.assertGreater(within[0], 0.97)
+        self.assertLess(within[1], 0.7)
+        level = dll_study.TESTBENCH_LEVELS[3]
+        settings = dll_study.GRADE
+        trace = dll_study.simulate(GRADE_WORD, settings, level, 60, 64, word_offsets=dll_study.DOPPLER, seed=23)
+        expected = dll_study.DOPPLER / dll_study.slope(settings, level)
+        self.assertAlmostEqual(-trace.leads[16:].mean() / expected, 1.0, delta=0.4)
+        self.assertTrue(trace.locked[8:].all())
 
 
 if __name__ == "__main__":

@@ -211,6 +211,58 @@ kept, the same command (3 min 15 s) failed the run::
 The generator refuses that word as well (``offset 314159 is not resolved in
 10664 of 10664 runs``).
 
+T4B on the RTL
+--------------
+
+A later case, ``t4b_100mhz`` (``+test=offsets`` in ``tests/grade_loop``,
+written by ``tests/grade_loop/generate.py``), runs one T4B acquisition at the
+100 MHz word with the grade's rule and its loop settings. Amplitude 1000 with
+noise uniform in +/-100 needs 7,452 folded samples, eight dwells of 4,096
+cycles, where the 83.33 MHz rule gives six.
+
+The start state is named in the generator: the command at cycle 600, and the
+received code placed at cycle 100 so that the local code leads it by 150,449
+chips and 4 sub-chips when the core takes the word in the middle of the apply
+window. A one-off search of about 1,000 random leads found it, and the
+generator checks it for every apply cycle, dwell start and four noise draws
+(10,664 model runs each way):
+
+.. list-table::
+   :header-rows: 1
+
+   * - dwells
+     - model runs that give n = 150,449
+     - other n
+     - RTL at 10.0 ns
+   * - 8 (the grade's rule)
+     - 10,664 of 10,664
+     - none
+     - ``OFFSET`` 150,449, lock, 4,000 cycles of code outputs, BENCH PASS
+   * - 6 (the 83.33 MHz rule)
+     - 0 of 10,664
+     - 677,129 in 10,663 runs (C6 three chips off), 879,023 in one
+     - ``OFFSET`` 0xA5509 = 677,129, as the model predicts
+
+The run with eight dwells passed in 0.5 s::
+
+    first dwell seen 317 cycles after the command
+    acquisition done at cycle 35877, 1851 before the limit
+    lock at cycle 41874, 41774 cycles after the received code started and 5997 after tracking was seen
+    tracked 80 chips, 2880 chip comparisons, worst edge 0.26 sub-chips
+    BENCH PASS
+
+The six-dwell run was made by hand and is not a committed case
+(``generate.py --variant released-rule``, then the testbench with
+``+test=offsets``)::
+
+    acquisition done at cycle 27617, 1919 before the limit
+    BENCH FAIL offset n: 0x088 reads 0x000a5509, expected 0x00024bb1 under mask 0x000fffff
+    BENCH FAIL code_chip 1, received chip 0 at chip index 859702
+    BENCH FAIL 12 checks failed, stopping
+
+The record DLL and lock settings at the 100 MHz word gives the commands and
+the case's companion with a code Doppler.
+
 Failed or not run
 -----------------
 
@@ -224,6 +276,9 @@ Failed or not run
   grade's ``design.json``.
 * The case was not run on a netlist, and sign-off's gatesim does not run extra
   benches. Mutants were not run.
-* One T2B acquisition was run on the RTL. No T4B acquisition was run, and the
-  DLL at the 100 MHz word was checked only by that run's lock.
+* The first RTL run was one T2B acquisition, and the DLL at the 100 MHz word
+  was checked only by its lock. The T4B acquisition and the loop settings
+  came later (T4B on the RTL above). The T4B case shows one start state that
+  the 83.33 MHz rule misses and the grade's rule resolves, not the rule's
+  fraction on the RTL.
 * The searched minima are known to 256 samples.

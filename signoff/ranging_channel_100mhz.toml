@@ -90,3 +90,14 @@ top = "ranging_channel_tb"
 files = ["tests/grade/tb/ranging_tb_pkg.sv", "tests/grade/tb/ranging_channel_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = { acquisition_100mhz = "+test=tracking", loads_100mhz = "+test=offsets" }
+
+# Acquisition and tracking at the grade's DLL_CFG and LOCK_CFG with the code Doppler that the
+# specification implies, through a Doppler step and a lock loss (loop_100mhz), and a T4B acquisition
+# with the grade's rule from a start state that the 83.33 MHz rule does not resolve (t4b_100mhz).
+# tests/grade_loop/tb links to the grade's testbench as well, and tests/grade_loop/generate.py writes
+# the cases.
+[[extra_bench]]
+top = "ranging_channel_tb"
+files = ["tests/grade_loop/tb/ranging_tb_pkg.sv", "tests/grade_loop/tb/ranging_channel_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = { loop_100mhz = "+test=tracking", t4b_100mhz = "+test=offsets" }
