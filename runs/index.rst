@@ -25,6 +25,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 11     capture timed, 1.2 signed       sign-off     +0.82     0         +0.067    0 (real)     0      373,472 um2  `run 11`_
 12     100 MHz grade, four levels      sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
 13     grade stand-ins, record run     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
+14     lock edge span, four signed     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 14`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -37,10 +38,12 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 10: run10_eco1.rst
 .. _run 11: run11_eco2.rst
 .. _run 13: run13_grade.rst
+.. _run 14: run14_signoff.rst
 
-Rows 12 and 13 give the 100 MHz grade at 10.0 ns (its worst setup at
+Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
-both.
+all three. Run 14 is the first to sign off all four levels, on commit
+132ed54.
 
 Other records
 =============
@@ -54,6 +57,12 @@ Other records
   the RTL at FREQ_NOM 85,899,346.
 - `A load test for survivor 9 at 10.0 ns <mutant9_100mhz.rst>`_: the extra
   bench case for the one mutant that survives at 10.0 ns.
+- `Lock edge cases at any clk_core period <lock_edge_100mhz.rst>`_: the
+  testbench's launch span, its logs at 12.0 ns, the edge cases at 10.0 ns and
+  the lock edge mutants.
+- `DLL and lock settings at the 100 MHz word <loop_100mhz.rst>`_: the loop at
+  both clocks, the code Doppler and the two RTL cases of the grade's loop and
+  T4B acquisition.
 
 - `Acquisition integration and C4 study <acquisition_study.rst>`_: the model
   runs behind the acquisition rule and the longer T4B tracking case.

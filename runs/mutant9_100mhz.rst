@@ -129,3 +129,9 @@ Open
 - The grade's full sign-off configuration with the new run and the gate-level
   runs of the new case were not run. The three control survivors (94, 95 and
   103) stay as they were.
+
+``make grade_function_check`` was removed once sign-off's own mutant check
+could run at 10.0 ns. A run of that check on the grade's sources (record Lock
+edge cases at any clk_core period) caught the mutant in the ``loads_100mhz``
+run, 30 of 30. At ``--release`` only the design's own testbench counts, and
+run 14's release run gave 29 of 30 with survivor 9, above the bar of 85%.

@@ -14,34 +14,30 @@ of it, shown in [its record](runs/run10_eco1.rst), and the ECO of release 1.2 ad
 the scan clock's branch into the pclk clock mux, shown in [its record](runs/run11_eco2.rst).
 
 Release 2.0 is a 100 MHz speed grade of the same function, a new implementation from the RTL on
-the same outline and pins. The picture below is its routed layout from run 13.
+the same outline and pins. The picture below is its routed layout from run 13, which run 14
+rebuilt byte for byte.
 
 ![Routed layout of the 100 MHz grade](doc/figures/grade_100mhz_run13.png)
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2 are **signed off** (runs 8, 10 and 11; [release notes](doc/release_notes.rst)).
-Run 13 rebuilt them from a clean clone and gave `SIGNOFF PASS` for `ranging_channel`,
-`ranging_channel_eco1` and `ranging_channel_eco2` with run 11's final DEFs (sha256 c137e4c5...,
-e92ab1f3... and 7cc9e4d7...), and every project check passed on the three layouts.
+Releases 1.0, 1.1, 1.2 and 2.0 are **signed off**. Run 14 is `make signoff THREADS=8 -j2
+SIGNOFF_FLAGS=--record` on a clean clone of commit 132ed54 with an empty build folder
+([record](runs/run14_signoff.rst)). It gave `SIGNOFF PASS` for `ranging_channel`,
+`ranging_channel_eco1`, `ranging_channel_eco2` and `ranging_channel_100mhz`, and every project
+check passed on the four layouts. Releases 1.0 to 1.2 kept run 11's final DEFs (sha256
+c137e4c5..., e92ab1f3... and 7cc9e4d7...) and the grade run 13's (d6de6dd9...).
+`signoff run signoff/ranging_channel_100mhz.toml --release` on run 14's grade layout gave
+`SIGNOFF PASS`. `tb/pending` is empty.
 
-Release 2.0, the 100 MHz grade (`ranging_channel_100mhz`, clk_core at 10.0 ns), is **not signed
-off**. Its layout meets every timing, layout, power and frozen check in func, shift and capture at
-every corner, but sign-off ends `SIGNOFF OPEN`: the locked testbench runs its reacquire lock edge
-cases only at a clk_core period of 12 ns and fails that run by its own guard at 10.0 ns, and with
-it sign-off's coverage and mutant checks give no figure and its gate-level check fails that run on
-both netlists. The four items stand in `tb/pending` with the reason, and the project's probe check
-misses the same run. `signoff run signoff/ranging_channel_100mhz.toml --release` on run 13's layout
-therefore ends `SIGNOFF FAIL` (27 passed; failed: bench, coverage, mutants, gatesim). In their place, `make grade_function_check` runs sign-off's coverage and mutant
-checks at 10.0 ns without the reacquire run: lines 98.5%, branches 96.9%, mutants 30 of 30 and 17 of
-20 in control logic. The grade's RTL is release 1.1's, whose reacquire run, coverage and mutant draw
-pass at 12.0 ns.
+Release 2.0, the 100 MHz grade (`ranging_channel_100mhz`, clk_core at 10.0 ns), passes release
+1.1's testbench at 10.0 ns. The testbench's lock edge cases take their launch phase from the clock
+periods instead of stopping at any period but 12 ns ([record](runs/lock_edge_100mhz.rst)), and the
+grade keeps the loop settings of 83.33 MHz, derived again for the 100 MHz word
+([record](runs/loop_100mhz.rst)). The figures below come from run 14; later commits change only
+documents and the recorded figures.
 
-Run 13 is `make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit 29facf0
-with an empty build folder ([record](runs/run13_grade.rst)). The figures below come from run 13;
-later commits change only documents and the recorded figures.
-
-### Release 2.0 (100 MHz grade), from run 13
+### Release 2.0 (100 MHz grade), from run 14
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,15 +58,15 @@ later commits change only documents and the recorded figures.
 | Cells, cell area | about 34,000 | 30,624 synthesized, 381,990 um2 placed | sign-off |
 | DRC, LVS, routing, antennas on the hand-off GDS | clean | clean | sign-off |
 | Equivalence, RTL match | pass | pass | sign-off |
-| Testbench at 10.0 ns | every run | 11 of 12; reacquire refused by the testbench's 12 ns guard (open) | sign-off |
-| Coverage and mutants at 10.0 ns | 90%, 26 of 30 and 14 of 20 | no figure from sign-off (open); stand-in 98.5%/96.9%, 30 of 30, 17 of 20 | stand-in check |
-| Gate-level runs | every run from every start | 22 of 24; reacquire on both netlists (open) | sign-off |
+| Testbench at 10.0 ns | every run | 12 of 12, the reacquire run's lock edge cases included; four extra cases pass | sign-off |
+| Coverage and mutants at 10.0 ns | 90%, 26 of 30 and 14 of 20 | 98.5% lines, 96.9% branches; 29 of 30 by the design's own testbench at `--release` (the extra cases catch the thirtieth), 17 of 20 | sign-off |
+| Gate-level runs | every run from every start | 24 of 24 on both netlists | sign-off |
 | Scan shift, capture, four-state reset, overflow, lanes | pass | pass; capture 25,172 bits, 0 masked | project checks |
-| Probe check | every run | 11 of 12; reacquire (open) | project check |
+| Probe check, lock edge mutants | every run; each mutant killed at 12.0 ns killed at 10.0 ns | 12 of 12; 11 of 12 killed at both periods, the twelfth by other runs | project checks |
 
 ### Release 1.2, from run 11
 
-The table gives release 1.2, from run 11; run 13 rebuilt the same layout.
+The table gives release 1.2, from run 11; runs 13 and 14 rebuilt the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -95,24 +91,34 @@ The table gives release 1.2, from run 11; run 13 rebuilt the same layout.
 | Scan shift, four-state reset, overflow, lanes, probes | pass | pass | project checks |
 | Supply grid and clock trunks against release 1.1 | unchanged | unchanged; no neighbour rerouted | ECO routing check |
 
-Timing figures rest on the typical-only SRAM views derated by 2.2 at ss and 0.65 at ff, so
-they are estimates, and the macro timing is read past the end of the kit's tables. IR drop
-and power take the specification's 4 mW and 5 mW per macro. Three survivors of sign-off's
-mutant draw change nothing at the ports in a short run and are caught by `make probe_check`
-outside it (runs/mutants.rst). Release 1.1's functional patch is larger than the change needs:
-it copies the whole bit-15 read multiplexer (31 gates) where one gate on a routed STATUS read
-select might do, which is not built or proved yet (runs/run10_eco1.rst). The capture hold margin
-between the trees is 67 ps at ff, where the derates leave a window of 0.14 ns for the delay. The
-capture check sets the macros' read words in both of its simulations and checks no timing.
+### Open
 
-For the 100 MHz grade, besides the open items above: timing, IR and power rest on the same derated
-SRAM views; the grade's acquisition rule at the 100 MHz word needs more samples than the rule of the
-83.33 MHz word (T4B at the testbench level resolves 0.979 of start states with the released rule;
-the specification gives the rule at 100 MHz), and only one T2B acquisition was run on the RTL at that
-word; the DLL gains and lock tolerance were set at 83.33 MHz and not derived again; the candidate RTL
-changes that the plan foresaw were measured and not taken ([record](runs/grade_rtl.rst)); the
-scan outputs keep their shift budget of 8.0 ns in func, which leaves them the least setup slack
-at 10.0 ns (+0.07 to +0.29 ns).
+Nothing is open in sign-off. These stay listed, each with the run that shows it:
+
+- The scan outputs are timed in func with their shift budget of 8.0 ns, which leaves them the
+  least setup slack of the grade at 10.0 ns: +0.29 ns at sign-off (run 14), +0.07 to +0.31 ns in
+  the critical-path report's session.
+- Timing figures of every release rest on the typical-only SRAM views derated by 2.2 at ss and
+  0.65 at ff, and the macro timing is read past the end of the kit's tables, so they are
+  estimates (runs 11 and 14). IR drop and power take 4 and 5 mW per macro at 83.33 MHz and 4.8
+  and 6.0 mW at 100 MHz.
+- The grade's extra testbench cases reach the grade's copy of the testbench through links into
+  build/ (`tests/grade/tb`, `tests/grade_loop/tb`), so `make grade_sources` must run before them
+  (run 14).
+- Carry-overs of releases 1.0 to 1.2: three survivors of sign-off's mutant draw change nothing at
+  the ports in a short run and are caught only by `make probe_check` at 12.0 ns (record Better tests for the
+  seven surviving mutants), and the grade's draw at 10.0 ns leaves the same three (run 14); release 1.1's functional patch copies the whole bit-15 read multiplexer (31 gates)
+  where one gate on a routed STATUS read select might do, which is not built or proved (run 10);
+  the capture hold margin between the trees is 67 ps at ff, where the derates leave a window of
+  0.14 ns for the delay (run 11); the capture check sets the macros' read words and checks no
+  timing; the component chips are compared with a vendor's listing only; release 1.0's hand-off
+  GDS was not run through DRC and LVS again after its non-mask layers changed (run 10).
+- On the grade's loop: `LOCK_TOL` of 60,000 cannot see a loss in T2B at -6 dB and sees one only
+  beyond 1.5 sub-chips at the 400/400 level, at both clocks; a code Doppler ramp was not run, only
+  a step; the T4B case starts from one state; the model leaves out the four cycles that the RTL
+  takes to apply a new word; neither new case ran on a netlist ([record](runs/loop_100mhz.rst)).
+- The released T4B rule of the 83.33 MHz word resolves 0.979 of start states at the 100 MHz word,
+  so software on the grade takes its dwell counts from the grade's rule (integration notes).
 
 ## Releases
 
@@ -138,15 +144,15 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's source, testbench, coverage and mutant checks of release 1.0 and of the patched sources of releases 1.1 and 1.2, the model's unit tests, the lane-count and probe runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, and the floorplan, scan shift, scan capture and reset checks; for the 100 MHz grade its lock, design and testbench checks (open on the reacquire run), its flow through placement, equivalence of the placed netlist and the early sign-off. Nothing of releases 1.0 to 1.2 left CI to make room |
-| `make signoff -j2` | release 1.0 from the RTL to GDS, the ECO of release 1.1 on its routed database and that of release 1.2 on 1.1's, the 100 MHz grade from the RTL to GDS, the four sign-off runs (two side by side with `-j2`) and the project's own checks on each layout (skew schedule, macro inputs, hold buffers, scan shift, four-state reset, profile overflow, floorplan, lane counts, probes, hand-off constraints and abstract, critical paths, and for the ECOs their routing and Liberty views against the start; for release 1.2 and the grade also the capture report and the scan capture check; for the grade the abstract and pin plan against release 1.2 and the coverage and mutant stand-in) |
+| `make ci` | the test command: sign-off's source, testbench, coverage and mutant checks of release 1.0 and of the patched sources of releases 1.1 and 1.2, the model's unit tests, the lane-count and probe runs, synthesis, floorplan and placement, equivalence of the placed netlist, the early sign-off, and the floorplan, scan shift, scan capture and reset checks; for the 100 MHz grade its lock, design and testbench checks, the lock edge mutants, its flow through placement, equivalence of the placed netlist and the early sign-off. Nothing of releases 1.0 to 1.2 left CI to make room |
+| `make signoff -j2` | release 1.0 from the RTL to GDS, the ECO of release 1.1 on its routed database and that of release 1.2 on 1.1's, the 100 MHz grade from the RTL to GDS, the four sign-off runs (two side by side with `-j2`) and the project's own checks on each layout (skew schedule, macro inputs, hold buffers, scan shift, four-state reset, profile overflow, floorplan, lane counts, probes, hand-off constraints and abstract, critical paths, and for the ECOs their routing and Liberty views against the start; for release 1.2 and the grade also the capture report and the scan capture check; for the grade the abstract and pin plan against release 1.2 and the lock edge mutants at 12.0 and 10.0 ns) |
 | `make finish` | release 1.0's layout only, in `build/ranging_channel` |
 | `make eco_repair` | release 1.1's layout: the patched sources, their synthesis, the functional patch, its placement, routing and post-route repair, in `build/ranging_channel_eco1` |
 | `make eco2_final` | release 1.2's layout: the scan clock delay on release 1.1's, in `build/ranging_channel_eco2` |
 | `make handoff` | the hand-off set of release 1.2 below; `make eco_handoff` and `make handoff_release` build those of 1.1 and 1.0 |
 | `make eco_check CHECK=NAME`, `make eco2_check CHECK=NAME` | one project check on the layout of release 1.1 or 1.2 |
 | `make grade_finish`, `make grade_handoff`, `make grade_check CHECK=NAME` | the 100 MHz grade's layout, its hand-off set, and one target in its folder (for example `path_classes`, the setup paths by class) |
-| `make grade_function_check` | sign-off's coverage and mutant checks on the grade's sources at 10.0 ns without the reacquire run |
+| `make grade_check CHECK=lock_edge_mutants` | the reacquire run with twelve hand mutants of the lock-lost logic at 12.0 and 10.0 ns |
 
 build/ is a link to a cache folder and is never committed.
 
@@ -161,9 +167,12 @@ schedule with its check against the routed tree. The [integration notes](doc/int
 describe each view and how the top uses it.
 
 `make grade_handoff` writes the same set for the 100 MHz grade into
-`build/ranging_channel_100mhz/handoff`. Its GDS is the file that sign-off checked, its LEF equals
+`build/ranging_channel_100mhz/handoff`. Its GDS is the file that sign-off checked (sha256
+0f2c42d3... in run 14; the dates in its headers change from run to run), its LEF equals
 release 1.2's in outline and pins, and its SDC give clk_core at 10.0 ns. Software on the grade
-writes FREQ_NOM = 85,899,346 after every reset; the registers do not identify the grade.
+writes FREQ_NOM = 85,899,346 after every reset, with DLL_CFG = 0x00090C00 and LOCK_CFG = 0x0300EA60,
+and takes its dwell counts from the grade's acquisition rule; the registers do not identify the
+grade.
 
 ## Documents
 
