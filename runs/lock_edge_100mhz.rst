@@ -131,5 +131,5 @@ Not checked
 -----------
 
 - Periods other than 10.0, 12.0, 12.3 and 12.5 ns were not run.
-- The gate-level reacquire run at 10.0 ns is part of the grade's sign-off run
-  and is recorded there.
+- The gate-level reacquire run at 10.0 ns ran in the grade's sign-off of run
+  14 and passed on both netlists from every start (gatesim 24 of 24).
