@@ -28,6 +28,8 @@ PIN_PLAN ?=
 CAPTURE_BALANCE ?= 0
 EARLY_GROUPS ?=
 CLOCK_SLEW_TARGET ?=
+# The macro arrangement, outline and pin regions of the level (flow/arrangement_*.tcl).
+MACRO_ARRANGEMENT ?= flow/arrangement_release.tcl
 
 # KIT
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -41,7 +43,8 @@ LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 export DESIGN_DIR NETLIST SDC_FUNC SDC_SHIFT VIEWS_DIR THREADS PLATFORM_DIR TECH_LEF SC_LEF \
-       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS CLOCK_SLEW_TARGET
+       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS CLOCK_SLEW_TARGET \
+       MACRO_ARRANGEMENT
 
 include tools/tools.mk
 

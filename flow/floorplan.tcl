@@ -48,13 +48,19 @@ set row_height [um [$site_master getHeight]]
 set keepout_in_core [expr {($keepout_size - $core_margin_x) * ($keepout_size - $core_margin_y)}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization + $keepout_in_core}]
 set core_rows [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_sites [expr {round($core_area / ($core_rows * $row_height) / $site_width)}]
+# An arrangement may give the core's width and height in um instead, taken down to whole sites and rows.
+if {$core_size ne ""} {
+    set core_rows [expr {int(floor([lindex $core_size 1] / $row_height + 1e-6))}]
+    set core_sites [expr {int(floor([lindex $core_size 0] / $site_width + 1e-6))}]
+}
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {round($core_area / $core_height / $site_width)}]
 set core_width [expr {$core_sites * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.0f um2, %.3f)" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
@@ -137,42 +143,7 @@ set bin_height [um [[[lindex $bins 0] getMaster] getHeight]]
 set profile_width [um [[[lindex $profiles 0] getMaster] getWidth]]
 set profile_height [um [[[lindex $profiles 0] getMaster] getHeight]]
 
-# Profile stack against the east edge of the core
-set profile_x [on_sites [expr {$core_right - $profile_width}] down]
-
-# Bins 3 to 5 along the south edge, east of the keep-out
-set south_top [aligned_top [expr {$core_bottom + $bin_height}] up]
-set x [on_sites [expr {$keepout_size + $keepout_to_bin}] up]
-set placements {}
-foreach inst [lrange $bins 3 5] {
-    lappend placements $inst $x [expr {$south_top - $bin_height}] R180
-    set south_right [expr {$x + $bin_width}]
-    set x [on_sites [expr {$x + $bin_width + $macro_channel}] up]
-}
-
-# Bins 0 to 2 along the north edge, west of the profile stack. The channel next to the stack is wider
-# because the register file sits above the stack and its configuration bus runs through there.
-set north_top [aligned_top $core_top down]
-set north_bottom [expr {$north_top - $bin_height}]
-set x [on_sites [expr {$profile_x - $apb_channel - 3 * $bin_width - 2 * $macro_channel}] down]
-set north_left $x
-foreach inst [lrange $bins 0 2] {
-    lappend placements $inst $x $north_bottom R0
-    set north_right [expr {$x + $bin_width}]
-    set x [on_sites [expr {$x + $bin_width + $macro_channel}] up]
-}
-
-# Profile 0 above profile 1, pin edges facing across the channel, centred on the band between the rows
-set profile_pitch [expr {ceil(($profile_height + $profile_channel) / $sram_top_pitch) * $sram_top_pitch}]
-set stack_height [expr {$profile_pitch + $profile_height}]
-set stack_bottom [expr {($south_top + $north_bottom - $stack_height) / 2}]
-if {$profile_x < $south_right + $macro_channel} {
-    set stack_bottom [expr {max($stack_bottom, $south_top + $macro_channel)}]
-}
-set profile1_top [aligned_top [expr {$stack_bottom + $profile_height}] up]
-set profile0_top [expr {$profile1_top + $profile_pitch}]
-lappend placements [lindex $profiles 0] $profile_x [expr {$profile0_top - $profile_height}] R0
-lappend placements [lindex $profiles 1] $profile_x [expr {$profile1_top - $profile_height}] MX
+arrange_macros
 
 foreach {inst x y orientation} $placements {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -222,9 +193,106 @@ foreach first $macros {
         }
     }
 }
-if {$north_left - $core_left < $macro_channel} {
-    lappend failures "no channel west of bin 0"
+# PIN EDGES
+# Every macro edge that carries a used pin (a net that reaches another pin and is not driven by a tie cell)
+# faces a channel of at least macro_channel to the next macro, the keep-out or the core edge, over
+# the span of those pins. Every edge that carries only tie-offs keeps 10 um from the die edge and
+# from the keep-out.
+proc edge_of {inst iterm} {
+    lassign [box_um $inst] x0 y0 x1 y1
+    set box [$iterm getBBox]
+    set px0 [um [$box xMin]]; set py0 [um [$box yMin]]; set px1 [um [$box xMax]]; set py1 [um [$box yMax]]
+    set distances [list west [expr {$px0 - $x0}] east [expr {$x1 - $px1}] south [expr {$py0 - $y0}] north [expr {$y1 - $py1}]]
+    set edge west
+    foreach {name distance} $distances {
+        if {$distance < [dict get $distances $edge]} {
+            set edge $name
+        }
+    }
+    return [list $edge [expr {$edge in {west east} ? $py0 : $px0}] [expr {$edge in {west east} ? $py1 : $px1}]]
 }
+
+# Clear distance from an edge of a box outward over the span [low, high] to the first box in the
+# list, or to the boundary box, whichever is nearer.
+proc clearance {box edge low high obstacles boundary} {
+    lassign $box x0 y0 x1 y1
+    lassign $boundary bx0 by0 bx1 by1
+    set distance [dict get [list west [expr {$x0 - $bx0}] east [expr {$bx1 - $x1}] \
+        south [expr {$y0 - $by0}] north [expr {$by1 - $y1}]] $edge]
+    foreach other $obstacles {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$edge in {west east}} {
+            if {$oy1 <= $low || $oy0 >= $high} { continue }
+            set gap [expr {$edge eq "west" ? $x0 - $ox1 : $ox0 - $x1}]
+        } else {
+            if {$ox1 <= $low || $ox0 >= $high} { continue }
+            set gap [expr {$edge eq "south" ? $y0 - $oy1 : $oy0 - $y1}]
+        }
+        if {$gap >= 0} {
+            set distance [expr {min($distance, $gap)}]
+        }
+    }
+    return $distance
+}
+
+set tie_masters [lsort -unique [list [lindex $tie_high 0] [lindex $tie_low 0]]]
+set keepout_box [list 0 0 $keepout_size $keepout_size]
+set edge_report {}
+foreach inst $macros {
+    set used {}
+    set tied {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set tie 0
+        set others [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                incr others
+            }
+            if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $tie_masters} {
+                set tie 1
+            }
+        }
+        # An output that nothing reads (dout1) is open.
+        if {$others == 0} {
+            continue
+        }
+        lassign [edge_of $inst $iterm] edge low high
+        set kind [expr {$tie ? "tied" : "used"}]
+        if {![dict exists [set $kind] $edge]} {
+            dict set $kind $edge [list $low $high]
+        } else {
+            lassign [dict get [set $kind] $edge] old_low old_high
+            dict set $kind $edge [list [expr {min($low, $old_low)}] [expr {max($high, $old_high)}]]
+        }
+    }
+    set others [lmap other $macros {expr {$other eq $inst ? [continue] : [box_um $other]}}]
+    dict for {edge span} $used {
+        set channel [clearance [box_um $inst] $edge {*}$span [concat $others [list $keepout_box]] \
+            [list $core_left $core_bottom $core_right $core_top]]
+        lappend edge_report [format "%s %s used %.1f" [$inst getName] $edge $channel]
+        if {$channel < $macro_channel - 1.0} {
+            lappend failures [format "%s: used pins on its %s edge face %.1f um, under the %.0f um channel" \
+                [$inst getName] $edge $channel $macro_channel]
+        }
+    }
+    dict for {edge span} $tied {
+        if {[dict exists $used $edge]} {
+            continue
+        }
+        set margin [clearance [box_um $inst] $edge {*}$span [list $keepout_box] [list 0 0 $die_width $die_height]]
+        lappend edge_report [format "%s %s tied %.1f" [$inst getName] $edge $margin]
+        if {$margin < 10.0} {
+            lappend failures [format "%s: its %s edge of tie-offs is %.1f um from the die edge or keep-out" \
+                [$inst getName] $edge $margin]
+        }
+    }
+}
+puts "Macro pin edges, clear distance in um: [join $edge_report {; }]"
+
 if {[llength $failures]} {
     error "floorplan does not fit:\n[join $failures \n]"
 }
@@ -262,17 +330,7 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
 
 # PINS
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set profile1_bottom [expr {$profile1_top - $profile_height}]
-set west_pins [concat [get_ports {clk_core rst_core_n}] [get_ports smp_*]]
-set north_pins [concat [get_ports {pclk presetn}] [get_ports apb_*]]
-set_io_pin_constraint -pin_names $west_pins \
-    -region left:[expr {$keepout_size + $keepout_to_bin}]-$north_bottom
-set_io_pin_constraint -pin_names [get_ports code_*] \
-    -region right:[expr {$core_bottom + 10}]-[expr {$profile1_bottom - 10}]
-set_io_pin_constraint -pin_names $north_pins \
-    -region top:[expr {$north_right + 10}]-[expr {$core_right - 10}]
-set_io_pin_constraint -pin_names [get_ports scan_*] \
-    -region bottom:[expr {$south_right + 10}]-[expr {$core_right - 10}]
+constrain_pins
 # A speed grade takes the pins of release 1.2 from its pin plan (PIN_PLAN), unchanged in shape,
 # layer and order, so that it drops into the same top.
 proc place_planned_pins {path} {

@@ -1,5 +1,7 @@
 # SHARED SETTINGS
-FLOW_SETTINGS = flow/setup.tcl $(SKEW_SCHEDULE) $(NPC_PADDING)
+# An arrangement file may read another (the compact's trial reads the compact's).
+ARRANGEMENT_FILES = $(MACRO_ARRANGEMENT) $(shell sed -n 's|^source .*\(arrangement_[a-z_]*\.tcl\).*|flow/\1|p' $(MACRO_ARRANGEMENT))
+FLOW_SETTINGS = flow/setup.tcl $(ARRANGEMENT_FILES) $(SKEW_SCHEDULE) $(NPC_PADDING)
 FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS) $(CLOCK_SLEW_TARGET)
 
 # FLOORPLAN

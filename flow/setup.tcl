@@ -9,8 +9,6 @@ set dont_use_cells {
 }
 
 # FLOORPLAN
-set core_utilization 0.45          ;# cells and macros over the core less the keep-out
-set core_aspect 1.4                ;# width over height
 set core_margin_x 11.04            ;# 24 sites
 set core_margin_y 10.88            ;# 4 rows
 set site unithd
@@ -30,6 +28,11 @@ set macro_halo 2.0
 # SRAM top edges sit this far above a multiple of the pitch; other offsets overflowed in global routing.
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
+
+# Each level's outline, macro arrangement and pin regions, in a file of its own (MACRO_ARRANGEMENT).
+set arrangement_file [expr {[info exists ::env(MACRO_ARRANGEMENT)] && $::env(MACRO_ARRANGEMENT) ne ""
+    ? $::env(MACRO_ARRANGEMENT) : [file join [file dirname [info script]] arrangement_release.tcl]}]
+source $arrangement_file
 
 set pin_hor_layer met3
 set pin_ver_layer met2
@@ -62,7 +65,6 @@ set scan_skew_groups {}
 # kit's cell layouts and picks the masters that keep a free site on each side (npc_padded_cells).
 source [file join $::env(VIEWS_DIR) npc_padding.tcl]
 set place_density 0.50
-set placed_utilization_max 0.50   ;# scan, taps and repair on top of the outline's share
 set signal_layers met1-met4
 set clock_layers met3-met4
 

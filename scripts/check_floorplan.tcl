@@ -43,13 +43,22 @@ foreach inst [$block getInsts] {
 set core_area [expr {[um [$core dx]] * [um [$core dy]] - \
     [um [expr {$keepout - [$core xMin]}]] * [um [expr {$keepout - [$core yMin]}]]}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
-result utilization [expr {$utilization >= $core_utilization - 0.01 && $utilization <= $placed_utilization_max}] \
-    [format "%.3f (outline %.2f, most %.2f)" $utilization $core_utilization $placed_utilization_max]
+set release_basis [expr {($fixed_cell_area + $macro_area) / $core_area}]
+lassign $utilization_bounds utilization_min utilization_max
+result utilization [expr {$utilization >= $utilization_min && $utilization <= $utilization_max}] \
+    [format "%.3f on placed cells (bounds %.2f to %.2f), %.3f on the release's basis (outline %.2f), %s" \
+        $utilization $utilization_min $utilization_max $release_basis $core_utilization [file tail $arrangement_file]]
 result placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
 
 set width [um [$die dx]]
 set height [um [$die dy]]
-result aspect [expr {abs($width / $height - $core_aspect) < 0.05}] [format "%.1f x %.1f um, %.2f" $width $height [expr {$width / $height}]]
+lassign $aspect_bounds aspect_min aspect_max
+set aspect [expr {$width / $height}]
+result aspect [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] \
+    [format "%.1f x %.1f um, %.3f (bounds %.2f to %.2f)" $width $height $aspect $aspect_min $aspect_max]
+if {$die_area_max ne ""} {
+    result die_area [expr {$width * $height <= $die_area_max}] [format "%.0f um2 (at most %.0f)" [expr {$width * $height}] $die_area_max]
+}
 
 # KEEP-OUT
 set intruders {}
@@ -144,6 +153,43 @@ foreach bterm [$block getBTerms] {
 }
 result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their side [lrange $misplaced 0 5]"
 
+# BUS ORDER
+# Where the arrangement asks for it, each bus lies along its edge in bit order, bit 0 first (west
+# to east, south to north), with no other pin between its bits.
+if {$pins_in_bus_order} {
+    set edge_pins {}
+    foreach bterm [$block getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            set vertical [expr {[$box xMin] <= [$die xMin] || [$box xMax] >= [$die xMax]}]
+            set side [expr {$vertical ? ([$box xMin] <= [$die xMin] ? "west" : "east") : ([$box yMax] >= [$die yMax] ? "north" : "south")}]
+            set position [expr {$vertical ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+            dict lappend edge_pins $side [list $position [$bterm getName]]
+        }
+    }
+    set order_faults {}
+    set buses 0
+    dict for {side pins} $edge_pins {
+        set names [lmap entry [lsort -integer -index 0 $pins] {lindex $entry 1}]
+        set runs {}
+        foreach name $names {
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name - base bit]} {
+                dict lappend runs $base $bit
+            }
+        }
+        dict for {base bits} $runs {
+            incr buses
+            set first [lsearch -exact $names "$base\[[lindex $bits 0]\]"]
+            set contiguous [expr {[lrange $names $first [expr {$first + [llength $bits] - 1}]] eq [lmap bit $bits {set x "$base\[$bit\]"}]}]
+            if {$bits ne [lsort -integer $bits] || [lindex $bits 0] != 0 || [lindex $bits end] != [llength $bits] - 1 || !$contiguous} {
+                lappend order_faults "$side $base: [lrange $bits 0 5]"
+            }
+        }
+    }
+    result bus_order [expr {[llength $order_faults] == 0 && $buses > 0}] \
+        "$buses buses in bit order along their edges [lrange $order_faults 0 4]"
+}
+
 set supply_layers {}
 foreach net {VDD VSS} {
     set bterm [$block findBTerm $net]
@@ -188,28 +234,38 @@ set profiles [macro_boxes $profile_master]
 result macro_count [expr {[llength $bins] == 6 && [llength $profiles] == 2}] \
     "[llength $bins] bins, [llength $profiles] profiles"
 
+# Each macro in the orientation that the level's arrangement gives, against the core edges it names.
 set orientation_faults {}
-foreach inst [lrange $bins 0 2] {
-    if {[$inst getOrient] ne "R0" || [um [[$inst getBBox] yMax]] < [um [$core yMax]] - $sram_top_pitch} {
+set planned 0
+foreach {kind index orientation edges} $macro_plan {
+    set inst [lindex [expr {$kind eq "bin" ? $bins : $profiles}] $index]
+    if {$inst eq ""} {
+        lappend orientation_faults "no $kind $index"
+        continue
+    }
+    incr planned
+    lassign [box_um $inst] x0 y0 x1 y1
+    set away [dict create north [expr {[um [$core yMax]] - $y1}] south [expr {$y0 - [um [$core yMin]]}] \
+        east [expr {[um [$core xMax]] - $x1}] west [expr {$x0 - [um [$core xMin]]}]]
+    if {[$inst getOrient] ne $orientation} {
         lappend orientation_faults "[$inst getName] [$inst getOrient]"
     }
-}
-foreach inst [lrange $bins 3 5] {
-    if {[$inst getOrient] ne "R180" || [um [[$inst getBBox] yMin]] > [um [$core yMin]] + $sram_top_pitch} {
-        lappend orientation_faults "[$inst getName] [$inst getOrient]"
+    foreach edge $edges {
+        if {[dict get $away $edge] > $sram_top_pitch} {
+            lappend orientation_faults [format "%s %.1f um off the %s edge" [$inst getName] [dict get $away $edge] $edge]
+        }
     }
 }
+if {$planned != [llength $bins] + [llength $profiles]} {
+    lappend orientation_faults "$planned of [expr {[llength $bins] + [llength $profiles]}] macros in the plan"
+}
+result macro_orientation [expr {[llength $orientation_faults] == 0}] \
+    "as [file tail $arrangement_file] places them; faults: $orientation_faults"
+
 lassign $profiles upper lower
 if {[[$upper getBBox] yMin] < [[$lower getBBox] yMin]} {
     lassign [list $upper $lower] lower upper
 }
-foreach inst [list $upper $lower] orientation {R0 MX} {
-    if {[$inst getOrient] ne $orientation || [um [expr {[$core xMax] - [[$inst getBBox] xMax]}]] > 1.0} {
-        lappend orientation_faults "[$inst getName] [$inst getOrient]"
-    }
-}
-result macro_orientation [expr {[llength $orientation_faults] == 0}] \
-    "bins 0-2 R0 north, 3-5 R180 south, profiles R0 over MX at the east edge; faults: $orientation_faults"
 
 set macros [concat $bins $profiles]
 set spacing_faults {}
