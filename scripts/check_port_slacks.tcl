@@ -33,6 +33,7 @@ proc note_port {figures side port slack} {
 }
 
 set signoff {}
+set port_paths {}
 set complete 0
 set number 0
 set file [open $report]
@@ -52,8 +53,10 @@ while {[gets $file line] >= 0} {
             }
             if {$at_port} {
                 note_port signoff $side $endpoint $slack
+                lappend port_paths [list $side $endpoint $endpoint $startpoint $slack]
             } elseif {![string match */* $startpoint]} {
                 note_port signoff $side $startpoint $slack
+                lappend port_paths [list $side $startpoint $endpoint $startpoint $slack]
             }
         }
     }
@@ -79,17 +82,27 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 
 # HAND-OFF FIGURES
+# Each path that sign-off lists at a port is timed again between the same start and end. Taking the
+# worst path of each endpoint instead would let a register path within a few picoseconds of the
+# port's path stand in for it in one session and not in the other.
+proc pin_or_port {name} {
+    set found [get_ports -quiet $name]
+    if {$found eq ""} {
+        set found [get_pins -quiet $name]
+    }
+    if {$found eq ""} {
+        fail "the hand-off netlist has no pin or port $name"
+    }
+    return $found
+}
+
 set handoff {}
-foreach side {max min} {
-    foreach end [find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1] {
-        set endpoint [get_property $end endpoint]
-        set startpoint [get_property $end startpoint]
-        set slack [get_property $end slack]
-        if {[get_property $endpoint is_port]} {
-            note_port handoff $side [get_full_name $endpoint] $slack
-        } elseif {[get_property $startpoint is_port]} {
-            note_port handoff $side [get_full_name $startpoint] $slack
-        }
+foreach path $port_paths {
+    lassign $path side port endpoint startpoint slack
+    set from [expr {[string match */* $startpoint] ? [list -through [pin_or_port $startpoint]] : [list -from [pin_or_port $startpoint]]}]
+    set found [find_timing_paths -path_delay $side {*}$from -to [pin_or_port $endpoint] -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $found]} {
+        note_port handoff $side $port [get_property [lindex $found 0] slack]
     }
 }
 
