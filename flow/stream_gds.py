@@ -39,5 +39,8 @@ for layer in range(67, 73):
     drawing = layout.layer(layer, 20)
     top.shapes(drawing).insert(top.shapes(pins))
 
-layout.write(out_file)
+# The stream carries no dates, so that the same layout gives the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out_file, save_options)
 print("stream_gds: %s with %d cell layouts" % (out_file, len(found)))

@@ -47,5 +47,8 @@ boundary.insert(outline)
 for polygon in outline.each():
     print("outline %s" % polygon.to_dtype(layout.dbu))
 
-layout.write(arguments.output)
+# The stream carries no dates, so that the same layout gives the same file.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(arguments.output, options)
 print("handoff_gds: %s" % arguments.output)
