@@ -10,11 +10,7 @@ lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { slow = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss.lib", typical = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib", fast = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff.lib" }
 
 # POWER
-# The feed points of the supply straps are generated from the final DEF.
-[[rebuilt]]
-committed = "signoff/ranging_channel.power.toml"
-built = "$layout/power_sources.toml"
-
+# Each level's configuration names its feed points, which are generated from its final DEF.
 [power]
 mode = "func"
 workload = "test=workload"

@@ -14,6 +14,11 @@ synth = "$layout/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
+# The feed points of the supply straps are generated from the final DEF.
+[[rebuilt]]
+committed = "signoff/ranging_channel.power.toml"
+built = "$layout/power_sources.toml"
+
 # MODES
 [[mode]]
 name = "func"

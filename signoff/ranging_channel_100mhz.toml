@@ -17,6 +17,11 @@ synth = "$layout/synth.v"
 def = "$layout/6_final.def"
 gds = "$layout/handoff/ranging_channel.gds"
 
+# The feed points of the supply straps are generated from the final DEF.
+[[rebuilt]]
+committed = "signoff/ranging_channel.power.toml"
+built = "$layout/power_sources.toml"
+
 # MODES
 # The functional constraints take the grade's clk_core period.
 [[mode]]
