@@ -149,9 +149,9 @@ equivalence: $(EQ_DIR)/$(EQ_STAGE).pass
 include handoff.mk
 
 # SIGN-OFF
-# make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2 and the 100 MHz grade of
-# release 2.0, and runs each sign-off configuration and the project checks on each layout. With
-# -j 2 two sign-off runs go side by side.
+# make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2, the 100 MHz grade of
+# release 2.0 and the compact derivative of release 3.0, and runs each sign-off configuration and
+# the project checks on each layout. With -j 2 two sign-off runs go side by side.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -184,10 +184,12 @@ signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
 	@rm -f $(SIGNOFF_RESULT)
 	@$(MAKE) --no-print-directory signoff_checks
 
-signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade
-	@cat $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt $(GRADE_DIR)/signoff_result.txt
-	@! grep -q 'failed:' $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt \
-	    $(GRADE_DIR)/signoff_result.txt
+SIGNOFF_RESULTS = $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt \
+                  $(GRADE_DIR)/signoff_result.txt $(COMPACT_DIR)/signoff_result.txt
+
+signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade signoff_compact
+	@cat $(SIGNOFF_RESULTS)
+	@! grep -q 'failed:' $(SIGNOFF_RESULTS)
 
 # CI
 # Checks of the sources of release 1.0 and of the patched sources of release 1.1, which release 1.2
@@ -195,7 +197,8 @@ signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade
 # its netlist, the early sign-off on the placed design, the floorplan and scan targets, and the scan
 # shift and capture checks on the placed netlist. For the 100 MHz grade: its lock, design and bench
 # checks, the lock edge mutants, and its flow through global placement with equivalence and the
-# early sign-off.
+# early sign-off. For the compact derivative: its lock and design checks, its flow through global
+# placement with the floorplan check, equivalence and the early sign-off, and the floorplan faults.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -219,6 +222,13 @@ ci:
 	$(MAKE) grade_place
 	$(MAKE) grade_check CHECK=equivalence EQ_STAGE=3_place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/3_place.def --out build/signoff/ci_grade_early
+	$(MAKE) compact_sources
+	signoff run $(COMPACT_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci_compact_sources
+	$(MAKE) compact_place
+	$(MAKE) compact_check CHECK=floorplan_check
+	$(MAKE) compact_check CHECK=equivalence EQ_STAGE=3_place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/3_place.def --out build/signoff/ci_compact_early
+	$(MAKE) compact_floorplan_faults
 
 # PROJECT CHECKS
 include checks.mk
@@ -226,6 +236,7 @@ include capture.mk
 include eco.mk
 include eco2.mk
 include grade.mk
+include compact.mk
 include bench.mk
 
 clean:

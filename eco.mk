@@ -20,13 +20,15 @@ RELEASE_JSON := design.json
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
 eco_sources_INPUTS := $(ECO_PATCHES) $(ECO_SOURCES) $(RELEASE_JSON)
 
-$(ECO_JSON): $(STAMP_DIR)/eco_sources.sha
-	@rm -rf $(ECO_SOURCE_DIR)
-	@mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl model tb tests $(ECO_SOURCE_DIR)/
-	@for patch in $(ECO_PATCHES); do \
+# $(call patched_sources,FOLDER,PATCHES,DESIGN JSON[,CLK_CORE PERIOD]): a copy of the frozen sources
+# in FOLDER with PATCHES applied, and a design description that names the copies (and the period).
+define patched_sources
+	@rm -rf $(1)
+	@mkdir -p $(1)
+	cp -r rtl model tb tests $(1)/
+	@for patch in $(2); do \
 	    echo "patch -p1 < $$patch"; \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
 	done
 	python3 -c 'import json, sys; \
 	prefix = sys.argv[2] + "/"; \
@@ -36,7 +38,13 @@ $(ECO_JSON): $(STAMP_DIR)/eco_sources.sha
 	design["model"] = prefix + design["model"]; \
 	design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
 	design["bench"]["data"] = [prefix + path for path in design["bench"]["data"]]; \
-	json.dump(design, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(ECO_SOURCE_DIR) $@
+	clock = [clock for clock in design["clocks"] if clock["port"] == "clk_core"][0]; \
+	clock.update({"period_ns": float(sys.argv[4]), "target_ns": float(sys.argv[4])} if len(sys.argv) > 4 else {}); \
+	json.dump(design, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(1) $(3) $(4)
+endef
+
+$(ECO_JSON): $(STAMP_DIR)/eco_sources.sha
+	$(call patched_sources,$(ECO_SOURCE_DIR),$(ECO_PATCHES),$@)
 
 eco_sources: $(ECO_JSON)
 

@@ -31,24 +31,7 @@ grade_sources_INPUTS := $(ECO_PATCHES) $(if $(filter grade,$(GRADE_RTL)),$(GRADE
 grade_sources_SETTINGS := $(GRADE_PERIOD_NS) $(GRADE_RTL)
 
 $(GRADE_JSON): $(STAMP_DIR)/grade_sources.sha
-	@rm -rf $(GRADE_SOURCE_DIR)
-	@mkdir -p $(GRADE_SOURCE_DIR)
-	cp -r rtl model tb tests $(GRADE_SOURCE_DIR)/
-	@for patch in $(ECO_PATCHES) $(if $(filter grade,$(GRADE_RTL)),$(GRADE_PATCHES)); do \
-	    echo "patch -p1 < $$patch"; \
-	    patch -p1 -s --no-backup-if-mismatch -d $(GRADE_SOURCE_DIR) < $$patch || exit 1; \
-	done
-	python3 -c 'import json, sys; \
-	prefix = sys.argv[2] + "/"; \
-	design = json.load(open(sys.argv[1])); \
-	design["files"] = [prefix + path for path in design["files"]]; \
-	design["inc"] = [prefix + path for path in design["inc"]]; \
-	design["model"] = prefix + design["model"]; \
-	design["bench"]["files"] = [prefix + path for path in design["bench"]["files"]]; \
-	design["bench"]["data"] = [prefix + path for path in design["bench"]["data"]]; \
-	clock = [clock for clock in design["clocks"] if clock["port"] == "clk_core"][0]; \
-	clock["period_ns"] = clock["target_ns"] = float(sys.argv[4]); \
-	json.dump(design, open(sys.argv[3], "w"), indent=2)' $(RELEASE_JSON) $(GRADE_SOURCE_DIR) $@ $(GRADE_PERIOD_NS)
+	$(call patched_sources,$(GRADE_SOURCE_DIR),$(ECO_PATCHES) $(if $(filter grade,$(GRADE_RTL)),$(GRADE_PATCHES)),$@,$(GRADE_PERIOD_NS))
 
 grade_sources: $(GRADE_JSON)
 

@@ -36,6 +36,13 @@ route_SETTINGS = $(FLOW_SWITCHES)
 $(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.v &: $(STAMP_DIR)/route.sha
 	$(call run_stage,route)
 
+# OVERFLOW BY REGION
+# The first global route's congested gcells, summed over each macro channel with its mouths.
+.PHONY: congestion_regions
+congestion_regions: $(DESIGN_DIR)/5_route.odb scripts/report_congestion_regions.py
+	python3 scripts/report_congestion_regions.py $(DESIGN_DIR)/3_place.def \
+	    $(DESIGN_DIR)/reports/5_global_route_congestion.rpt $(DESIGN_DIR)/reports/5_global_route_regions.txt
+
 # FLOORPLAN CHECK
 .PHONY: floorplan_check picture
 FLOORPLAN_CHECK_DB ?= $(DESIGN_DIR)/3_place.odb

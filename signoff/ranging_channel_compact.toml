@@ -1,0 +1,72 @@
+include = [
+    "signoff/ranging_channel_compact.limits.toml",
+    "signoff/ranging_channel_compact.power.toml",
+    "signoff/ranging_channel.common.toml",
+]
+design = "build/ranging_channel_compact/design.json"
+patience = 3
+
+[vars]
+layout = "build/ranging_channel_compact"
+
+# The GDS is the hand-off GDS (make compact_handoff), the flow's GDS without its blockage markings
+# and with the boundary drawn without the keep-out, so that the delivered file is the one signed off.
+[files]
+synth = "$layout/synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/handoff/ranging_channel.gds"
+
+# The feed points of the supply straps are generated from the final DEF.
+[[rebuilt]]
+committed = "signoff/ranging_channel_compact.power.toml"
+built = "$layout/power_sources.toml"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# Each clock_mux output carries scan_clk under a name of its own in capture, as in shift.
+[[timing.clock]]
+name = "capture_core"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+[[timing.clock]]
+name = "capture_apb"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.36]
+
+# The tester drives and strobes the functional ports in capture with the scan ports' budget, a
+# fifth of the scan period on each side.
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "code_*"
+modes = ["capture"]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
