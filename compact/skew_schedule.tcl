@@ -10,7 +10,7 @@
 # the early trunk reached bins 4 and 5 and both profiles at 2.17 to 2.31 ns at ss with no delay
 # cell, so the trunk sets the macro latency at 2.26 ns, and the nearer banks take delay cells up
 # to it. The release's latencies therefore hold at ss, and the routed fast reading of the trial
-# fell within 40 ps of the release's fast column, which is kept.
+# fell within 50 ps of the release's fast column, which is kept.
 
 base -ss 2.86 -ff 1.09 -reason {
     The tree behind the clock mux at the clk_core pin, with a clock gate in front of most
@@ -25,9 +25,9 @@ group MACRO -ss 2.26 -ff 0.86 -cells {
     Read data comes after the falling edge of clk0, so an early macro clock gives each read more
     time. The advance is what the trunk to the farthest clk0 delivers: 2.26 ns with no delay cell
     (0.60 ns ahead of the base), routed at 2.23 to 2.28 ns (ss) and 0.82 to 0.86 ns (ff). The
-    read data latches share the clock net of their macro and borrow about 1.2 ns of the 1.26 ns
-    that their open phase leaves at 12.0 ns. The fold path into din0 of bin 5, the bank farthest
-    from the fold engine, pays the advance and is reported as a path of its own.
+    read data latches share the clock net of their macro and borrow up to 1.28 ns of their open
+    phase at ss. The fold path into din0 of bin 5, the bank farthest from the fold engine, pays
+    the advance and is reported as a path of its own.
 }
 
 group WRITE -ss 2.56 -ff 0.97 -cells {

@@ -37,7 +37,7 @@ $(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.v &: $(STAMP_DIR)/route.sha
 	$(call run_stage,route)
 
 # OVERFLOW BY REGION
-# The first global route's congested gcells, summed over each macro channel with its mouths.
+# The global route's congested gcells after the repair, summed over each macro channel with its mouths.
 .PHONY: congestion_regions
 congestion_regions: $(DESIGN_DIR)/5_route.odb scripts/report_congestion_regions.py
 	python3 scripts/report_congestion_regions.py $(DESIGN_DIR)/3_place.def \
