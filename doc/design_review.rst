@@ -302,3 +302,69 @@ fixes are in the specification's section Speed grade: 100 MHz.
      - model run at the 100 MHz word (unit test ``test_speed_grade``) and an
        RTL acquisition at that word (run record Acquisition at the 100 MHz
        word)
+
+Compact derivative
+==================
+
+These cases were found in a reading of the compact derivative's plan against
+the macro views, the release's floorplan and skew schedule, and the floorplan
+check. Their fixes are in the specification's section Compact derivative and
+in the Clock skew schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-15
+     - Four bins with 60, 60 and 120 um channels make a north row of
+       2,159 um in a core of 2,170 um. In R0, bin 0's nine port-0 pins
+       (``addr0``, ``csb0``, ``web0``) on its left edge face a strip of 11
+       to 22 um at the die edge, with no rows for their registers or
+       buffers. A 60 um channel there makes the row 2,219 um, wider than the
+       core, and the release's arrangement needs about 2,420 um.
+     - high
+     - Bin 0 is mirrored (MY), its address pins facing bin 1's across their
+       channel and its tie-off edge 11.0 um from the die edge. The other fix,
+       a channel west of bin 0 in a die of 2,251.7 by 1,553.1 um, was placed
+       and routed as well and lost on paths, overflow and wire length. The
+       APB channel stays at least 120 um.
+     - the floorplan stage's assertion of a channel on every used pin edge
+       and 10 um on every tie-off edge, seen to stop on bin 0 in R0 and on a
+       tie-off edge 5 um from the keep-out (``make
+       compact_floorplan_faults``, in CI); the two placed and routed trials
+       with overflow at bin 0 and in the APB channel (run record Compact
+       arrangement trials); sign-off ``routing`` and ``drc`` on the compact
+       layout (run 15)
+   * - DR-16
+     - The compact's core is sized at 61% on the release's basis, 64% on
+       placed cells, while the floorplan check passed only between 44% and
+       50% and runs in CI. A check that merely reported utilization would
+       hold nothing.
+     - medium
+     - The die area limit (at most 3,500,000 um2, width over height 1.35 to
+       1.45) replaces the 45% for this level alone. The level's arrangement
+       file gives its own bounds, 0.60 to 0.68 on placed cells, and the
+       check fails outside them. The released levels keep 0.44 to 0.50.
+     - ``make compact_check CHECK=floorplan_check`` on the compact's
+       placement in CI and in ``make signoff`` (0.640), seen to fail on an
+       outline at 55% (0.578, and 3,807,265 um2 over the die limit);
+       sign-off's goals on die area and aspect (run 15)
+   * - DR-17
+     - In the release the MACRO offset of -0.6 ns was set by the 2.8 mm
+       trunk to bin 5, while the fold paths kept +0.821 ns and did not
+       borrow. Deriving the advance from the fold slack would ask for about
+       -1.3 ns in the compact, which a trunk of 1.8 to 2.6 mm to the
+       farthest ``clk0`` cannot deliver.
+     - medium
+     - MACRO comes from the trunk's arrival at the farthest ``clk0`` (2.17
+       to 2.31 ns at ss with no delay cell, so 2.26 ns) and from the read
+       latches' borrow of their open phase. The fold path into ``din0`` of
+       bin 5, the farthest bank, pays the advance and is reported as a path.
+     - ``make skew_check`` on the routed tree at ss and ff, and the paths by
+       class at ss on the routed layout with the fold into bin 5 and the
+       latches' borrow listed (run 15 record)

@@ -560,3 +560,122 @@ balanced for hold between them, not for equal arrival: the mean scan clock
 arrival is 3.980 ns at the clk_core registers and 4.556 ns at the pclk
 registers at ss, and 1.510 and 1.681 ns at ff. The hand-off constraints of the
 three modes read back every port slack within 4.5 ps of sign-off's.
+
+Release 3.0: compact derivative
+===============================
+
+Release 3.0 is signed off as ``ranging_channel_compact``: the function of
+release 1.1 with the func, shift and capture modes of release 1.2 at 12.0 ns,
+in a smaller die. ``make compact_handoff`` builds its views into
+``build/ranging_channel_compact/handoff``. It is not pin-compatible with
+release 1.2, and the top changes three things: the outline, the pins and the
+clock latencies. The port budgets of the Timing section, the constraints of the
+three modes, the IR limit and its split, and the Test section stand as written.
+The registers and the software settings are release 1.1's.
+
+Outline
+-------
+
+The die is 2,191.44 by 1,572.16 um (3,445,294 um2), against 2,541.5 by
+1,819.68 um for releases 1.0 to 2.0. The keep-out of 300 by 300 um stays at the
+southwest corner, and the abstract gives the outline as an ``OVERLAP`` polygon
+of the die less the keep-out (3,355,294 um2) with ``SIZE`` the bounding box,
+as described under Outline and keep-out.
+
+Pins
+----
+
+The sides and layers are release 1.2's. Each edge takes its ports as one
+group in bus order, bit 0 first, at the least pitch of the pin layer, so that
+the top can route them as buses. The figures are pin centres in um from the
+die's lower left corner, from run 15's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - layer
+     - span
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``smp_data[0]`` to ``[11]``,
+       ``smp_valid``
+     - met3
+     - y = 1,058.42 to 1,077.46
+   * - east
+     - ``code_chip``, ``code_strobe``, ``code_subchip[0]`` to ``[2]``,
+       ``code_valid``
+     - met3
+     - y = 1,033.94 to 1,040.74
+   * - north
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr[0]`` to ``[11]``, ``apb_pwdata[0]`` to ``[31]``,
+       ``apb_prdata[0]`` to ``[31]``, ``apb_pready``, ``apb_pslverr``
+     - met2
+     - x = 1,576.19 to 1,651.63
+   * - south
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``,
+       ``scan_out[0]`` to ``[7]``
+     - met2
+     - x = 1,350.79 to 1,367.35
+   * - west and east
+     - ``VDD``, ``VSS`` (the met5 straps, fed at their west and east ends)
+     - met5
+     - every strap
+
+The north pins lie in the 129.7 um channel between bins 2 and 5, the east
+pins between the profile stack's top and the north row, and the south pins in
+the channel between bin 4 and profile 1. The hand-off LEF is the reference,
+and ``make compact_check CHECK=handoff_abstract_check`` holds it and the GDS
+to the netlist's ports and the keep-out.
+
+Clock latencies
+---------------
+
+.. list-table:: Clock arrivals of the compact from the clock pin (ns), run 15
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - register mean
+     - registers
+     - SRAM ``clk0``
+   * - clk_core
+     - ss
+     - 2.888
+     - 2.367 to 3.089
+     - 2.230 to 2.282
+   * - clk_core
+     - tt
+     - 1.614
+     - 1.321 to 1.739
+     - 1.242 to 1.289
+   * - clk_core
+     - ff
+     - 1.088
+     - 0.860 to 1.176
+     - 0.820 to 0.858
+   * - pclk
+     - ss
+     - 1.898
+     - 1.853 to 1.911
+     -
+   * - pclk
+     - tt
+     - 1.012
+     - 0.993 to 1.019
+     -
+   * - pclk
+     - ff
+     - 0.668
+     - 0.653 to 0.674
+     -
+
+The arrivals are read as for the Clocks table, with the
+``sky130_fd_sc_hd__buf_4`` driver of the constraints on the clock pin and
+without the derates. The SRAM clocks come 0.6 ns ahead of the base at ss, as in
+releases 1.0 to 1.2, and the skew schedule of the hand-off set gives each
+group. In scan mode the two trees are balanced for hold between them: the mean
+scan clock arrival is 3.734 ns at the clk_core registers and 4.163 ns at the
+pclk registers at ss, and 1.409 and 1.550 ns at ff. The hand-off constraints of
+the three modes read back every port slack within 3.2 ps of sign-off's.

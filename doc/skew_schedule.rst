@@ -176,3 +176,63 @@ hand-off folder.
 Every pin lies within 80 ps of its group's latency at ss and within 46 ps at
 ff. The LANE clusters come closest to the bound, because the delay steps in
 front of a clock gate are about 0.11 ns apart.
+
+Compact derivative
+==================
+
+The compact derivative of release 3.0 keeps the five groups and their
+latencies, held in ``compact/skew_schedule.tcl``. They were derived again on
+the compact's tree, whose distances differ: the farthest macro clock pin,
+profile 1's ``clk0`` in the southeast corner, lies about 2.2 mm of Manhattan
+distance from the ``clk_core`` pin, against 2.8 mm to bin 5 in the release.
+
+- MACRO comes from the trunk and the read latches, not from the fold path. On
+  the compact's tree the early trunk reached bins 4 and 5 and both profiles at
+  2.17 to 2.31 ns at ss with no delay cell, so it sets MACRO at 2.26 ns, 0.6 ns
+  ahead of the base, and the nearer banks take delay cells up to it. The read
+  latches borrow up to 1.28 ns of their open phase at ss (5.50 ns allowed),
+  so the read keeps time in hand.
+- The fold path into ``din0`` of bin 5, the bank farthest from
+  ``fold_engine``, starts in CAPTURE and pays the whole advance. It keeps
+  +0.894 ns at ss on the routed layout, the least of the macro paths.
+- WRITE, CAPTURE, NCO and LANE keep their offsets. The fast column keeps the
+  release's figures, since the compact's first routed reading fell within
+  50 ps of them.
+
+Run 15, on the routed tree with sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ss
+     - ff
+     - limit
+   * - insertion delay
+     - 3.089 ns
+     - 1.176 ns
+     - 3.5 ns
+   * - skew outside the groups
+     - 0.212 ns
+     - 0.103 ns
+     - 0.6 ns
+   * - MACRO
+     - 2.230 to 2.284 ns
+     - 0.820 to 0.860 ns
+     - within 150 ps
+   * - WRITE
+     - 2.536 to 2.586 ns
+     - 0.933 to 0.989 ns
+     - within 150 ps
+   * - CAPTURE
+     - 3.042 to 3.086 ns
+     - 1.136 to 1.171 ns
+     - within 150 ps
+   * - NCO
+     - 2.889 to 2.924 ns
+     - 1.087 to 1.108 ns
+     - within 150 ps
+   * - LANE
+     - 3.033 to 3.089 ns
+     - 1.122 to 1.176 ns
+     - within 150 ps

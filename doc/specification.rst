@@ -26,7 +26,8 @@ test. Release 1.0 is signed off and its RTL and flow stay as they are. Release
 1.0. Its changes to the RTL, model, testbench and test cases are patches in
 ``eco/`` that the build applies to a copy, as the integration notes describe.
 Release 2.0 is a speed grade at 100 MHz with the function of release 1.1,
-built afresh from RTL to GDS (Speed grade: 100 MHz).
+built afresh from RTL to GDS (Speed grade: 100 MHz). Release 3.0 is a compact
+derivative of release 1.1 in a die of at most 3.5 mm2 (Compact derivative).
 Figures marked as estimates rest on the typical-only SRAM model.
 
 Units
@@ -1910,6 +1911,189 @@ cycles) at 12.0 ns and 5 cycles (one pclk cycle) at 10.0 ns. A period whose
 span is even or longer than 100 cycles fails the run. A STATUS read takes its
 snapshot 120 ns after the start of the access, and a command is applied
 120 ns after it, at both periods (10 and 12 clk_core cycles).
+
+Compact derivative
+==================
+
+Release 3.0, signed off as ``ranging_channel_compact``, puts the function of
+release 1.1 with the three modes of release 1.2 in a die of at most
+3,500,000 um2, 24% under release 1.2's 4,624,717 um2, for a smaller slot in
+the transponder's floorplan. It is a new implementation from RTL to GDS at
+12.0 ns. Release 1.2's outline, sized at 45% starting utilization, left about
+86% of the core outside the macros empty.
+
+What stays
+----------
+
+- The RTL of release 1.1, synthesized at 12.0 ns from a copy of the frozen
+  sources with release 1.1's patches. ``rtl/`` stays release 1.0's, and no
+  path needed a patch of its own.
+- Every target under Targets, in ``func``, ``shift`` and ``capture`` at ss, tt
+  and ff, with release 1.2's capture timing built into the clock tree stage as
+  in the grade.
+- The keep-out of 300 by 300 um at the southwest corner, the pin sides (clock
+  and samples west north of the keep-out, code east, APB north, scan south),
+  signals on met1 to met4 and the grid on met4 and met5.
+- The macro margins: 60 um channels, a 120 um APB channel, 150 um between the
+  profile macros, 20 um from bin 3 to the keep-out, 10 um from every tie-off
+  edge to the die edge, and macro tops 0.8 um above a multiple of 6.9 um.
+
+What changes
+------------
+
+- The die area limit replaces the 45% starting utilization for this level
+  alone. The derivative is not pin-compatible with release 1.2: it has its own
+  outline, LEF, pin plan and clock latencies.
+- The macros are arranged again (Compact macro arrangement below), and each
+  edge takes its ports in bus order.
+- The floorplan check holds the level to its own bounds: 0.60 to 0.68 of the
+  core less the keep-out on placed cells, width over height 1.35 to 1.45 and
+  at most 3,500,000 um2.
+
+Compact outline
+---------------
+
+Utilization on the release's basis is the cell area fixed at RTL freeze
+(0.2875 mm2) plus the macros (1.7134 mm2) over the core less the keep-out's
+0.0835 mm2 inside it. At 61% the core is::
+
+    (0.2875 + 1.7134) / 0.61 + 0.0835 = 3.364 mm2
+
+At 1.4:1 this is 570 rows (1,550.4 um) by 4,716 sites (2,169.4 um), and with
+the release's margins a die of 2,191.4 by 1,572.2 um, 3,445,294 um2 at 1.394.
+The 61% leaves 54,706 um2 under the area limit. With the placed cells
+(0.358 mm2 after placement) in place of the frozen figure, cells and macros
+fill 64.0% of the same area, inside the check's bounds. A higher share would need a core narrower than the four-bin
+north row below.
+
+Compact macro arrangement
+-------------------------
+
+The release's arrangement puts bins 0 to 2, the APB channel and the profile
+stack side by side and needs a core about 2,420 um wide. In 2,169.4 um only
+four bins fit in a row: 4 x 479.78 um of macros with two 60 um channels and
+the 120 um APB channel make 2,159.1 um. The stack (683.1 um wide, 989.2 um
+tall with its channel) cannot share the north row, so it takes the southeast
+corner, and two bins fit along the south edge between the keep-out and the
+stack.
+
+The data flow decides which bins go where. The samples arrive at the west
+edge, so ``fold_engine`` sits in the west of the band between the rows, and
+bins 0, 1 and 3 lie nearest to it. Bin 5 in the northeast corner is the
+farthest bank. The lanes and the broadcast register sit in the middle of the
+band, ``peak_search`` and ``crt_resolver`` west of the stack, and
+``code_nco`` and ``range_dll`` between the stack and the north row next to
+the code pins. ``apb_regs`` sits below the APB channel.
+
+Bin 0 at the west end of the row has its address pins (left edge in R0) on
+the die edge with 11 um to spare. It is mirrored (MY), so that its address
+pins and bin 1's face each other across their channel, and its tie-off edge
+keeps 11.0 um from the die edge. A channel west of bin 0 instead needs a row
+of 2,219 um and a die at the upper aspect, 2,251.7 by 1,553.1 um. Both were
+placed and routed at 12.0 ns (the compact arrangement trials in runs/), and
+the mirrored bin 0 was better or equal in every class of paths but the fold
+(27 ps), overflowed less and took 11.7 mm less wire.
+
+.. list-table:: Compact macro placement (lower left corner, um)
+   :header-rows: 1
+
+   * - macro
+     - orientation
+     - x
+     - y
+     - used pin edges face
+   * - ``bin_0``
+     - MY
+     - 11.0
+     - 1,162.7
+     - south (band) and east (bin 1)
+   * - ``bin_1``
+     - R0
+     - 551.1
+     - 1,162.7
+     - south and west (bin 0)
+   * - ``bin_2``
+     - R0
+     - 1,091.1
+     - 1,162.7
+     - south and west (bin 1)
+   * - ``bin_5``
+     - R0
+     - 1,700.6
+     - 1,162.7
+     - south and west (APB channel)
+   * - ``bin_3``
+     - R180
+     - 320.2
+     - 17.3
+     - north (band) and east (bin 4)
+   * - ``bin_4``
+     - R180
+     - 860.2
+     - 17.3
+     - north and east (profile 1)
+   * - ``profile_0``
+     - R0
+     - 1,497.3
+     - 584.8
+     - west (band) and south (profile 1)
+   * - ``profile_1``
+     - MX
+     - 1,497.3
+     - 12.1
+     - west (bin 4) and north (profile 0)
+
+The APB channel between bins 2 and 5 is 129.7 um wide, the channel between bin
+4 and profile 1 is 157.3 um, and the stack's top clears the north row by
+161.4 um. The floorplan stage stops if a macro edge with used pins faces less
+than 60 um to the next macro, the keep-out or the core edge, or if an edge of
+tie-offs lies within 10 um of the die edge or the keep-out.
+
+Compact pins
+------------
+
+Each edge takes its ports as one group in bus order, bit 0 first (west to
+east on the north and south edges, south to north on the west and east
+edges), so that the top can route them as buses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports, in order
+     - region
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``smp_data[0]`` to ``[11]``, ``smp_valid``
+     - 320 um to 10 um below the north row
+   * - north
+     - ``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,
+       ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+       ``apb_pslverr``
+     - the APB channel, 5 um inside each bin
+   * - east
+     - ``code_chip``, ``code_strobe``, ``code_subchip[0]`` to ``[2]``,
+       ``code_valid``
+     - the gap between the stack's top and the north row
+   * - south
+     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - the channel between bin 4 and profile 1
+
+The 83 north pins need at least 76 um at two met2 tracks each. The power grid
+is the release's: met5 straps fed at their west and east ends, joined to the
+macros' met4 rings.
+
+Compact skew schedule
+---------------------
+
+The groups and their latencies are the release's, derived again on the
+compact's tree. The farthest macro clock pin, profile 1's ``clk0``, lies about
+2.2 mm of Manhattan distance from the ``clk_core`` pin. The early trunk
+reaches bins 4 and 5 and both profiles at 2.17 to 2.31 ns at ss with no delay
+cell, so the trunk sets MACRO at 2.26 ns, 0.60 ns ahead of the base, and the
+nearer banks take delay cells up to it. The read latches borrow about 1.3 ns of
+their open phase. The fold path into ``din0`` of bin 5, the bank farthest from
+``fold_engine``, pays the advance and is reported as a path of its own. The
+Clock skew schedule gives the latencies and their check on the routed tree.
 
 Targets
 =======
