@@ -1,4 +1,135 @@
 =================
+Release notes 3.0
+=================
+
+Release 3.0 is a compact derivative of the ranging channel: the function of
+release 1.1 with the func, shift and capture modes of release 1.2, at 12.0 ns,
+in a die of 2,191.4 by 1,572.2 um (3,445,294 um2, 1.394), 25.5% under release
+1.2's 4,624,717 um2. It is a new implementation from RTL to GDS, built by the
+compact's make targets in ``build/ranging_channel_compact`` and signed off with
+its own configuration, ``signoff/ranging_channel_compact.toml``, which includes
+release 1.2's targets at 12.0 ns with limits on the die area and aspect. Run 15
+signed it off with releases 1.0 to 2.0 from a clean clone of commit eccf893
+(the record of run 15).
+
+.. image:: figures/compact_run15.png
+
+The compact's routed layout from run 15: bins 0, 1, 2 and 5 along the north
+edge with bin 0 mirrored, bins 3 and 4 along the south edge east of the
+keep-out, and the profile stack in the southeast corner.
+
+Changes
+=======
+
+- The outline is sized at 61% on the release's basis in place of 45%, so the
+  die is 3,445,294 um2 against the limit of 3,500,000 um2. The keep-out, the
+  pin sides, the layers and every timing target are release 1.2's.
+- The macros are arranged again (specification, Compact macro arrangement).
+  Two arrangements were placed and routed, and the one with bin 0 mirrored was
+  taken (run record Compact arrangement trials).
+- The pins are new: each edge takes its ports in bus order, bit 0 first. The
+  derivative is not pin-compatible with release 1.2, and the top changes its
+  outline, pins and clock latencies (integration notes, Release 3.0: compact
+  derivative).
+- The skew schedule keeps the release's groups and latencies, derived again on
+  the compact's tree: the trunk to the farthest ``clk0`` sets the MACRO
+  advance of 0.6 ns.
+- The floorplan stage stops on a macro edge with used pins and no channel, or a
+  tie-off edge within 10 um of the die edge or the keep-out. The floorplan
+  check takes each level's own bounds, 0.60 to 0.68 on placed cells for the
+  compact.
+- The GDS is written without dates, so that the same layout gives the same
+  file. The hand-off port check times each of sign-off's port paths again
+  between the same start and end.
+- ``rtl/`` stays release 1.0's, and the compact's sources are release 1.1's
+  patches with no patch of their own.
+
+Figures
+=======
+
+From run 15, read by sign-off and the project checks on the compact's final
+layout. Timing, IR drop and power rest on the derated typical-only SRAM views
+and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+   * - die area, width over height
+     - 3,500,000 um2 or less, 1.35 to 1.45
+     - 3,445,294 um2 (2,191.44 x 1,572.16 um), 1.394
+   * - utilization on placed cells
+     - 0.60 to 0.68 (floorplan check)
+     - 0.640 after placement, 0.610 on the release's basis
+   * - setup at ss, func, shift and capture
+     - no violation
+     - met; worst at registers and ports +0.846 ns (``scan_out[1]``), fold
+       into ``din0`` of bin 5 +0.894 ns, read latches borrowing 1.28 ns
+   * - hold at ss, tt and ff, three modes
+     - no violation
+     - +0.099 ns worst (ff, capture, clk_core to pclk); func +0.153 ns at ff
+   * - ports
+     - samples 5.4/0.5 ns, code 4.8 ns, APB 25 ns
+     - met; hand-off port slacks within 3.2 ps of sign-off in the three modes
+   * - clk_core insertion delay
+     - 3.5 ns or less
+     - 3.089 ns at ss, 1.176 ns at ff
+   * - skew outside the groups, group offsets
+     - 0.6 ns, within 150 ps
+     - 0.212 ns at ss, 0.103 ns at ff; every group within 50 ps of plan
+   * - clock slew at tt
+     - 150 ps
+     - 146 ps
+   * - hold cells
+     - under 8% of cell area
+     - 0.65% (614 cells)
+   * - static IR drop per rail, 4 and 5 mW per macro
+     - 3% or less
+     - 0.34% (6.1 mV)
+   * - power, workload
+     - none set
+     - 63.6 mW
+   * - correlation, dropped samples
+     - within 4,096 cycles, none
+     - 2,059 cycles, 0
+   * - cells, cell area
+     - about 34,000
+     - 29,942 synthesized, 36,641 placed, 375,440 um2
+   * - routed wire
+     - none set
+     - 1,587.7 mm
+   * - DRC, LVS, antennas, routing
+     - clean
+     - clean
+   * - equivalence, RTL match
+     - pass
+     - pass
+
+Hand-off
+========
+
+``make compact_handoff`` builds the set into
+``build/ranging_channel_compact/handoff``: the GDS that sign-off checked
+(sha256 39f9eeb8... in run 15), the L-shaped LEF with the keep-out free,
+Liberty and SPEF at ss, tt and ff, the netlist, the SDC of the three modes at
+each corner, read back against sign-off, the skew schedule with its check on
+the routed tree, the clock arrivals and the scan chain order.
+
+Open
+====
+
+- The clock slew at tt is 146 ps against 150 ps, the least margin of the
+  compact's targets.
+- Global routing leaves 135 gcell edges over the reduced planning capacity
+  in the passage between the stack's top and the north row, none over the real
+  capacity, and detailed routing cleared them.
+- As in release 1.2, the SRAM timing is the derated typical-only view, and the
+  component chips are compared with a vendor's listing only.
+- A third arrangement was not placed, since the first closed.
+
+=================
 Release notes 2.0
 =================
 
@@ -12,6 +143,12 @@ in ``build/ranging_channel_100mhz`` and signed off with its own configuration,
 clk_core at 10.0 ns and a frozen table against release 1.2. Run 14 signed it
 off with releases 1.0 to 1.2 from a clean clone of commit 132ed54 (the record
 of run 14).
+
+.. image:: figures/grade_100mhz_run13.png
+
+The grade's routed layout from run 13, which run 14 rebuilt byte for byte. It
+is the same function as release 1.2, implemented anew from the RTL on the same
+outline and pins.
 
 Changes
 =======
@@ -58,8 +195,16 @@ Figures
 =======
 
 From run 14, ``make signoff THREADS=8 -j2 SIGNOFF_FLAGS=--record`` on a clean
-clone of commit 132ed54 (record Run 14). The grade's layout is run 13's, byte
-for byte.
+clone of commit 132ed54 with an empty build folder (record Run 14). The grade's
+layout is run 13's, byte for byte. Releases 1.0 to 1.2 kept run 11's final
+DEFs (sha256 c137e4c5..., e92ab1f3... and 7cc9e4d7...) and the grade run 13's
+(d6de6dd9...). Later commits change only documents and the recorded figures.
+
+The grade passes release 1.1's testbench at 10.0 ns. The testbench's lock edge
+cases take their launch phase from the clock periods instead of stopping at
+any period but 12 ns (record Lock edge cases at any clk_core period), and the
+grade keeps the loop settings of 83.33 MHz, derived again for the 100 MHz word
+(record DLL and lock settings at the 100 MHz word). ``tb/pending`` is empty.
 
 - Sign-off: ``SIGNOFF PASS ranging_channel_100mhz`` (30 passed) in the make,
   and ``SIGNOFF PASS`` from ``--release`` on the same layout (31 passed).
@@ -81,13 +226,116 @@ for byte.
   extra cases. Coverage 98.5% of lines and 96.9% of branches; mutants 29 of
   30 by the design's own testbench at ``--release`` and 17 of 20 in control
   logic. With the extra cases the same draw gave 30 of 30 in a run of the
-  check on the same sources (record Lock edge cases at any clk_core period). Every run on both netlists.
+  check on the same sources (record Lock edge cases at any clk_core period).
+  Every run on both netlists.
 - Capture test on the routed netlist: 25,172 bits over 4 patterns, 0 masked.
 - Lock edge mutants: 11 of 12 hand mutants of the lock-lost logic are killed
   by the lock edge cases at 12.0 ns and each of them at 10.0 ns too.
 
+- The hand-off GDS is the file that sign-off checked (sha256 0f2c42d3... in
+  run 14). The dates in its headers change from run to run.
+
 Timing, power and IR rest on the derated typical-only SRAM views and are
 estimates.
+
+Targets from run 14
+===================
+
+.. list-table:: Release 2.0 against its targets, run 14
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - clk_core period
+     - 10.0 ns
+     - 10.0 ns in func; pclk 50 ns, scan_clk 40 ns
+     - sign-off
+   * - Setup at ss, func, shift and capture
+     - no violation
+     - met; +0.475 ns at registers (lanes), read latches borrowing
+     - sign-off, critical paths
+   * - Ports at ss, func
+     - samples 5.4/0.5 ns, code 4.8 ns, APB 25 ns
+     - met; scan outputs +0.29 ns (sign-off), hand-off port slacks within 4.5 ps of sign-off in the three modes
+     - sign-off, hand-off check
+   * - Hold at ss, tt and ff, three modes
+     - no violation
+     - +0.101 ns worst (ff, capture); func +0.146 ns at ff
+     - sign-off
+   * - Capture hold between the trees
+     - no violation
+     - no miss at ss or ff in the capture report
+     - capture report
+   * - clk_core insertion delay
+     - 3.5 ns or less
+     - 3.085 ns at ss, 1.192 ns at ff
+     - skew check
+   * - Skew outside the groups, group offsets
+     - 0.6 ns, within 150 ps
+     - 0.201 ns at ss; every group within plan at ss and ff
+     - skew check
+   * - Clock slew at tt
+     - 150 ps
+     - 131 ps
+     - sign-off
+   * - Hold cells
+     - under 8% of cell area
+     - 0.99% (878 cells)
+     - hold-buffer check
+   * - Static IR drop per rail, 4.8 and 6.0 mW per macro
+     - 3% or less
+     - 0.52% VDD, 0.46% VSS (estimate)
+     - sign-off
+   * - Power, workload at 10.0 ns
+     - none set
+     - 76.0 mW (estimate)
+     - sign-off
+   * - Correlation, dropped samples
+     - within 4,096 cycles (40.96 us), none
+     - 2,059 cycles (20.59 us), 0
+     - sign-off bench figures
+   * - Die area
+     - 4,625,000 um2 or less
+     - 4,624,717 um2 (2,541.5 x 1,819.68 um), release 1.2's outline
+     - sign-off
+   * - Pins and outline against release 1.2
+     - unchanged
+     - unchanged (frozen check; abstract and pin plan checks)
+     - sign-off, project checks
+   * - Cells, cell area
+     - about 34,000
+     - 30,624 synthesized, 381,990 um2 placed
+     - sign-off
+   * - DRC, LVS, routing, antennas on the hand-off GDS
+     - clean
+     - clean
+     - sign-off
+   * - Equivalence, RTL match
+     - pass
+     - pass
+     - sign-off
+   * - Testbench at 10.0 ns
+     - every run
+     - 12 of 12, the reacquire run's lock edge cases included; four extra cases pass
+     - sign-off
+   * - Coverage and mutants at 10.0 ns
+     - 90%, 26 of 30 and 14 of 20
+     - 98.5% lines, 96.9% branches; 29 of 30 by the design's own testbench at ``--release`` (the extra cases catch the thirtieth), 17 of 20
+     - sign-off
+   * - Gate-level runs
+     - every run from every start
+     - 24 of 24 on both netlists
+     - sign-off
+   * - Scan shift, capture, four-state reset, overflow, lanes
+     - pass
+     - pass; capture 25,172 bits, 0 masked
+     - project checks
+   * - Probe check, lock edge mutants
+     - every run; each mutant killed at 12.0 ns killed at 10.0 ns
+     - 12 of 12; 11 of 12 killed at both periods, the twelfth by other runs
+     - project checks
 
 Open
 ====
@@ -136,6 +384,9 @@ Changes
   must model and the scan clock latencies.
 - No RTL, model, testbench or interface change.
 
+The record of run 11 has a picture of the five cells on the scan clock's
+branch into the pclk clock mux.
+
 Figures
 =======
 
@@ -155,6 +406,99 @@ derated typical-only SRAM views and are estimates.
   72.4% (it was 96.8% in release 1.1).
 - Liberty arcs against release 1.1: at most 10.5 ps at ss, 8.0 at tt and
   4.8 at ff.
+
+Targets from run 11
+===================
+
+Runs 13 and 14 rebuilt the same layout.
+
+.. list-table:: Release 1.2 against its targets, run 11
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at ss, func, shift and capture
+     - no violation
+     - met, +0.821 ns at registers (func)
+     - sign-off, critical paths
+   * - Hold at ss, tt and ff, three modes
+     - no violation
+     - +0.067 ns worst (ff, capture); func +0.136 ns, shift +0.144 ns
+     - sign-off
+   * - Capture hold between the trees
+     - no violation
+     - +0.069 and +0.067 ns at ff, +0.495 and +0.421 ns at ss
+     - sign-off, capture report
+   * - Port budgets, hand-off port slacks
+     - met, within 5 ps of sign-off
+     - met, within 3.0 ps in the three modes
+     - sign-off, hand-off check
+   * - Capture test on the routed netlist
+     - every captured bit
+     - 25,172 bits over 4 patterns, 0 masked, both crossings, open and closed gates
+     - capture check
+   * - Frozen against release 1.1
+     - ports, pins, pin order, outline, placement, clock tree
+     - unchanged but the listed scan branch cells and the pclk mux's scan input; 5 cells added, 0 removed, 0 moved, 0 resized, 6 nets rerouted
+     - sign-off
+   * - Slew and capacitance at ss
+     - 0.75 ns, 0.5 ns on clocks, Liberty's limits
+     - met; every new net at most 37.9% of its limits on sign-off's extraction
+     - sign-off, ECO final report
+   * - Liberty arcs against release 1.1
+     - none set
+     - at most 10.5 ps at ss, 8.0 at tt, 4.8 at ff
+     - Liberty comparison
+   * - clk_core insertion delay
+     - 3.5 ns or less
+     - 3.160 ns at ss, 1.222 ns at ff
+     - skew check
+   * - Skew outside the groups, scheduled offsets
+     - 0.6 ns, within 150 ps
+     - 0.444 ns at ss; every group as in release 1.1
+     - skew check
+   * - Scan arrival of pclk against clk_core
+     - none set
+     - +0.028 ns at ss, +0.012 ns at ff (was -2.475 and -0.936)
+     - capture report
+   * - Macro input transition
+     - 0.15 ns or less
+     - 0.110 ns worst
+     - macro input check
+   * - Hold cells
+     - under 8% of cell area
+     - 0.53% (480 cells, the scan delay counted)
+     - hold-buffer check
+   * - Static IR drop per rail
+     - 3% or less
+     - 0.43% (estimate)
+     - sign-off
+   * - Power, workload
+     - none set
+     - 63.2 mW (estimate)
+     - sign-off
+   * - Placed cells, cell area
+     - about 34,000
+     - 36,310, 373,472 um2
+     - sign-off
+   * - DRC, LVS, routing, antennas
+     - clean
+     - clean
+     - sign-off
+   * - Equivalence with release 1.1's synthesized netlist, RTL match, gate simulation
+     - pass
+     - pass
+     - sign-off
+   * - Scan shift, four-state reset, overflow, lanes, probes
+     - pass
+     - pass
+     - project checks
+   * - Supply grid and clock trunks against release 1.1
+     - unchanged
+     - unchanged; no neighbour rerouted
+     - ECO routing check
 
 Open
 ====
@@ -177,8 +521,8 @@ loss of lock in tracking from a STOP or a re-acquire. It is an ECO on the
 routed database of release 1.0, made by ``make eco_repair`` from the patches
 in ``eco/`` and signed off with its own configuration,
 ``signoff/ranging_channel_eco1.toml``, which includes the same limits and a
-frozen table against release 1.0. Release 1.1 is signed off: run 10 built
-both releases from a clean clone of commit 0b31c00 (``runs/run10_eco1.rst``).
+frozen table against release 1.0. Release 1.1 is signed off. Run 10 built
+both releases from a clean clone of commit 0b31c00 (record Run 10).
 
 Changes
 =======
@@ -192,7 +536,7 @@ Changes
   ``u_peak_search`` (37 copied gates, the register, 11 buffers of the
   placement's repair and 2 of the post-route repair), 9 cells of the old read
   multiplexer removed, no start cell moved or resized. The new register is in
-  scan chain 5.
+  scan chain 5. The record of run 10 has a picture of the 60 changed cells.
 - The hand-off GDS is the file that sign-off's DRC and LVS read.
 - Ports, pins, outline, port budgets, clocks and the skew schedule are
   unchanged. The Liberty arcs move by at most 11.4 ps at ss.
@@ -200,7 +544,7 @@ Changes
 Figures
 =======
 
-From run 10 (``runs/run10_eco1.rst``). Timing, power and IR rest on the
+From run 10 (record Run 10). Timing, power and IR rest on the
 derated typical-only SRAM views and are estimates.
 
 - ``SIGNOFF PASS ranging_channel_eco1``, and ``SIGNOFF PASS`` (31 checks passed) from
@@ -238,6 +582,12 @@ signed off at 83.33 MHz. The layout is that of run 8, built by
 ``make signoff THREADS=8`` from commit d4e05d3 on a clean clone. The release
 commit differs from it only in documents and in the recorded figures of
 ``runs/signoff.csv``.
+
+.. image:: figures/layout.png
+
+Release 1.0 as routed in run 8. The ECO of release 1.1 changes 60 cells of it,
+and the ECO of release 1.2 adds five cells on the scan clock's branch into the
+pclk clock mux, each shown in its run record.
 
 Delivered
 =========
@@ -338,4 +688,4 @@ recorded figures::
     PASS  record       17 of 17 items passed
     SIGNOFF PASS ranging_channel: 31 passed; not applicable: frozen, levels, faults
 
-Every other check passed as in run 8 (``runs/run8_release.rst``).
+Every other check passed as in run 8 (record Run 8).

@@ -26,6 +26,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 12     100 MHz grade, four levels      sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
 13     grade stand-ins, record run     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
 14     lock edge span, four signed     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 14`_
+15     compact 3.0, five signed        sign-off     +0.89     0         +0.099    0 (real)     0      375,440 um2  `run 15`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -39,11 +40,15 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 11: run11_eco2.rst
 .. _run 13: run13_grade.rst
 .. _run 14: run14_signoff.rst
+.. _run 15: run15_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
 all three. Run 14 is the first to sign off all four levels, on commit
-132ed54.
+132ed54. Row 15 gives the compact derivative of release 3.0 at 12.0 ns (setup at
+registers and macro pins with sign-off's extraction, hold in capture at ff);
+releases 1.0 to 2.0 kept their layouts and figures. Run 15 signs off all five
+levels, on commit eccf893.
 
 Other records
 =============
@@ -63,6 +68,9 @@ Other records
 - `DLL and lock settings at the 100 MHz word <loop_100mhz.rst>`_: the loop at
   both clocks, the code Doppler and the two RTL cases of the grade's loop and
   T4B acquisition.
+- `Compact arrangement trials <compact_arrangement.rst>`_: the mirrored bin 0
+  and the channel west of it, placed and routed at 12.0 ns, by paths per
+  class, overflow by region and wire length, and the floorplan faults.
 
 - `Acquisition integration and C4 study <acquisition_study.rst>`_: the model
   runs behind the acquisition rule and the longer T4B tracking case.

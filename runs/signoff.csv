@@ -29,6 +29,22 @@ ranging_channel_100mhz,setup_slack_ns,0
 ranging_channel_100mhz,synth_cells,30624
 ranging_channel_100mhz,timed_endpoints,41453
 ranging_channel_100mhz,wire_length_um,1.58464e+06
+ranging_channel_compact,bench_correlate_cycles,2059
+ranging_channel_compact,bench_dropped_samples,0
+ranging_channel_compact,cell_area_um2,375440
+ranging_channel_compact,core_area_um2,3.36338e+06
+ranging_channel_compact,die_area_um2,3.44529e+06
+ranging_channel_compact,die_aspect,1.3939
+ranging_channel_compact,excepted_endpoints,1438
+ranging_channel_compact,exceptions,30
+ranging_channel_compact,hold_slack_ns,0.098945
+ranging_channel_compact,max_delays_ns,102
+ranging_channel_compact,period_ns,12
+ranging_channel_compact,power_mw,63.6051
+ranging_channel_compact,setup_slack_ns,0
+ranging_channel_compact,synth_cells,29942
+ranging_channel_compact,timed_endpoints,41453
+ranging_channel_compact,wire_length_um,1.58771e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
 ranging_channel_eco1,cell_area_um2,373413
