@@ -4,13 +4,4 @@
 source [file join [file dirname [info script]] arrangement_compact.tcl]
 set core_size {2229.62 1531.36}
 set bin0_side west
-set macro_plan {
-    bin 0 R0 north
-    bin 1 R0 north
-    bin 2 R0 north
-    bin 5 R0 {north east}
-    bin 3 R180 south
-    bin 4 R180 south
-    profile 1 MX {south east}
-    profile 0 R0 east
-}
+set macro_plan [lreplace $macro_plan 0 3 bin 0 R0 north]
