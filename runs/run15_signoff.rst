@@ -194,6 +194,10 @@ Noticed, not traced
 Not run
 -------
 
-RUN15_CI
+- CI was run once on a clean clone of commit 4a95f8f with an empty HOME
+  (``.ci/run``, 15 min, exit 0), with the compact's lock and design checks,
+  placement, floorplan check, equivalence of the placed netlist, early sign-off
+  and floorplan faults. No earlier CI step was taken out. Commits after eccf893
+  change documents, comments and the form of the west trial's macro plan.
 - A third arrangement was not placed.
 - Release 1.0's hand-off GDS was not run through DRC and LVS again.
