@@ -22,8 +22,9 @@ SIGNOFF_FLAGS=--record` on a clean clone of commit eccf893 with an empty build f
 2.0 kept their final DEFs (sha256 c137e4c5..., e92ab1f3..., 7cc9e4d7... and d6de6dd9...).
 `signoff run signoff/ranging_channel_compact.toml --release` on run 15's compact layout gave
 `SIGNOFF PASS`. Only `SIGNOFF PASS` from the `signoff` command, with every project check passing,
-counts as signed off. `tb/pending` is empty. The figures below come from runs 8 to 15 as noted;
-later commits change only documents and comments. Each release's full figures are in the
+counts as signed off. `tb/pending` is empty. The figures below come from runs 8 to 15 as noted.
+Later commits change only documents, comments and the form of the west trial's macro plan, which
+no signed-off level reads. Each release's full figures are in the
 [release notes](doc/release_notes.rst).
 
 Release 3.0, the compact derivative (`ranging_channel_compact`), has release 1.1's function and
