@@ -31,13 +31,30 @@ exec klayout -zz -r [file join [file dirname [info script]] stream_gds.py] \
 file rename -force $::env(DESIGN_DIR)/6_final.tmp.gds $::env(DESIGN_DIR)/6_final.gds
 
 # EXTRACTED TIMING
-# Slow setup with the widest wires, fast hold with the narrowest.
-foreach {corner rules} {ss max ff min} {
-    extract_parasitics -ext_model_file [dict get $rc_rules $rules]
-    write_spef $::env(DESIGN_DIR)/6_final_$corner.spef
+# The final figures are taken as sign-off takes them: the open extractor with sign-off's settings on
+# the DEF, and the open timer with one corner a session, the parasitics read ahead of the
+# constraints. The in-session extraction carried 9% more wire capacitance, and with both corners
+# in one session and the constraints read first, the port budgets counted from another register
+# and their paths got no reconvergence credit, so setup read 0.38 ns short of sign-off's.
+set flow_dir [file dirname [info script]]
+set def $::env(DESIGN_DIR)/6_final.def
+foreach corner {ss tt ff} {
+    set spef $::env(DESIGN_DIR)/6_final_$corner.spef
+    file delete -force $spef $reports/6_final_$corner.txt
+    exec env EXTRACT_CORNER=$corner EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+        openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir extract.tcl] \
+        > $::env(DESIGN_DIR)/logs/6_final_extract_$corner.log 2>@1
+    exec env FINAL_CORNER=$corner FINAL_DEF=$def FINAL_SPEF=$spef FINAL_REPORTS=$reports \
+        openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir .. scripts final_timing.tcl] \
+        > $::env(DESIGN_DIR)/logs/6_final_timing_$corner.log 2>@1
 }
-foreach corner {ss ff} {
-    read_spef -corner $corner $::env(DESIGN_DIR)/6_final_$corner.spef
+
+set summary [open $reports/6_final.rpt w]
+foreach corner {ss tt ff} {
+    set part [open $reports/6_final_$corner.txt]
+    puts -nonewline $summary [read $part]
+    close $part
 }
-write_final_timing $reports
+close $summary
+puts [read [set summary [open $reports/6_final.rpt]]][close $summary]
 report_design_area

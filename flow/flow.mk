@@ -86,7 +86,7 @@ $(DESIGN_DIR)/5_closure.odb $(DESIGN_DIR)/5_closure.v &: $(STAMP_DIR)/closure.sh
 # FINISH
 FINISH_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_closure,5_eco)
 export FINISH_DB
-finish_INPUTS = flow/finish.tcl flow/stream_gds.py $(FLOW_SETTINGS) $(DESIGN_DIR)/$(FINISH_DB).odb $(SDC_FUNC) $(VIEW_FILES)
+finish_INPUTS = flow/finish.tcl flow/stream_gds.py flow/extract.tcl scripts/final_timing.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/$(FINISH_DB).odb $(SDC_FUNC) $(VIEW_FILES)
 finish_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/6_final.gds $(DESIGN_DIR)/6_final.v &: $(STAMP_DIR)/finish.sha
@@ -120,12 +120,14 @@ macro_input_check: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) script
 # CRITICAL PATHS
 # The worst setup paths at ss and hold paths at ff in each mode, with their skew groups.
 .PHONY: critical_paths
-critical_paths: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) $(subst CORNER,ff,$(SKEW_CHECK_SPEF)) \
+# The report runs in the open timer, as sign-off does: the router's timer gives a port path that
+# counts from a reference register no reconvergence credit, and read capture hold 25 ps short.
+critical_paths: $(SKEW_CHECK_DB:.odb=.def) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) $(subst CORNER,ff,$(SKEW_CHECK_SPEF)) \
                 scripts/report_critical_paths.tcl
 	@failed=0; for mode in $(HANDOFF_MODES); do for corner in ss ff; do \
-	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(SKEW_CHECK_DB) PATHS_SPEF=$(subst CORNER,$$corner,$(SKEW_CHECK_SPEF)) \
+	  PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_DB=$(SKEW_CHECK_DB:.odb=.def) PATHS_SPEF=$(subst CORNER,$$corner,$(SKEW_CHECK_SPEF)) \
 	  PATHS_SDC=constraints/$$mode.sdc PATHS_REPORT=$(DESIGN_DIR)/reports/paths_$${mode}_$$corner.txt \
-	    $(PNR) $(PNR_FLAGS) scripts/report_critical_paths.tcl > $(LOG_DIR)/paths_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    openroad -no_splash -exit -threads $(THREADS) scripts/report_critical_paths.tcl > $(LOG_DIR)/paths_$${mode}_$$corner.log 2>&1 || failed=1; \
 	  grep -h 'FAIL' $(LOG_DIR)/paths_$${mode}_$$corner.log; \
 	done; done; exit $$failed
 

@@ -35,23 +35,27 @@ proc report_paths {file kind title} {
     global path_count
     puts $file $title
     puts $file [format "  %8s  %-9s %-9s %8s  %s" slack from to borrow "startpoint -> endpoint"]
-    set paths {}
+    # Each path is read into names and figures before the next report, which frees the path ends
+    # of the last search in the open timer.
+    set rows {}
     foreach path [find_timing_paths -path_delay $kind -sort_by_slack -group_path_count 1000 -endpoint_path_count 1] {
-        if {$kind eq "max" && [is_latch [get_property $path endpoint]]} {
+        set end [get_property $path endpoint]
+        if {$kind eq "max" && [is_latch $end]} {
             continue
         }
-        lappend paths $path
+        set start [get_property $path startpoint]
+        lappend rows [list [get_property $path slack] [get_full_name $start] [group_of $start] \
+            [get_full_name $end] [group_of $end]]
     }
-    set paths [lrange [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} $paths] 0 [expr {$path_count - 1}]]
-    if {[llength $paths] == 0} {
+    set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]]
+    if {[llength $rows] == 0} {
         error "no $kind path"
     }
-    foreach path $paths {
-        set start [get_property $path startpoint]
-        set end [get_property $path endpoint]
-        set borrow [borrow_at $kind [get_full_name $end]]
-        puts $file [format "  %8.3f  %-9s %-9s %8s  %s -> %s" [get_property $path slack] [group_of $start] \
-            [group_of $end] [expr {$borrow eq "" ? "-" : $borrow}] [get_full_name $start] [get_full_name $end]]
+    foreach row $rows {
+        lassign $row slack start start_group end end_group
+        set borrow [borrow_at $kind $end]
+        puts $file [format "  %8.3f  %-9s %-9s %8s  %s -> %s" $slack $start_group $end_group \
+            [expr {$borrow eq "" ? "-" : $borrow}] $start $end]
     }
 }
 
@@ -70,9 +74,29 @@ proc check {} {
     foreach macro $macro_masters {
         read_liberty $::env(VIEWS_DIR)/${macro}_$corner.lib
     }
-    read_db $::env(PATHS_DB)
+    # The open timer reads the DEF. The layout tool's timer gives a port path whose delay counts from
+    # a reference pin no reconvergence credit, 0.12 ns on apb_pwdata[8] in capture at ff.
+    if {[file extension $::env(PATHS_DB)] eq ".def"} {
+        read_lef $::env(TECH_LEF)
+        read_lef $::env(SC_LEF)
+        foreach macro $macro_masters {
+            read_lef $::env(VIEWS_DIR)/$macro.lef
+        }
+        read_def $::env(PATHS_DB)
+    } else {
+        read_db $::env(PATHS_DB)
+    }
+
+    # The port budgets take the register nearest the mean clock arrival as their reference, so the
+    # parasitics are read ahead of the constraints, as at sign-off. Read before them, the reference
+    # came from unloaded wires and moved capture hold at ff by a few picoseconds. They are read
+    # again after the constraints, whose loads do not reach the net models already built.
+    read_spef $::env(PATHS_SPEF)
     set ::clock_tree_built 1
     source $::env(PATHS_SDC)
+    set_operating_conditions -analysis_type on_chip_variation
+    set ::sta_recovery_removal_checks_enabled 1
+    set ::sta_gated_clock_checks_enabled 1
     read_spef $::env(PATHS_SPEF)
 
     set file [open $::env(PATHS_REPORT) w]
@@ -87,9 +111,10 @@ proc check {} {
             error "no read data latch found"
         }
         set worst [lindex [find_timing_paths -path_delay max -to $macro_reads -sort_by_slack -group_path_count 1] 0]
-        set end [get_property $worst endpoint]
-        puts $file [format "worst macro read: slack %.3f, borrow %s, %s -> %s" [get_property $worst slack] \
-            [borrow_at max [get_full_name $end]] [get_full_name [get_property $worst startpoint]] [get_full_name $end]]
+        set slack [get_property $worst slack]
+        set start [get_full_name [get_property $worst startpoint]]
+        set end [get_full_name [get_property $worst endpoint]]
+        puts $file [format "worst macro read: slack %.3f, borrow %s, %s -> %s" $slack [borrow_at max $end] $start $end]
     } else {
         report_paths $file min "ten worst hold paths"
     }
