@@ -13,16 +13,20 @@ CAPTURE_ARGS ?=
 CAPTURE_WALL_S ?= 900
 CAPTURE_DIR = $(CHECK_DIR)/capture
 CAPTURE_PLUSARGS = +patterns=$(CAPTURE_DIR)/patterns.txt $(CAPTURE_ARGS)
+# Spare flops are in the chains but not in the synthesized netlist, so a layout with spares names
+# them in its spare map, and each is expected to capture its tie value.
+CAPTURE_SPARE_MAP ?= $(if $(filter 1,$(SPARES)),$(DESIGN_DIR)/reports/spare_map.tsv)
 
-capture_check: $(SIM_MACRO_MODELS)
-	@for input in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_CHAINS); do \
+capture_check: $(SIM_MACRO_MODELS) $$(CAPTURE_SPARE_MAP)
+	@for input in $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) $(CAPTURE_CHAINS) $(CAPTURE_SPARE_MAP); do \
 	    test -f $$input || { echo "CAPTURE FAIL: no input $$input"; exit 1; }; \
 	done
 	@echo "capture_check on $(CAPTURE_NETLIST) against $(CAPTURE_REFERENCE) with $(CAPTURE_CHAINS)"
 	@rm -rf $(CAPTURE_DIR)
 	python3 scripts/capture_patterns.py --chains $(CAPTURE_CHAINS) --netlist $(CAPTURE_NETLIST) \
 	    --reference $(CAPTURE_REFERENCE) --models tests/capture/reference_cells.v \
-	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(CAPTURE_DIR)
+	    --patterns $(CAPTURE_PATTERNS) --seed $(CAPTURE_SEED) --output $(CAPTURE_DIR) \
+	    $(if $(CAPTURE_SPARE_MAP),--spare-map $(CAPTURE_SPARE_MAP))
 	$(call run_check,capture_scan,CAPTURE SCAN DONE,timeout $(CAPTURE_WALL_S) $(call simulate,capture_scan_tb,\
 	    tests/capture/capture_scan_tb.sv $(CAPTURE_NETLIST),tests/capture $(CAPTURE_DIR),$(SIM_LIBRARIES),\
 	    $(CAPTURE_PLUSARGS) +result=$(CAPTURE_DIR)/scan.txt))

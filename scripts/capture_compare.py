@@ -58,6 +58,8 @@ gates = plan["gates"]
 patterns = plan["patterns"]
 name_of = {(register["chain"], register["position"]): register["name"] for register in plan["registers"]}
 gate_of = {(register["chain"], register["position"]): register["gate"] for register in plan["registers"]}
+spare_of = {(register["chain"], register["position"]): register["spare"] for register in plan["registers"]
+            if "spare" in register}
 domains = sorted(set(chain["domain"] for chain in chains))
 
 
@@ -76,6 +78,7 @@ def parse_outputs(text):
 
 # COMPARE
 compared = 0
+spares_compared = 0
 masked = 0
 failures = []
 masked_groups = Counter()
@@ -99,6 +102,17 @@ for index, pattern in enumerate(patterns):
                     for domain in domains}
         for position in range(length):
             name = name_of[(chain_index, position)]
+            # A spare flop captures its tie value, which the reference must show too.
+            if (chain_index, position) in spare_of:
+                tie = spare_of[(chain_index, position)]
+                if expected[position] != tie:
+                    failures.append("pattern %d chain %d position %d spare %s: reference %s, tie %s"
+                                    % (index, chain_index, position, name, expected[position], tie))
+                elif captured[position] != tie:
+                    failures.append("pattern %d chain %d position %d spare %s: tie %s, scan run %s"
+                                    % (index, chain_index, position, name, tie, captured[position]))
+                spares_compared += 1
+                continue
             if expected[position] == "x":
                 masked += 1
                 pattern_masked += 1
@@ -144,6 +158,8 @@ for index, pattern in enumerate(patterns):
 
 # SUMMARY
 print("compared %d register bits over %d patterns, %d changed at the capture edge" % (compared, len(patterns), changed_total))
+if spare_of:
+    print("compared %d spare flop bits with their tie values (%d spare flops)" % (spares_compared, len(spare_of)))
 print("masked %d bits with an unknown reference value%s" % (masked, ":" if masked else ""))
 for group, count in masked_groups.most_common():
     print("  %5d %s" % (count, group))

@@ -13,6 +13,7 @@ parser.add_argument("--models", required=True, help="register models of the refe
 parser.add_argument("--patterns", type=int, default=4)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--output", required=True, help="folder for the generated files")
+parser.add_argument("--spare-map", help="spare map of a layout with spare cells")
 arguments = parser.parse_args()
 
 GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
@@ -109,7 +110,41 @@ def read_chains(path):
     return chains
 
 
+# SPARE MAP
+# Spare flops are added in placement, so the reference has none. The map gives each one's chain
+# place and the value that it captures, its D tie.
+SPARE_COLUMNS = ("instance", "master", "chain", "position", "capture")
+
+
+def read_spare_map(path):
+    spares = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail("cannot read the spare map %s: %s" % (path, error))
+    if not lines:
+        fail("the spare map %s is empty" % path)
+    header = lines[0].split("\t")
+    missing = [column for column in SPARE_COLUMNS if column not in header]
+    if missing:
+        fail("the spare map %s has no column %s" % (path, ", ".join(missing)))
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            fail("line %d of %s has %d fields, its header %d" % (number, path, len(fields), len(header)))
+        record = dict(zip(header, fields))
+        if not FLOP_CELL.match(record["master"]):
+            continue
+        if record["chain"] == "-":
+            fail("spare flop %s of %s is in no chain" % (record["instance"], path))
+        if record["capture"] not in ("0", "1") or not record["chain"].isdigit() or not record["position"].isdigit():
+            fail("line %d of %s has no chain place or capture value for %s" % (number, path, record["instance"]))
+        spares[record["instance"]] = (int(record["chain"]), int(record["position"]), record["capture"])
+    return spares
+
+
 chains = read_chains(arguments.chains)
+spares = read_spare_map(arguments.spare_map) if arguments.spare_map else {}
 netlist = read_netlist(arguments.netlist)
 reference = read_netlist(arguments.reference)
 modeled = set(re.findall(r"^module\s+(\w+)", open(arguments.models).read(), re.MULTILINE))
@@ -126,14 +161,25 @@ for chain_index, chain in enumerate(chains):
         chained.add(name)
         if name not in netlist or not FLOP_CELL.match(netlist[name][0]):
             fail("chain %d register %s is not a flop of %s" % (chain_index, name, arguments.netlist))
+        if name in spares:
+            if spares[name][:2] != (chain_index, position):
+                fail("spare %s stands at chain %d position %d, the spare map says chain %d position %d"
+                     % ((name, chain_index, position) + spares[name][:2]))
+            registers.append({"name": name, "chain": chain_index, "position": position, "gate": None,
+                              "spare": spares[name][2]})
+            continue
         if name not in reference:
-            fail("chain %d register %s is missing from %s" % (chain_index, name, arguments.reference))
+            fail("chain %d register %s is missing from %s and from the spare map"
+                 % (chain_index, name, arguments.reference))
         cell, pins = reference[name]
         if cell not in modeled:
             fail("no register model for %s (%s) in %s" % (cell, name, arguments.models))
         registers.append({"name": name, "chain": chain_index, "position": position,
                           "gate": gate_of_net.get(pins.get("CLK"))})
 
+unlisted = sorted(set(spares) - chained)
+if unlisted:
+    fail("%d spare flops of the spare map are in no chain of the report, first %s" % (len(unlisted), unlisted[0]))
 unchained = sorted(name for name, (cell, _) in reference.items() if FLOP_CELL.match(cell) and name not in chained)
 if unchained:
     fail("%d registers of %s are in no chain, first %s" % (len(unchained), arguments.reference, unchained[0]))
@@ -215,24 +261,43 @@ with open(os.path.join(arguments.output, "capture_macros.svh"), "w") as file:
         file.write("  dut.\\%s .dout0 = read_words[pattern][%d];\n" % (name, index))
     file.write("endtask\n")
 
+# The reference holds no spare flop, so the testbench keeps a state for each, which takes its tie
+# value at the capture edge.
+spare_registers = [register for register in registers if "spare" in register]
+spare_index = {register["name"]: index for index, register in enumerate(spare_registers)}
 with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
+    if spare_registers:
+        file.write("logic spare_state [%d];\n\n" % len(spare_registers))
+        file.write("always @(posedge scan_clk) begin\n")
+        for index, register in enumerate(spare_registers):
+            file.write("  spare_state[%d] <= 1'b%s;\n" % (index, register["spare"]))
+        file.write("end\n\n")
     file.write("task automatic deposit_registers();\n")
     for register in registers:
-        file.write("  dut.\\%s .register.state = loaded[%d][%d];\n"
-                   % (register["name"], register["chain"], register["position"]))
+        if "spare" in register:
+            file.write("  spare_state[%d] = loaded[%d][%d];\n"
+                       % (spare_index[register["name"]], register["chain"], register["position"]))
+        else:
+            file.write("  dut.\\%s .register.state = loaded[%d][%d];\n"
+                       % (register["name"], register["chain"], register["position"]))
     file.write("endtask\n\n")
     file.write("task automatic sample_registers();\n")
     for register in registers:
-        file.write("  present[%d][%d] = dut.\\%s .register.state;\n"
-                   % (register["chain"], register["position"], register["name"]))
-        file.write("  upcoming[%d][%d] = dut.\\%s .register.next_state;\n"
-                   % (register["chain"], register["position"], register["name"]))
+        if "spare" in register:
+            file.write("  present[%d][%d] = spare_state[%d];\n"
+                       % (register["chain"], register["position"], spare_index[register["name"]]))
+            file.write("  upcoming[%d][%d] = 1'b%s;\n" % (register["chain"], register["position"], register["spare"]))
+        else:
+            file.write("  present[%d][%d] = dut.\\%s .register.state;\n"
+                       % (register["chain"], register["position"], register["name"]))
+            file.write("  upcoming[%d][%d] = dut.\\%s .register.next_state;\n"
+                       % (register["chain"], register["position"], register["name"]))
     file.write("endtask\n")
 
 with open(os.path.join(arguments.output, "plan.json"), "w") as file:
     json.dump({"seed": arguments.seed, "chains": chains, "gates": gates, "macros": macros, "registers": registers,
                "patterns": patterns}, file, indent=1)
 
-print("%d patterns (seed %d) for %d registers in %d chains, %d clock gates, %d registers behind them, %d macros"
-      % (len(patterns), arguments.seed, len(registers), len(chains), len(gates),
+print("%d patterns (seed %d) for %d registers in %d chains (%d spares), %d clock gates, %d registers behind them, %d macros"
+      % (len(patterns), arguments.seed, len(registers), len(chains), len(spare_registers), len(gates),
          sum(1 for register in registers if register["gate"]), len(macros)))

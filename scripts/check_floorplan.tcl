@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source [file join [file dirname [info script]] .. flow scan.tcl]
+source [file join [file dirname [info script]] .. flow spares.tcl]
 
 if {[[ord::get_db] getChip] eq "NULL"} {
     error "no database: open the placed database at startup (-db)"
@@ -25,14 +26,20 @@ set core [$block getCoreArea]
 set keepout [expr {round($keepout_size * $dbu)}]
 
 # UTILIZATION
+# The logic and its buffers only: spares and decap are counted apart.
 set cell_area 0.0
 set macro_area 0.0
+set added {spares {0 0.0} decap {0 0.0}}
 set unplaced {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[is_spare $inst] || [is_decap $inst]} {
+        set kind [expr {[is_spare $inst] ? "spares" : "decap"}]
+        lassign [dict get $added $kind] count kind_area
+        dict set added $kind [list [incr count] [expr {$kind_area + $area}]]
     } elseif {[$master getType] ne "CORE_SPACER"} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -49,6 +56,9 @@ result utilization [expr {$utilization >= $utilization_min && $utilization <= $u
     [format "%.3f on placed cells (bounds %.2f to %.2f), %.3f on the release's basis (outline %.2f), %s" \
         $utilization $utilization_min $utilization_max $release_basis $core_utilization [file tail $arrangement_file]]
 result placed [expr {[llength $unplaced] == 0}] "[llength $unplaced] instances unplaced [lrange $unplaced 0 4]"
+dict for {kind entry} $added {
+    puts [format "     %-24s %d cells, %.0f um2, apart from the logic's %.0f um2" $kind {*}$entry $cell_area]
+}
 
 set width [um [$die dx]]
 set height [um [$die dy]]
@@ -332,7 +342,8 @@ foreach inst [$block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set master [$inst getMaster]
-    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+    if {![$master isBlock] && [$master getType] ne "CORE_SPACER" && ![is_spare $inst] && ![is_decap $inst]
+        && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
         set channel_cells [expr {$channel_cells + [um [$box dx]] * [um [$box dy]]}]
     }
 }
