@@ -28,6 +28,12 @@ PIN_PLAN ?=
 CAPTURE_BALANCE ?= 0
 EARLY_GROUPS ?=
 CLOCK_SLEW_TARGET ?=
+CLOCK_TRIM_SLEW ?=
+# Stepping B0's base additions (b0.mk): spare clusters in placement, decap before global routing,
+# and the band's global placement density.
+SPARES ?= 0
+DECAP ?= 0
+PLACE_DENSITY ?=
 # The macro arrangement, outline and pin regions of the level (flow/arrangement_*.tcl).
 MACRO_ARRANGEMENT ?= flow/arrangement_release.tcl
 
@@ -43,8 +49,8 @@ LIB_FAST := $(SC_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 export DESIGN_DIR NETLIST SDC_FUNC SDC_SHIFT VIEWS_DIR THREADS PLATFORM_DIR TECH_LEF SC_LEF \
-       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS CLOCK_SLEW_TARGET \
-       MACRO_ARRANGEMENT
+       LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS CLOCK_SLEW_TARGET CLOCK_TRIM_SLEW \
+       MACRO_ARRANGEMENT SPARES DECAP PLACE_DENSITY
 
 include tools/tools.mk
 
@@ -150,7 +156,7 @@ include handoff.mk
 
 # SIGN-OFF
 # make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2, the 100 MHz grade of
-# release 2.0 and the compact derivative of release 3.0, and runs each sign-off configuration and
+# release 2.0, the compact derivative of release 3.0 and its stepping B0 of release 3.1, and runs each sign-off configuration and
 # the project checks on each layout. With -j 2 two sign-off runs go side by side.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
@@ -199,6 +205,9 @@ signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade signoff_compact
 # checks, the lock edge mutants, and its flow through global placement with equivalence and the
 # early sign-off. For the compact derivative: its lock and design checks, its flow through global
 # placement with the floorplan check, equivalence and the early sign-off, and the floorplan faults.
+# For stepping B0: its lock and design checks, its flow through placement with the spares, the
+# floorplan and spare checks, the spare faults, the capture check on a spare map that leaves a
+# chained spare out, equivalence of the placed netlist and the early sign-off.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -229,6 +238,15 @@ ci:
 	$(MAKE) compact_check CHECK=equivalence EQ_STAGE=3_place
 	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/3_place.def --out build/signoff/ci_compact_early
 	$(MAKE) compact_floorplan_faults
+	$(MAKE) b0_sources
+	signoff run $(B0_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci_b0_sources
+	$(MAKE) b0_place
+	$(MAKE) b0_check CHECK=floorplan_check
+	$(MAKE) b0_check CHECK=spare_check SPARE_CHECK_DB=$(B0_DIR)/3_place.odb
+	$(MAKE) b0_check CHECK=spare_faults SPARE_FAULT_DB=$(B0_DIR)/3_place.odb
+	$(MAKE) b0_check CHECK=capture_spare_fault CAPTURE_STAGE=3_place CAPTURE_PATTERNS=2
+	$(MAKE) b0_check CHECK=equivalence EQ_STAGE=3_place
+	signoff run $(B0_CONFIG) --early $(B0_DIR)/3_place.def --out build/signoff/ci_b0_early
 
 # PROJECT CHECKS
 include checks.mk
@@ -237,6 +255,9 @@ include eco.mk
 include eco2.mk
 include grade.mk
 include compact.mk
+include b0.mk
+include spares.mk
+include decap.mk
 include bench.mk
 
 clean:

@@ -109,6 +109,17 @@ HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAND
                 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_DIR)/$(DESIGN)_clock_latency.txt \
                 $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt $(HANDOFF_SCHEDULE)
 
+# SPARE MAP
+# A base with spare cells hands over their map: each spare's instance, kind, place, cluster, tie and
+# clock nets, and chain place.
+ifeq ($(SPARES),1)
+HANDOFF_FILES += $(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv
+
+$(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv: $(DESIGN_DIR)/6_final.odb scripts/spare_map.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	@$(MAKE) --no-print-directory $(STAGE_GUARD) spare_map SPARE_MAP_DB=$< SPARE_MAP=$@
+endif
+
 handoff_views: $(HANDOFF_FILES)
 	@ls -l $(HANDOFF_FILES)
 

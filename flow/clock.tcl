@@ -99,13 +99,13 @@ proc cluster_error {iterms target} {
 # The macro clock pins keep a sharper edge than the registers, since the macro timing tables end
 # at a short input transition.
 proc cluster_slew_limit {iterms} {
-    global clock_slew_target macro_clock_slew
+    global clock_trim_slew macro_clock_slew
     foreach iterm $iterms {
         if {[[$iterm getMTerm] getName] eq "clk0"} {
-            return [expr {min($clock_slew_target, $macro_clock_slew)}]
+            return [expr {min($clock_trim_slew, $macro_clock_slew)}]
         }
     }
-    return $clock_slew_target
+    return $clock_trim_slew
 }
 
 # The bluntest edge among the pins of a cluster.
@@ -147,9 +147,14 @@ proc add_driver {master_name name input_net location} {
 # A tap or clock gate that comes earlier than its group's target gets the delay cell in front of
 # its clock input that brings its worst pin closest, or two in a row where they come closer.
 # Each choice names a master for every cell in the list, and a choice that blunts the clock edge
-# past the tree's slew target is passed over.
+# past the trim's slew bound is passed over. Under a level's own trim bound, a cluster whose edge is
+# already past it may still take a choice that leaves the edge no blunter, where it would otherwise
+# keep its cells however far it is from its target.
 proc try_delays {cells choices iterms target} {
     set slew_limit [cluster_slew_limit $iterms]
+    if {$::clock_trim_keeps_edge} {
+        set slew_limit [expr {max($slew_limit, [cluster_slew $iterms])}]
+    }
     set best {}
     foreach choice $choices {
         foreach cell $cells master_name $choice {

@@ -2,7 +2,7 @@
 # An arrangement file may read another (the compact's trial reads the compact's).
 ARRANGEMENT_FILES = $(MACRO_ARRANGEMENT) $(shell sed -n 's|^source .*\(arrangement_[a-z_]*\.tcl\).*|flow/\1|p' $(MACRO_ARRANGEMENT))
 FLOW_SETTINGS = flow/setup.tcl $(ARRANGEMENT_FILES) $(SKEW_SCHEDULE) $(NPC_PADDING)
-FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS) $(CLOCK_SLEW_TARGET)
+FLOW_SWITCHES = $(CLK_CORE_PERIOD_NS) $(CAPTURE_BALANCE) $(EARLY_GROUPS) $(CLOCK_SLEW_TARGET) $(CLOCK_TRIM_SLEW) $(SPARES) $(DECAP) $(PLACE_DENSITY)
 
 # FLOORPLAN
 floorplan_INPUTS = flow/floorplan.tcl $(FLOW_SETTINGS) flow/scan.tcl $(NETLIST) $(SDC_FUNC) $(VIEW_FILES) $(PIN_PLAN)
@@ -12,7 +12,7 @@ $(DESIGN_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(call run_stage,floorplan)
 
 # PLACEMENT
-place_INPUTS = flow/place.tcl $(FLOW_SETTINGS) flow/scan.tcl $(DESIGN_DIR)/2_floorplan.odb $(SDC_FUNC) $(VIEW_FILES)
+place_INPUTS = flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) flow/scan.tcl $(DESIGN_DIR)/2_floorplan.odb $(SDC_FUNC) $(VIEW_FILES)
 place_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v &: $(STAMP_DIR)/place.sha
@@ -30,7 +30,7 @@ $(DESIGN_DIR)/4_cts.odb $(DESIGN_DIR)/4_cts.v &: $(STAMP_DIR)/cts.sha
 	    > $(LOG_DIR)/capture_balance_ss.log 2>&1 || { tail -n 40 $(LOG_DIR)/capture_balance_ss.log; exit 1; })
 
 # ROUTING
-route_INPUTS = flow/route.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/4_cts.odb $(SDC_FUNC) $(VIEW_FILES)
+route_INPUTS = flow/route.tcl flow/decap.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/4_cts.odb $(SDC_FUNC) $(VIEW_FILES)
 route_SETTINGS = $(FLOW_SWITCHES)
 
 $(DESIGN_DIR)/5_route.odb $(DESIGN_DIR)/5_route.v &: $(STAMP_DIR)/route.sha

@@ -9,6 +9,12 @@ set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
 # SCAN CHAINS
 global_placement -skip_io -density $place_density
+# Spare clusters come after the first global placement, so that the stitch chains their flops and
+# legalization moves the logic around them.
+if {$spares} {
+    source [file join [file dirname [info script]] spares.tcl]
+    place_spares $reports
+}
 stitch_scan_chains $reports/scan_chains.txt
 
 # TIMING-DRIVEN PLACEMENT
@@ -31,10 +37,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set cell_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![string match *tapvpwrvgnd* [$master getName]]} {
-        set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock] || [string match *tapvpwrvgnd* [$master getName]]} {
+        continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
         incr cell_count
     }
 }
@@ -57,7 +72,7 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {![[$inst getMaster] isBlock] && $x > $channel_x0 && $x < $channel_x1 && $y > $channel_y0 && $y < $channel_y1} {
+    if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]] && $x > $channel_x0 && $x < $channel_x1 && $y > $channel_y0 && $y < $channel_y1} {
         set channel_cells [expr {$channel_cells + [$box dx] * [$box dy] / double($dbu * $dbu)}]
     }
 }
@@ -81,6 +96,10 @@ foreach path [find_timing_paths -path_delay max -corner ss -sort_by_slack -group
 set file [open $reports/3_place.rpt w]
 puts $file [format "placed cells %d" $cell_count]
 puts $file [format "cell area um2 %.0f" $cell_area]
+if {$spares} {
+    puts $file [format "spare cells %d" $spare_count]
+    puts $file [format "spare cell area um2 %.0f" $spare_area]
+}
 puts $file [format "profile channel density %.3f" [expr {$channel_cells / $channel_area}]]
 puts $file [format "worst setup slack ss ns %.3f" [worst_slack -max -corner ss]]
 puts $file [format "worst setup slack ss at flops ns %.3f" $flop_slack]

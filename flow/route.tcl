@@ -5,6 +5,13 @@ set block [ord::get_db_block]
 set reports $::env(DESIGN_DIR)/reports
 set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 
+# DECAP
+# Decap fills whitespace after the tree and its repair, ahead of global routing.
+if {$decap} {
+    source [file join [file dirname [info script]] decap.tcl]
+    place_decap $reports
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

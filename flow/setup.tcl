@@ -65,6 +65,13 @@ set scan_skew_groups {}
 # kit's cell layouts and picks the masters that keep a free site on each side (npc_padded_cells).
 source [file join $::env(VIEWS_DIR) npc_padding.tcl]
 set place_density 0.50
+# Stepping B0 places the band at a lower density, to leave room for decap beside the logic.
+if {[info exists ::env(PLACE_DENSITY)] && $::env(PLACE_DENSITY) ne ""} {
+    set place_density $::env(PLACE_DENSITY)
+}
+# Stepping B0's base additions: spare clusters (flow/spares.tcl) and decap (flow/decap.tcl).
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
+set decap [expr {[info exists ::env(DECAP)] && $::env(DECAP) eq "1"}]
 set signal_layers met1-met4
 set clock_layers met3-met4
 
@@ -160,6 +167,11 @@ set clock_mux_cell sky130_fd_sc_hd__mux2_8   ;# drives the wire from the clk_cor
 # ns at the slow corner, under 0.15 at the typical one; a grade whose trim resizes many leaves may
 # ask for a sharper edge (CLOCK_SLEW_TARGET)
 set clock_slew_target [expr {[info exists ::env(CLOCK_SLEW_TARGET)] && $::env(CLOCK_SLEW_TARGET) ne "" ? $::env(CLOCK_SLEW_TARGET) : 0.25}]
+# The skew trim sizes tap drivers and delay cells for latency, and passes over a choice whose edge
+# is blunter than this at the slow corner. The typical corner's edge is about 0.61 of it, so a
+# level whose taps the trim shrinks asks for a sharper bound than the tree's (CLOCK_TRIM_SLEW).
+set clock_trim_slew [expr {[info exists ::env(CLOCK_TRIM_SLEW)] && $::env(CLOCK_TRIM_SLEW) ne "" ? $::env(CLOCK_TRIM_SLEW) : $clock_slew_target}]
+set clock_trim_keeps_edge [expr {[info exists ::env(CLOCK_TRIM_SLEW)] && $::env(CLOCK_TRIM_SLEW) ne ""}]
 set macro_clock_slew 0.12          ;# ns at the slow corner on the macro clock pins
 set trunk_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_reach 1500.0             ;# um of early trunk for each driver
