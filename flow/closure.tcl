@@ -9,16 +9,19 @@ source [file join [file dirname [info script]] routed.tcl]
 #               port nets can come out slower than their placement estimate;
 #   capture_ff  ff, capture constraints: hold buffers on the crossing paths that still miss after
 #               the clock tree stage balanced the trees on placement estimates;
-#   capture_tt  tt, and capture_ss at ss, the same.
+#   capture_tt  tt, and capture_ss at ss, the same;
+#   slew_signoff  ss, functional constraints, where a level asks for it: the drivers of nets that
+#               the open timer reads over the slew margin, as sign-off reads them, are sized up.
 # The capture clocks are generated clocks, whose latencies mix corners in a session with several.
 set step $::env(CLOSURE_STEP)
 set steps [dict create \
     slew [list ss $::env(SDC_FUNC) 5_eco.odb] \
     capture_ff [list ff $::env(SDC_CAPTURE) 5_closure.odb] \
     capture_tt [list tt $::env(SDC_CAPTURE) 5_closure.odb] \
-    capture_ss [list ss $::env(SDC_CAPTURE) 5_closure.odb]]
+    capture_ss [list ss $::env(SDC_CAPTURE) 5_closure.odb] \
+    slew_signoff [list ss $::env(SDC_FUNC) 5_closure.odb]]
 if {![dict exists $steps $step]} {
-    error "CLOSURE_STEP must be slew, capture_ff, capture_tt or capture_ss, not '$step'"
+    error "CLOSURE_STEP must be slew, capture_ff, capture_tt, capture_ss or slew_signoff, not '$step'"
 }
 lassign [dict get $steps $step] corner sdc input
 set libraries [dict create ff $::env(LIB_FAST) tt $::env(LIB_TYPICAL) ss $::env(LIB_SLOW)]
@@ -71,6 +74,30 @@ if {$step eq "slew"} {
     set_max_transition $closure_slew_limit [current_design]
     repair_design_with_scan_enable
     source $sdc
+} elseif {$step eq "slew_signoff"} {
+    # This session's timer read a 740 um scan input net of B0 under 0.65 ns where sign-off read
+    # 0.86 ns, so the nets come from the open timer on the same extraction, and their drivers take
+    # the strongest size of their kind.
+    proc signoff_slew_drivers {name} {
+        global flow_dir closure_slew_limit
+        set drivers $::env(DESIGN_DIR)/reports/5_closure_${name}_drivers.txt
+        exec env FINAL_CORNER=ss FINAL_DEF=$::env(DESIGN_DIR)/5_closure_$name.def \
+            FINAL_SPEF=$::env(DESIGN_DIR)/5_closure_${name}_ss.spef FINAL_REPORTS=$::env(DESIGN_DIR)/reports \
+            FINAL_SLEW_DRIVERS=$drivers FINAL_SLEW_LIMIT=$closure_slew_limit \
+            openroad -no_splash -exit -threads $::env(THREADS) [file join $flow_dir .. scripts final_timing.tcl] \
+            > $::env(DESIGN_DIR)/logs/5_closure_${name}_drivers.log 2>@1
+        return [lsearch -all -inline -not [split [read [set in [open $drivers]]][close $in] "\n"] {}]
+    }
+    set drivers [signoff_slew_drivers $step]
+    puts $file "before: [llength $drivers] drivers of nets over $closure_slew_limit ns: $drivers"
+    foreach name $drivers {
+        set master [[[$block findInst $name] getMaster] getName]
+        if {[regexp {^(sky130_fd_sc_hd__(clkbuf|buf|inv|clkinv))_[0-9]+$} $master -> family]} {
+            replace_cell $name ${family}_16
+        } else {
+            puts $file "  $name ($master) is not a buffer or inverter and keeps its size"
+        }
+    }
 } else {
     puts $file [format "before: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
         [worst_slack -min] {*}[crossing_slacks]]
@@ -104,6 +131,12 @@ if {[llength $changed]} {
 check_antennas -report_file $reports/5_closure_${step}_antennas.rpt
 if {$step eq "slew"} {
     puts $file "after: [limit_violations slew_after] pins over a slew, capacitance or fanout limit"
+} elseif {$step eq "slew_signoff"} {
+    if {![llength $changed]} {
+        read_parasitics 5_closure_${step}_after [list $corner]
+    }
+    set drivers [signoff_slew_drivers ${step}_after]
+    puts $file "after: [llength $drivers] drivers of nets over $closure_slew_limit ns: $drivers"
 } else {
     puts $file [format "after: worst hold slack %.3f ns; clk_core to pclk %s ns, pclk to clk_core %s ns" \
         [worst_slack -min] {*}[crossing_slacks]]

@@ -72,12 +72,12 @@ $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 # Where the trees are balanced in scan mode (the grade), the last misses are repaired on the routed
 # layout with sign-off's extraction: slew at ss in func, then capture hold at ff, tt and ss, each
 # corner a session.
-closure_INPUTS = flow/closure.tcl flow/routed.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb \
+closure_INPUTS = flow/closure.tcl flow/routed.tcl flow/extract.tcl scripts/final_timing.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_eco.odb \
                  $(SDC_FUNC) $(SDC_CAPTURE) $(VIEW_FILES)
-closure_SETTINGS = $(FLOW_SWITCHES)
+closure_SETTINGS = $(FLOW_SWITCHES) $(CLOSURE_EXTRA_STEPS)
 
 $(DESIGN_DIR)/5_closure.odb $(DESIGN_DIR)/5_closure.v &: $(STAMP_DIR)/closure.sha
-	@for step in slew capture_ff capture_tt capture_ss; do \
+	@for step in slew capture_ff capture_tt capture_ss $(CLOSURE_EXTRA_STEPS); do \
 	  echo "closure $$step: $(LOG_DIR)/closure_$$step.log"; \
 	  CLOSURE_STEP=$$step $(PNR) $(PNR_FLAGS) flow/closure.tcl > $(LOG_DIR)/closure_$$step.log 2>&1 \
 	    || { tail -n 40 $(LOG_DIR)/closure_$$step.log; exit 1; }; \

@@ -68,6 +68,33 @@ proc check {} {
     set ::sta_gated_clock_checks_enabled 1
     read_spef $::env(FINAL_SPEF)
 
+    # SLEW DRIVERS
+    # For the closure: the driver of every net with a pin over FINAL_SLEW_LIMIT, one a line, in
+    # place of the summary. Clock pins and macro pins keep limits of their own and are left out.
+    if {[info exists ::env(FINAL_SLEW_DRIVERS)] && $::env(FINAL_SLEW_DRIVERS) ne ""} {
+        set limit [format %.2f $::env(FINAL_SLEW_LIMIT)]
+        set_max_transition $limit [current_design]
+        set listing $::env(FINAL_SLEW_DRIVERS).limits
+        report_check_types -max_slew -violators > $listing
+        set text [read [set file [open $listing]]][close $file]
+        set drivers {}
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name pin_limit]} {
+                continue
+            }
+            if {[format %.2f $pin_limit] ne $limit} {
+                continue
+            }
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"] {
+                lappend drivers [get_full_name [get_cells -of_objects $driver]]
+            }
+        }
+        set file [open $::env(FINAL_SLEW_DRIVERS) w]
+        puts $file [join [lsort -unique $drivers] "\n"]
+        close $file
+        return
+    }
+
     # SUMMARY
     set file [open $reports/6_final_$corner.txt w]
     puts $file [format "worst setup slack %s ns %.3f" $corner [worst_slack -max]]
