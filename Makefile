@@ -157,8 +157,9 @@ include handoff.mk
 
 # SIGN-OFF
 # make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2, the 100 MHz grade of
-# release 2.0, the compact derivative of release 3.0 and its stepping B0 of release 3.1, and runs each sign-off configuration and
-# the project checks on each layout. With -j 2 two sign-off runs go side by side.
+# release 2.0, the compact derivative of release 3.0 and its stepping B0 of release 3.1, and runs
+# each sign-off configuration and the project checks on each layout. With -j 2 two sign-off runs go
+# side by side, the compact and B0 first, since B0's sign-off waits for the compact's.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -192,9 +193,9 @@ signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
 	@$(MAKE) --no-print-directory signoff_checks
 
 SIGNOFF_RESULTS = $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt \
-                  $(GRADE_DIR)/signoff_result.txt $(COMPACT_DIR)/signoff_result.txt
+                  $(GRADE_DIR)/signoff_result.txt $(COMPACT_DIR)/signoff_result.txt $(B0_DIR)/signoff_result.txt
 
-signoff: signoff_release signoff_eco1 signoff_eco2 signoff_grade signoff_compact
+signoff: signoff_compact signoff_b0 signoff_release signoff_eco1 signoff_eco2 signoff_grade
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -q 'failed:' $(SIGNOFF_RESULTS)
 

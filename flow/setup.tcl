@@ -267,6 +267,27 @@ proc register_setup_slack {corner} {
     return {}
 }
 
+# The ECO of release 1.1 reports its final layout with the parasitics of both corners read: the
+# summary in REPORTS/6_final.rpt, which is also printed, the worst setup paths at ss, the worst hold paths at
+# ff, and the limit violators.
+proc write_final_timing {reports} {
+    set file [open $reports/6_final.rpt w]
+    foreach corner {ss ff} {
+        foreach kind {max min} {
+            puts $file [format "worst %s slack %s ns %.3f" [expr {$kind eq "max" ? "setup" : "hold"}] $corner \
+                [worst_slack -$kind -corner $corner]]
+        }
+        puts $file [format "worst setup slack at registers %s ns %.3f" $corner [register_setup_slack $corner]]
+        puts $file [format "total negative setup slack %s ns %.2f" $corner [total_negative_slack -max -corner $corner]]
+        puts $file [format "total negative hold slack %s ns %.2f" $corner [total_negative_slack -min -corner $corner]]
+    }
+    report_checks -path_delay max -corner ss -group_path_count 5 > $reports/6_final_setup_ss.rpt
+    report_checks -path_delay min -corner ff -group_path_count 5 > $reports/6_final_hold_ff.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
+    close $file
+    puts [read [set file [open $reports/6_final.rpt]]][close $file]
+}
+
 proc write_stage {name} {
     write_db $::env(DESIGN_DIR)/$name.odb
     write_verilog $::env(DESIGN_DIR)/$name.v
