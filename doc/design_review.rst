@@ -368,3 +368,90 @@ in the Clock skew schedule.
      - ``make skew_check`` on the routed tree at ss and ff, and the paths by
        class at ss on the routed layout with the fold into bin 5 and the
        latches' borrow listed (run 15 record)
+
+Compact stepping B0
+===================
+
+These cases were found in a reading of the plan for stepping B0 against the
+released specification, release 3.0's run records, the flow and check scripts
+and the kit's decap netlist. Their fixes are in the specification's section
+Compact stepping B0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-18
+     - The capture check builds its patterns from the synthesized netlist and
+       stops on a chain register that is not in it. Spares are created after
+       global placement, so every spare stitched into a chain would stop it,
+       and B0's sign-off with it. A spare whose reset pin is tied low like
+       its other inputs is held in reset and shows as a stuck bit in the
+       scan shift check.
+     - high
+     - Spare reset pins are tied high. The capture check takes the spares
+       from the spare map by name and expects each spare flip-flop to
+       capture its tie value. The placed-netlist equivalence holds the chains
+       at rest (``scan_en`` low), where a spare's output reaches no compared
+       point, and proved B0's placed netlist with the spares in it.
+     - the scan shift and capture checks on B0's layout with the spares in
+       the chains; ``make b0_check CHECK=capture_spare_fault``, in CI,
+       seen to stop on a map without ``spare_c00_flop0``; equivalence of
+       B0's placed netlist in CI (run 16)
+   * - DR-19
+     - The stitch runs straight after the first global placement and stops
+       on a scan flop whose clock traces to no root, so spares need a clock
+       before any tree exists. On a clock gate's net in the lane array one
+       base spare keeps the tree stage from delaying that gate, and its LANE
+       registers land at the base latency. On an early tap the spare sits at
+       the MACRO latency and the spread outside the groups passes 0.6 ns.
+     - high
+     - Spare flip-flops hang on the ungated root net of their domain, the
+       clock mux output, before the stitch, and the tree builder balances
+       them as base sinks.
+     - ``make skew_check`` on B0's routed tree at ss and ff with the spares
+       among the 3,561 base sinks; the spare check's clock and chain
+       lines (run 16)
+   * - DR-20
+     - At the release's density the lane array and the clock buffers cannot
+       hold ten times their switched capacitance in decap beside them, and
+       a macro counted in a window would need a whole window of decap.
+     - medium
+     - The band is placed at a density of 0.40, decap is placed by demand
+       with the repair's reserve kept, and macros are left out of the
+       window sums. The switched capacitance was about half the plan's
+       estimate, which counted macro power that the report does not hold.
+     - the decap check's table by window on B0's routed layout, seen to fail
+       on release 3.0's layout without decap (``make b0_check
+       CHECK=decap_fault``); the placed paths by class at 0.50 and 0.40
+       (run records Stepping B0 trials and run 16)
+   * - DR-21
+     - B0 runs placement, the tree and the stitch again with more flip-flops,
+       so the chains are longer and reordered and the clock arrivals move.
+       Treating B0 as a drop-in would reuse release 3.0's test patterns and
+       latencies.
+     - medium
+     - The integration notes say that B0 keeps release 3.0's pins, outline
+       and abstract, and that its netlist, Liberty, SPEF, clock latencies and
+       chain order are its own, so test patterns are generated again.
+     - sign-off's frozen check against release 3.0's final DEF (ports, pins,
+       pin order, outline), ``make b0_check CHECK=b0_lef_check`` against
+       release 3.0's hand-off LEF, and the integration notes' table of
+       latencies and chains (run 16)
+   * - DR-22
+     - The critical-path report read capture hold at ff 27 ps below
+       sign-off's and the gap was put down to two constraint sets, but both
+       read the same file. Comparing constraint sets finds nothing, or
+       changes the file that sign-off reads.
+     - low
+     - The two sessions were compared. The parasitics were the same, the
+       constraint order took 2 ps, and the router's timer gave the port path
+       no reconvergence credit (25 ps). The report now runs in the open
+       timer with the parasitics first, and the constraints are unchanged.
+     - ``make critical_paths`` against sign-off's worst capture hold at ff on
+       B0 and on release 3.0 (run 16)

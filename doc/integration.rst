@@ -9,9 +9,10 @@ below for release 1.2 from the layout of its ECO into
 level receives that folder. ``make eco_handoff`` builds release 1.1's set into
 ``build/ranging_channel_eco1/handoff`` and ``make handoff_release`` release
 1.0's into ``build/ranging_channel/handoff``. Release 2.0, the 100 MHz speed
-grade, has its own set (Release 2.0: 100 MHz speed grade). The macros have a
-typical Liberty view only, which we derate by 2.2 at ss and 0.65 at ff, so
-every timing figure that rests on them is an estimate.
+grade, has its own set (Release 2.0: 100 MHz speed grade), as have release
+3.0, the compact derivative, and release 3.1, its stepping B0 (sections
+below). The macros have a typical Liberty view only, which we derate by 2.2 at
+ss and 0.65 at ff, so every timing figure that rests on them is an estimate.
 
 Views
 =====
@@ -679,3 +680,123 @@ group. In scan mode the two trees are balanced for hold between them: the mean
 scan clock arrival is 3.734 ns at the clk_core registers and 4.163 ns at the
 pclk registers at ss, and 1.409 and 1.550 ns at ff. The hand-off constraints of
 the three modes read back every port slack within 3.2 ps of sign-off's.
+
+Release 3.1: compact stepping B0
+================================
+
+Release 3.1 is signed off as ``ranging_channel_compact_b0``, the compact's
+second base, with spare cells and decap in its base layers. ``make
+b0_handoff`` builds its views into ``build/ranging_channel_compact_b0/handoff``.
+It keeps release 3.0's pins, outline and abstract, so it takes release 3.0's
+slot at the top unchanged: sign-off's frozen check holds its ports, pins, pin
+order and outline to release 3.0's final DEF, and ``make b0_check
+CHECK=b0_lef_check`` finds its hand-off LEF equal to release 3.0's in outline
+and in all 125 pins. The function, registers, software settings, port budgets
+and constraints are release 3.0's.
+
+Placement, the clock tree and the scan stitch were run again, so the netlist,
+Liberty, SPEF, clock latencies and scan chain order are B0's own. The top
+takes them from B0's hand-off set and does not reuse release 3.0's, and test
+patterns are generated again from B0's netlist and chain order.
+
+Clock latencies and chains
+--------------------------
+
+.. list-table:: Clock arrivals from the clock pin (ns), mean and range at the registers
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - release 3.0 (run 15)
+     - B0 (run 16)
+   * - clk_core
+     - ss
+     - 2.888 (2.367 to 3.089)
+     - 2.883 (2.392 to 3.093)
+   * - clk_core
+     - tt
+     - 1.614 (1.321 to 1.739)
+     - 1.604 (1.325 to 1.742)
+   * - clk_core
+     - ff
+     - 1.088 (0.860 to 1.176)
+     - 1.081 (0.860 to 1.182)
+   * - pclk
+     - ss
+     - 1.898 (1.853 to 1.911)
+     - 2.097 (2.082 to 2.143)
+   * - pclk
+     - tt
+     - 1.012 (0.993 to 1.019)
+     - 1.128 (1.115 to 1.156)
+   * - pclk
+     - ff
+     - 0.668 (0.653 to 0.674)
+     - 0.747 (0.734 to 0.761)
+
+The SRAM clocks arrive at 2.242 to 2.278 ns at ss (1.241 to 1.282 at tt, 0.821
+to 0.854 at ff), 0.6 ns ahead of the base as in release 3.0. The arrivals are
+read as for the Clocks table.
+
+.. list-table:: Scan chains (flops from ``scan_in[i]`` to ``scan_out[i]``)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - release 3.0
+     - B0
+     - spares in B0
+   * - 0
+     - clk_core
+     - 851
+     - 876
+     - 0
+   * - 1
+     - clk_core
+     - 851
+     - 875
+     - 0
+   * - 2
+     - clk_core
+     - 850
+     - 876
+     - 23
+   * - 3
+     - clk_core
+     - 851
+     - 875
+     - 25
+   * - 4
+     - clk_core
+     - 850
+     - 876
+     - 54
+   * - 5
+     - clk_core
+     - 851
+     - 875
+     - 32
+   * - 6
+     - clk_core
+     - 850
+     - 875
+     - 40
+   * - 7
+     - pclk
+     - 339
+     - 349
+     - 10
+
+The chains hold 6,477 flops in B0 against 6,293 in release 3.0, the
+difference being the 184 spare flip-flops. The stitch balances the seven
+clk_core chains on their length with the spares counted, so every chain was
+reordered, and chains 0 and 1 hold no spare.
+
+Spare map
+---------
+
+``ranging_channel_spare_map.tsv`` lists each spare cell with its kind, place
+(um), cluster, tie nets, clock net and chain place. A metal fix takes its
+gates from it, and a spare flip-flop's chain place tells the tester where a
+register added later will sit. Every spare flip-flop captures its tie value
+(0) in scan capture.

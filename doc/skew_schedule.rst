@@ -236,3 +236,53 @@ Run 15, on the routed tree with sign-off's extraction:
      - 3.033 to 3.089 ns
      - 1.122 to 1.176 ns
      - within 150 ps
+
+Compact stepping B0
+===================
+
+Stepping B0 of release 3.1 keeps the compact's schedule file, groups and
+latencies. Its tree is built again with 184 spare flip-flops on the root nets,
+which the tree builder balances as base sinks, and its routed trim passes over
+a choice whose edge is blunter than 0.22 ns at ss (specification, Compact
+stepping B0). Run 16, on the routed tree with sign-off's extraction and the
+spares among the 3,561 base sinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ss
+     - ff
+     - limit
+   * - insertion delay
+     - 3.093 ns
+     - 1.182 ns
+     - 3.5 ns
+   * - skew outside the groups
+     - 0.345 ns
+     - 0.140 ns
+     - 0.6 ns
+   * - MACRO
+     - 2.238 to 2.310 ns
+     - 0.817 to 0.869 ns
+     - within 150 ps
+   * - WRITE
+     - 2.540 to 2.588 ns
+     - 0.936 to 0.974 ns
+     - within 150 ps
+   * - CAPTURE
+     - 3.044 to 3.072 ns
+     - 1.139 to 1.157 ns
+     - within 150 ps
+   * - NCO
+     - 2.872 to 2.914 ns
+     - 1.064 to 1.086 ns
+     - within 150 ps
+   * - LANE
+     - 2.986 to 3.093 ns
+     - 1.117 to 1.182 ns
+     - within 150 ps
+
+The base spans 2.706 to 3.051 ns at ss against 2.711 to 2.922 ns in release
+3.0, so the skew outside the groups grew from 0.212 to 0.345 ns, inside the
+limit of 0.6 ns.

@@ -27,7 +27,9 @@ test. Release 1.0 is signed off and its RTL and flow stay as they are. Release
 ``eco/`` that the build applies to a copy, as the integration notes describe.
 Release 2.0 is a speed grade at 100 MHz with the function of release 1.1,
 built afresh from RTL to GDS (Speed grade: 100 MHz). Release 3.0 is a compact
-derivative of release 1.1 in a die of at most 3.5 mm2 (Compact derivative).
+derivative of release 1.1 in a die of at most 3.5 mm2 (Compact derivative),
+and release 3.1 its second base with spare cells and decap (Compact stepping
+B0).
 Figures marked as estimates rest on the typical-only SRAM model.
 
 Units
@@ -2094,6 +2096,277 @@ nearer banks take delay cells up to it. The read latches borrow about 1.3 ns of
 their open phase. The fold path into ``din0`` of bin 5, the bank farthest from
 ``fold_engine``, pays the advance and is reported as a path of its own. The
 Clock skew schedule gives the latencies and their check on the routed tree.
+
+Compact stepping B0
+===================
+
+Release 3.1, signed off as ``ranging_channel_compact_b0``, is the compact's
+second base. It keeps release 3.0's function, its three modes at 12.0 ns,
+every target, the outline, keep-out, macro arrangement, pins and skew groups,
+so that it takes release 3.0's slot at the top with the same pins and
+abstract. Its base layers add spare cells and decap, so that a fix found after
+the masks are made can change metal only, and the supply has decoupling of its
+own. Placement, the clock tree and the scan stitch are run again, so its
+netlist, Liberty, SPEF, clock latencies and chain order are its own.
+
+B0 is built by the shared flow with the compact's settings and four of its
+own, all in ``b0.mk``. Releases 1.0 to 3.0 keep their settings and their
+final DEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - B0
+     - release 3.0
+   * - spare clusters after the first global placement
+     - on
+     - off
+   * - decap ahead of global routing
+     - on
+     - off
+   * - global placement density
+     - 0.40
+     - 0.50
+   * - slew bound of the skew trim at ss
+     - 0.22 ns
+     - 0.25 ns (the tree's target)
+
+Spare cells
+-----------
+
+Each cluster holds the kinds that a small fix needs, taken from the kinds in
+the synthesized netlist at drive 1, and a tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+   * - scan flip-flop with reset
+     - ``sky130_fd_sc_hd__sdfrtp_1``
+     - 2
+   * - inverter
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2
+   * - NAND2, NOR2
+     - ``nand2_1``, ``nor2_1``
+     - 2 each
+   * - AOI21, OAI21
+     - ``a21oi_1``, ``o21ai_1``
+     - 1 each
+   * - XOR2, XNOR2
+     - ``xor2_1``, ``xnor2_1``
+     - 1 each
+   * - MUX2
+     - ``mux2_1``
+     - 1
+   * - buffer
+     - ``buf_4``
+     - 1
+   * - tie
+     - ``conb_1``
+     - 1
+
+The netlist uses ``mux2_1`` beside its clock muxes, so a select fix takes the
+spare MUX2 directly, where an ``a22o_1`` would also use up an inverter. A
+cluster is 15 cells of 135.1 um2 in three rows with a free site between cells.
+
+Every input is tied to the cluster's ``conb_1``, low, except the flip-flops'
+``RESET_B``, which is tied high so that a spare flip-flop is never held in
+reset. ``SCE`` takes ``scan_en`` and ``SCD`` is left to the stitch. Gates and
+the tie cell carry dont_touch. Flip-flops do not, because a dont_touch flop
+stops the tree builder. Each spare flip-flop hangs on the ungated root net of
+its domain, the output of ``u_core_clock_mux`` or of ``u_apb_clock_mux``
+(around ``apb_regs``), before the chains are stitched. The tree builder then
+balances it as a base sink, and the stitch chains it and counts it in the
+chain balance. A spare flip-flop on a clock gate's net would keep the tree
+stage from delaying that gate's LANE or CAPTURE registers, and one on an early
+tap would sit at the MACRO latency.
+
+Reach sets the count. Every logic cell must lie within 150 um (Manhattan) of a
+cluster that holds each kind. The clusters are laid out so that every point of
+the logic region, sampled every 20 um, has every kind of one cluster within
+135 um, which leaves room for the cells that lie between the samples. Points
+rather than the placed cells are covered, since the logic of the first global
+placement still moves in the timing-driven one and in repair. A diagonal
+lattice of 120 um pitch gives a diamond of about 28,800 um2 to each cluster,
+about 55 clusters over the region's 1.6 mm2. The strips between the macros and
+the die edge, the channels and the keep-out's edge cut the diamonds, and a
+cover pass adds clusters there, so B0 holds 92 clusters (86 on clk_core, 6 on
+pclk), 1,380 cells of 12,432 um2, 3.3% of the logic's cell area against a
+first estimate of about 60 and 2%. The farthest logic cell from a kind is
+140.1 um away (``mux2_1``).
+
+A later fix is meant to change met1 to met3 and their vias only, so clusters
+keep off the gcells whose met2 and met3 use is highest. The demand is read from
+a probe global route of the first placement (met2 and met3 guide length per
+10 um bin, averaged over the cluster's footprint and a ring of one bin), and
+weighted three times within 150 um of a channel where two macros' pin edges
+face each other closer than 200 um, since the probe ranked those channels low
+against the routed layout. Lattice clusters move to the nearest spot below the
+70th percentile of demand within 40 um, and the cover clusters, added after
+the moves, to the quietest spot within 80 um that still covers their point.
+The spare check reads the routed use at each cluster against every 10 um bin
+of the logic region, and no cluster may lie above the 95th percentile. The
+highest lies at the 92.9th. The weighting was chosen on B0's own routed
+layouts, so a change of placement can move a cluster back over the line.
+
+Spares are placed on legal sites after the first global placement, ahead of
+the stitch, and held fixed, so that legalization moves the logic around them
+and the spare map stays true.
+
+Decap
+-----
+
+Decap cells fill whitespace after the tree, its repair and the capture
+balance, ahead of global routing, and filler takes what remains. Each
+``decap_N`` holds one ``pfet_01v8_hvt`` of W = 0.87 um and one ``nfet_01v8`` of
+W = 0.55 um with a common L. The kit's model bins give an oxide of 4.23 nm
+for the pfet and 4.148 nm for the nfet, so Cox is 8.163 and 8.325 fF/um2 and a
+cell holds (8.163 x 0.87 + 8.325 x 0.55) x L = 11.68 fF/um x L of gate in
+inversion, with no overlap or fringe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - L (um)
+     - gate (fF)
+     - area (um2)
+     - fF/um2
+   * - ``decap_12``
+     - 4.73
+     - 55.3
+     - 15.01
+     - 3.68
+   * - ``decap_8``
+     - 2.89
+     - 33.8
+     - 10.01
+     - 3.37
+   * - ``decap_6``
+     - 1.97
+     - 23.0
+     - 7.51
+     - 3.07
+   * - ``decap_4``
+     - 1.05
+     - 12.3
+     - 5.00
+     - 2.45
+   * - ``decap_3``
+     - 0.59
+     - 6.9
+     - 3.75
+     - 1.84
+
+The logic switches C = P / (V^2 f) per clk_core cycle, where P is the
+internal and switching power of sign-off's power report by instance on the
+workload, V = 1.8 V and f = 83.33 MHz, so 1 mW is 3.70 pF. Release 3.0's
+standard cells switch 15.3 mW, or 56.7 pF per cycle. The first estimate of
+110 pF took the macros' stated 34 mW off the block's 63.6 mW, but the report
+holds only 14.2 mW of macro power from Liberty.
+
+The target is at least 10 times the switched capacitance in every window of
+about 200 by 200 um over the logic region (the core less the macros with their
+halo and the keep-out), with macros left out of both sides. That is about
+0.56 nF for the block, 0.15 mm2 of ``decap_12``, but the switching is not
+spread evenly. West of the profile stack, where the code NCO, its early taps
+and the upper tree levels sit, a window needs about 0.76 of its own logic
+area in decap. Decap is therefore placed by demand, estimated per 50 um bin
+from cell classes (clock cells, NCO registers, other registers, lane
+registers, other logic) whose switching per um2 comes from release 3.0's power
+report, and each row keeps a share of its free sites for the post-route
+repair:
+
+- half of each free stretch of up to 20 um in ordinary bins, or a fifth where
+  demand needs more, and at least 8 sites in one piece (room for a delay cell);
+- a fifth in the lane array;
+- a tenth, at least 4 sites, in bins whose demand exceeds that, that hold a
+  clock driver of drive 16, or that hold or touch NCO registers;
+- 12 free sites on each side of every clock cell, since the routed skew trim
+  resizes them and adds delay cells beside them (without it, delay cells
+  landed up to 163 um away and the NCO group missed its plan);
+- 10 um around every spare cluster, for a metal fix's buffers.
+
+Decap stays placed and dont_touch, so repair never removes it and the
+legalization after repair may shift it. B0 holds 48,752 decap cells of
+539,225 um2, 1.87 nF, 28 times the logic's 66.7 pF per cycle over the logic
+region, and the least window holds 11.5 times (west of the profile stack).
+The floorplan check, utilization and the placed-cell count take the logic and
+its buffers only, and spares and decap are reported apart. A global
+placement density of 0.40 in place of 0.50 leaves the band about 0.41 of
+cells in its densest window after the tree against 0.51, and cost at most 85
+ps at placement (the fold into ``din0``).
+
+Clock slew at the typical corner
+--------------------------------
+
+Release 3.0's clock pins reached 146 ps at tt against 150 ps, where release
+1.0 reached 123 ps. The worst were the NCO registers behind the early tap
+``u_code_nco_nco1`` and the WRITE taps. The routed skew trim picks each
+cluster's delay chain and tap driver for latency, and its only bound on the
+edge was the tree's target of 0.25 ns at ss. The typical corner's edge is
+about 0.61 of the slow one's, so that bound allows about 153 ps at tt. The
+release's taps came 0.11 to 0.22 ns early, and the trim put delay cells in
+front of drivers of drive 16. The compact's came only 0.03 to 0.08 ns off, and
+the trim tuned them by shrinking the tap driver to ``clkbuf_4`` (238.6 ps at
+ss, 146 ps at tt on 10 pins).
+
+B0 bounds the trim at 0.22 ns at ss (about 134 ps at tt) and keeps the tree's
+own target. Release 3.0's layout rebuilt with the bound kept ``clkbuf_16`` on
+the NCO tap and read 134 ps at tt. A tree built to 0.22 ns as well spread the
+base sinks of B0's placement to 3.216 ns against 3.038 ns, so the tree's
+target stays 0.25 ns.
+
+Slew at sign-off
+----------------
+
+B0's first build read 0.86 ns at ss on one net against the limit of 0.75 ns:
+the 740 um wire from the buffer of ``scan_in[7]`` to the first flop of the
+pclk chain, a spare near ``apb_regs``. The closure's slew step, in the
+router's timer on the same extraction, read it under its margin of 0.65 ns and
+left it. B0's closure therefore ends with a step of its own that takes the
+drivers of nets with a pin over 0.65 ns from the open timer, which reads as
+sign-off does, and sizes each buffer or inverter to drive 16. It sized one
+``buf_4`` to ``buf_16``, and the open timer then read no net over the margin.
+
+Flow and sign-off
+-----------------
+
+The flow's final report read +0.511 ns of setup at registers on release
+3.0's layout against sign-off's +0.890 ns. Two causes made the gap:
+
+- Extraction. The final stage extracted in its own session without
+  sign-off's cut resistances and process corner, with 9% more wire
+  capacitance at ss (305.4 against 280.0 pF). With that SPEF, sign-off's own
+  method reads the registers at +0.673 ns.
+- The session. Both corners were loaded in one session and the constraints
+  were read before the parasitics, so the port budgets counted from another
+  reference register, and the router's timer gives a port path that counts
+  from a reference pin no reconvergence credit. The least figure was a port
+  path, ``accumulator[12]`` to ``scan_out[1]``, at +0.511 ns, which sign-off
+  reads at +1.035 ns.
+
+The final stage now extracts the DEF with the extraction settings of the
+hand-off views, which equal sign-off's SPEF but for its date line, and times
+each corner in a session of its own in the open timer, the parasitics read
+before the constraints. On release 3.0 it reads sign-off's hold and slew
+exactly (+0.617 and +0.153 ns at ss and ff, 146 ps at tt) and the
+critical-path report's +0.890 ns of setup at registers. On B0's layout of run
+16 it reads +0.815 ns, +0.498 and +0.146 ns and 139 ps, the same figures as
+sign-off and the critical-path report.
+
+The critical-path report read capture hold at ff 27 ps below sign-off's
+(+0.072 against +0.099 ns, ``apb_pwdata[8]`` into ``lock_tol[8]``). Its
+parasitics were sign-off's. Reading the constraints before them moved the
+reference register and took 2 ps. The other 25 ps was the router's timer,
+which gives that port path no reconvergence credit (0.116 ns). The report now
+reads the DEF in the open timer, parasitics first, and reads +0.099 ns on
+release 3.0 and +0.108 ns on B0, as sign-off does. Sign-off was not shown
+wrong, so the capture constraints are unchanged.
 
 Targets
 =======
