@@ -1,4 +1,223 @@
 =================
+Release notes 3.1
+=================
+
+Release 3.1 is stepping B0 of the compact derivative: release 3.0's function,
+its func, shift and capture modes at 12.0 ns, every target, the outline,
+keep-out, macro arrangement, pins and skew groups, with spare cells and decap
+in the base layers. A fix found after B0's masks are made can then change
+metal only, as a release of its own, and the supply has decoupling beyond what
+the cells and macros hold. No such fix is chosen, so the spare set is not tuned
+to one. B0 is built by ``make b0_finish`` in
+``build/ranging_channel_compact_b0`` with the compact's settings and four of
+its own (``b0.mk``), and signed off by
+``signoff/ranging_channel_compact_b0.toml``, which includes release 3.0's
+limits and goals and freezes its ports, pins, pin order and outline against
+release 3.0's final DEF. Run 16 signed it off with releases 1.0 to 3.0 from a
+clean clone of commit f393c15 (the record of run 16).
+
+.. image:: figures/compact_b0_run16.png
+
+B0's routed layout from run 16, drawn by ``make b0_picture``: the compact's
+arrangement, with each of the 92 spare clusters boxed in yellow. A box is
+drawn 12 to 20 um beyond its cluster's cells so that it shows at this scale.
+
+Changes
+=======
+
+- Spare clusters of 15 cells (two scan flip-flops with reset, two inverters,
+  two NAND2, two NOR2, AOI21, OAI21, XOR2, XNOR2, MUX2, a buffer of drive 4
+  and a tie cell) are placed after the first global placement on a diagonal
+  lattice of 120 um with cover clusters at the edges, kept off the busiest met2
+  and met3 gcells, fixed and dont_touch but for the flip-flops. Inputs are tied
+  low through the cluster's tie cell, resets high. The flip-flops hang on the
+  clock mux output of their domain and are stitched into the chains with their
+  D tied (specification, Compact stepping B0).
+- Decap is placed after the clock tree and its repair, ahead of global
+  routing, by switching demand, with free sites kept beside every clock cell,
+  around every cluster and in every row for the post-route repair.
+- The band is placed at a global density of 0.40 in place of 0.50 (run record
+  Stepping B0 trials).
+- The routed skew trim takes no choice whose edge at ss is blunter than
+  0.22 ns, which fixes the clock slew at tt that reached 146 ps in release
+  3.0 (specification, Compact stepping B0, Clock slew at the typical corner).
+- The closure ends with a slew step that sizes up the drivers of nets that
+  the open timer reads over 0.65 ns.
+- The flow's final report and the critical-path report now time as sign-off
+  does, in the open timer, one corner a session, with the hand-off extraction
+  read before the constraints. Releases 1.0 to 3.0 keep their layouts; only
+  their reports changed.
+- Checks of the project's own: the spare check (reach per kind, placement,
+  ties, dont_touch, clocks, chains, routing use) with two faults, the decap
+  check by window with a fault on release 3.0's layout, the capture check and
+  CI's equivalence with the spares taken from the spare map by name and a fault
+  on a map without one chained spare, and B0's LEF pins against release 3.0's.
+- ``rtl/`` stays release 1.0's, and B0's sources are release 3.0's.
+
+Figures
+=======
+
+From run 16, read by sign-off and the project checks on B0's final layout.
+Timing, IR drop and power rest on the derated typical-only SRAM views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.0
+     - B0 (run 16)
+   * - die area, width over height
+     - 3,500,000 um2 or less, 1.35 to 1.45
+     - 3,445,294 um2, 1.394
+     - the same outline (frozen check)
+   * - ports, pins, pin order
+     - release 3.0's
+     - 123 ports, 125 pins
+     - equal (frozen check, hand-off LEF pins)
+   * - utilization on placed cells
+     - 0.60 to 0.68 (floorplan check)
+     - 0.640
+     - 0.641, logic and its buffers only
+   * - setup at ss, registers
+     - 0 or more
+     - +0.890 ns (fold into ``din0`` of bin 5)
+     - +0.815 ns (lanes, ``lane_first[3]`` to lane 28)
+   * - hold at ff, func and shift
+     - 0 or more
+     - +0.153 ns
+     - +0.146 ns (func), +0.152 ns (shift)
+   * - capture hold at ff
+     - 0 or more
+     - +0.099 ns
+     - +0.108 ns (``host_response[13]`` to ``apb_prdata[13]``)
+   * - clk_core insertion delay at ss
+     - 3.5 ns or less
+     - 3.089 ns
+     - 3.093 ns
+   * - skew outside the groups at ss
+     - 0.6 ns or less
+     - 0.212 ns
+     - 0.345 ns
+   * - group offsets
+     - within 150 ps of plan
+     - met
+     - met, every group within 74 ps (LANE at ss)
+   * - clock slew at tt
+     - 150 ps or less
+     - 146 ps
+     - 139 ps
+   * - hold cells
+     - under 8% of cell area
+     - 0.65%
+     - 0.62% (630 cells)
+   * - static IR drop, worst rail
+     - 3% or less
+     - 0.34%
+     - 0.34% (6.18 mV)
+   * - workload power
+     - none set
+     - 63.6 mW
+     - 66.3 mW
+   * - correlation, dropped samples
+     - 4,096 cycles, none
+     - 2,059, 0
+     - 2,059, 0
+   * - cells, cell area
+     - about 34,000
+     - 29,942 synthesized, 36,641 placed, 375,440 um2
+     - 29,942 synthesized, 37,075 placed, 381,646 um2
+   * - routed wire, vias
+     - none set
+     - 1,587.7 mm
+     - 1,810.5 mm, 303,949
+   * - DRC, LVS, antennas, routing, equivalence
+     - clean, pass
+     - clean, pass
+     - clean, pass
+
+B0's placed cells and cell area count the logic and its buffers, as the
+floorplan check does; sign-off's figures (38,455 cells, 394,078 um2) hold the
+spares as well, and neither holds decap or filler. Setup at registers is read by the
+critical-path report, which times as sign-off does, on both layouts. Release
+3.0's figures are run 15's, but for setup at registers, which is run 16's
+critical-path report on release 3.0's unchanged layout (run 15 read +0.894 ns
+in the router's timer).
+
+Spares and decap
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B0 (run 16)
+     - requirement
+   * - spare clusters
+     - 92 (86 on clk_core, 6 on pclk)
+     - about 60 as a first estimate
+   * - spare cells, area
+     - 1,380 cells, 12,432 um2, 3.3% of the logic
+     - about 2% as a first estimate
+   * - reach, worst kind
+     - 140.1 um (``mux2_1``); every one of 36,905 logic cells within 150 um
+       of each kind
+     - 150 um or less
+   * - spare flip-flops
+     - 184, on the clock mux outputs, in chains 2 to 7
+     - on the ungated root, chained
+   * - routing use at the clusters
+     - highest at the 92.9th percentile of met2 and met3 use (``c71``)
+     - off the busiest gcells
+   * - decap cells, area
+     - 48,752 cells, 539,225 um2
+     -
+   * - decap gate capacitance
+     - 1.87 nF, 28.0 times the logic's 66.7 pF switched per cycle
+     -
+   * - least window
+     - 11.5 times (``c7r4``, west of the profile stack), 55 windows
+     - 10 times or more
+
+The specification's section Compact stepping B0 derives the spare mix, the
+reach and the decap model. The run record of run 16 gives the decap table by
+window and the spare check's lines.
+
+Hand-off
+========
+
+``make b0_handoff`` builds the set into
+``build/ranging_channel_compact_b0/handoff``: the GDS that sign-off read
+(sha256 1571bf76... in run 16, and the same from a second build of the same
+files), the L-shaped LEF, whose pins ``make b0_check CHECK=b0_lef_check``
+compares with release 3.0's, Liberty and SPEF at ss, tt and ff, the netlist,
+the SDC of the three modes at each corner, read back against sign-off, the
+skew schedule with its check on B0's tree, the clock arrivals, the scan chain
+order and the spare map. B0 keeps release 3.0's pins, outline and abstract.
+Its netlist, Liberty, SPEF, clock latencies and chain order are its own, so
+test patterns are generated again (integration notes, Release 3.1: compact
+stepping B0).
+
+Open
+====
+
+- The spare clusters' routing-use weighting was chosen on B0's own routed
+  layouts, so another placement can move a cluster above the 95th percentile.
+- 11 sample points near the keep-out and the macros' edges have no cluster of
+  every kind within 135 um, and no cluster fits near them. Every logic cell
+  has each kind within 150 um.
+- Spare flip-flops have their reset tied high, so a fix that needs a reset
+  register must bring the reset to it in metal.
+- The setup paths by class are read in the router's timer, which puts the
+  worst port path at +0.652 ns (``scan_out[4]``); the critical-path report,
+  timed as sign-off does, lists no port path among its ten worst, down to
+  +0.928 ns.
+- As in release 3.0, the SRAM timing is the derated typical-only view, and the
+  component chips are compared with a vendor's listing only.
+- No metal-only fix is chosen or prepared.
+
+=================
 Release notes 3.0
 =================
 

@@ -27,6 +27,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 13     grade stand-ins, record run     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 13`_
 14     lock edge span, four signed     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 14`_
 15     compact 3.0, five signed        sign-off     +0.89     0         +0.099    0 (real)     0      375,440 um2  `run 15`_
+16     stepping B0 3.1, six signed     sign-off     +0.82     0         +0.108    0 (real)     0      381,646 um2  `run 16`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -41,6 +42,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 13: run13_grade.rst
 .. _run 14: run14_signoff.rst
 .. _run 15: run15_signoff.rst
+.. _run 16: run16_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -48,7 +50,11 @@ all three. Run 14 is the first to sign off all four levels, on commit
 132ed54. Row 15 gives the compact derivative of release 3.0 at 12.0 ns (setup at
 registers and macro pins with sign-off's extraction, hold in capture at ff);
 releases 1.0 to 2.0 kept their layouts and figures. Run 15 signs off all five
-levels, on commit eccf893.
+levels, on commit eccf893. Row 16 gives stepping B0 of release 3.1 (setup at
+registers from the critical-path report, which times as sign-off does, hold in
+capture at ff, and the cell area of the logic without the spares' 12,432 um2);
+releases 1.0 to 3.0 kept their layouts and figures. Run 16 signs off all six
+levels, on commit f393c15.
 
 Other records
 =============
@@ -71,6 +77,9 @@ Other records
 - `Compact arrangement trials <compact_arrangement.rst>`_: the mirrored bin 0
   and the channel west of it, placed and routed at 12.0 ns, by paths per
   class, overflow by region and wire length, and the floorplan faults.
+- `Stepping B0 trials <b0_trials.rst>`_: the band's density, the clock slew
+  at tt by tree and trim bound, the spare placement's versions, the slew at
+  sign-off and the flow's final report against sign-off.
 
 - `Acquisition integration and C4 study <acquisition_study.rst>`_: the model
   runs behind the acquisition rule and the longer T4B tracking case.

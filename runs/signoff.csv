@@ -45,6 +45,22 @@ ranging_channel_compact,setup_slack_ns,0
 ranging_channel_compact,synth_cells,29942
 ranging_channel_compact,timed_endpoints,41453
 ranging_channel_compact,wire_length_um,1.58771e+06
+ranging_channel_compact_b0,bench_correlate_cycles,2059
+ranging_channel_compact_b0,bench_dropped_samples,0
+ranging_channel_compact_b0,cell_area_um2,394078
+ranging_channel_compact_b0,core_area_um2,3.36338e+06
+ranging_channel_compact_b0,die_area_um2,3.44529e+06
+ranging_channel_compact_b0,die_aspect,1.3939
+ranging_channel_compact_b0,excepted_endpoints,1438
+ranging_channel_compact_b0,exceptions,30
+ranging_channel_compact_b0,hold_slack_ns,0.107954
+ranging_channel_compact_b0,max_delays_ns,102
+ranging_channel_compact_b0,period_ns,12
+ranging_channel_compact_b0,power_mw,66.3137
+ranging_channel_compact_b0,setup_slack_ns,0
+ranging_channel_compact_b0,synth_cells,29942
+ranging_channel_compact_b0,timed_endpoints,42005
+ranging_channel_compact_b0,wire_length_um,1.8105e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
 ranging_channel_eco1,cell_area_um2,373413
