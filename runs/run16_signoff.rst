@@ -320,7 +320,13 @@ session with one corner loaded.
 Not run
 -------
 
-- CI: not yet rehearsed on a clean clone of the documenting commit.
+- CI was run once on a clean clone of commit 82c9de2 with an empty HOME
+  (``.ci/run``, 15 min, exit 0), with B0's lock and design checks, placement
+  with the spares, floorplan check, spare check and its two faults, the
+  capture check's spare fault, equivalence of the placed netlist and early
+  sign-off. No earlier CI step was taken out. Commits after f393c15 change
+  documents, B0's record row and the layout picture, which no build step
+  reads.
 - The setup paths by class are not part of the make; they were read on the
   rebuilt layout, whose final DEF equals run 16's.
 - Release 1.0's hand-off GDS was not run through DRC and LVS again.
