@@ -258,6 +258,7 @@ include eco2.mk
 include grade.mk
 include compact.mk
 include b0.mk
+include b1.mk
 include spares.mk
 include decap.mk
 include bench.mk
