@@ -89,11 +89,21 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(DESIGN_DIR)/6_final.v
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# Placement writes the chain order, and later stages keep it.
-$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(DESIGN_DIR)/6_final.odb
+# Placement writes the chain order, and later stages keep it. A metal fix that stores registers
+# inverted marks them, since they shift in and capture the complement.
+HANDOFF_INVERTED ?=
+
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(DESIGN_DIR)/6_final.odb $(HANDOFF_INVERTED)
 	@mkdir -p $(HANDOFF_DIR)
 	@test -f $(DESIGN_DIR)/reports/scan_chains.txt || { echo "no $(DESIGN_DIR)/reports/scan_chains.txt"; exit 1; }
+ifeq ($(HANDOFF_INVERTED),)
 	cp $(DESIGN_DIR)/reports/scan_chains.txt $@
+else
+	@awk 'NR == FNR { inverted[$$1] = 1; next } { key = $$1; gsub(/\\/, "", key); marked += (key in inverted); \
+	      print (key in inverted) ? $$0 "  inverted" : $$0 } \
+	      END { if (marked != length(inverted)) { print "scan chains: " marked " of " length(inverted) " inverted flops found" > "/dev/stderr"; exit 1 } }' \
+	    $(HANDOFF_INVERTED) $(DESIGN_DIR)/reports/scan_chains.txt > $@
+endif
 
 # SKEW SCHEDULE
 # The skew check writes the schedule and its results at ss and ff into the hand-off folder. The
@@ -118,6 +128,12 @@ HANDOFF_FILES += $(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv
 $(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv: $(DESIGN_DIR)/6_final.odb scripts/spare_map.tcl
 	@mkdir -p $(HANDOFF_DIR)
 	@$(MAKE) --no-print-directory $(STAGE_GUARD) spare_map SPARE_MAP_DB=$< SPARE_MAP=$@
+endif
+
+# MASK LIST
+# A metal fix hands over the layers that its GDS changes against the released base.
+ifeq ($(HANDOFF_MASK_LIST),1)
+HANDOFF_FILES += $(HANDOFF_DIR)/$(DESIGN)_mask_list.txt
 endif
 
 handoff_views: $(HANDOFF_FILES)

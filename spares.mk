@@ -6,8 +6,11 @@
 SPARE_LAYOUTS := 3_place 4_cts 5_route 6_final
 SPARE_MAP_DB ?= $(DESIGN_DIR)/$(or $(call last_built,$(SPARE_LAYOUTS)),3_place).odb
 SPARE_MAP ?= $(DESIGN_DIR)/reports/spare_map.tsv
+# A metal fix names the spares that it takes, with their roles.
+SPARE_USED ?=
+export SPARE_USED
 
-$(SPARE_MAP): $(SPARE_MAP_DB) scripts/spare_map.tcl flow/spares.tcl
+$(SPARE_MAP): $(SPARE_MAP_DB) scripts/spare_map.tcl flow/spares.tcl $(SPARE_USED)
 	@mkdir -p $(@D) $(LOG_DIR)
 	@SPARE_MAP=$@ $(PNR) $(PNR_FLAGS) -db $(SPARE_MAP_DB) scripts/spare_map.tcl > $(LOG_DIR)/spare_map.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/spare_map.log; exit 1; }

@@ -14,6 +14,7 @@ parser.add_argument("--patterns", type=int, default=4)
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--output", required=True, help="folder for the generated files")
 parser.add_argument("--spare-map", help="spare map of a layout with spare cells")
+parser.add_argument("--inverted", help="registers that a metal fix stores inverted, one a line")
 arguments = parser.parse_args()
 
 GATE_CELL = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
@@ -149,10 +150,28 @@ netlist = read_netlist(arguments.netlist)
 reference = read_netlist(arguments.reference)
 modeled = set(re.findall(r"^module\s+(\w+)", open(arguments.models).read(), re.MULTILINE))
 
+# INVERTED REGISTERS
+# A metal fix may store a register as its complement behind two inverters. The reference holds
+# the functional value, so it loads the complement of the scanned bit and gives the complement of
+# what it captures.
+inverted = set()
+if arguments.inverted:
+    try:
+        inverted = {unescape(line.strip()) for line in open(arguments.inverted) if line.strip()}
+    except OSError as error:
+        fail("cannot read the inverted registers %s: %s" % (arguments.inverted, error))
+    if not inverted:
+        fail("%s lists no register" % arguments.inverted)
+
 # REGISTERS
 gates = sorted(name for name, (cell, _) in reference.items() if GATE_CELL.match(cell))
 gate_of_net = {reference[name][1].get("GCLK"): name for name in gates}
 chained = set()
+referenced = set()
+reference_bases = {}
+for other, (cell, _) in reference.items():
+    if FLOP_CELL.match(cell):
+        reference_bases.setdefault(register_base(other), []).append(other)
 registers = []
 for chain_index, chain in enumerate(chains):
     for position, name in enumerate(chain["registers"]):
@@ -168,19 +187,29 @@ for chain_index, chain in enumerate(chains):
             registers.append({"name": name, "chain": chain_index, "position": position, "gate": None,
                               "spare": spares[name][2]})
             continue
-        if name not in reference:
+        # Synthesis names a register by its reset value too, so a register whose reset value a metal
+        # fix changed is found by its base name.
+        reference_name = name
+        if name not in reference and len(reference_bases.get(register_base(name), [])) == 1:
+            reference_name = reference_bases[register_base(name)][0]
+        if reference_name not in reference:
             fail("chain %d register %s is missing from %s and from the spare map"
                  % (chain_index, name, arguments.reference))
-        cell, pins = reference[name]
+        referenced.add(reference_name)
+        cell, pins = reference[reference_name]
         if cell not in modeled:
             fail("no register model for %s (%s) in %s" % (cell, name, arguments.models))
-        registers.append({"name": name, "chain": chain_index, "position": position,
-                          "gate": gate_of_net.get(pins.get("CLK"))})
+        registers.append({"name": name, "reference": reference_name, "chain": chain_index, "position": position,
+                          "gate": gate_of_net.get(pins.get("CLK")), "inverted": name in inverted})
+
+unmatched = sorted(inverted - chained)
+if unmatched:
+    fail("%d inverted registers are in no chain, first %s" % (len(unmatched), unmatched[0]))
 
 unlisted = sorted(set(spares) - chained)
 if unlisted:
     fail("%d spare flops of the spare map are in no chain of the report, first %s" % (len(unlisted), unlisted[0]))
-unchained = sorted(name for name, (cell, _) in reference.items() if FLOP_CELL.match(cell) and name not in chained)
+unchained = sorted(name for name, (cell, _) in reference.items() if FLOP_CELL.match(cell) and name not in referenced)
 if unchained:
     fail("%d registers of %s are in no chain, first %s" % (len(unchained), arguments.reference, unchained[0]))
 macros = sorted(name for name, (cell, _) in reference.items() if MACRO_CELL.match(cell))
@@ -278,8 +307,8 @@ with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
             file.write("  spare_state[%d] = loaded[%d][%d];\n"
                        % (spare_index[register["name"]], register["chain"], register["position"]))
         else:
-            file.write("  dut.\\%s .register.state = loaded[%d][%d];\n"
-                       % (register["name"], register["chain"], register["position"]))
+            file.write("  dut.\\%s .register.state = %sloaded[%d][%d];\n"
+                       % (register["reference"], "~" if register["inverted"] else "", register["chain"], register["position"]))
     file.write("endtask\n\n")
     file.write("task automatic sample_registers();\n")
     for register in registers:
@@ -288,16 +317,17 @@ with open(os.path.join(arguments.output, "capture_registers.svh"), "w") as file:
                        % (register["chain"], register["position"], spare_index[register["name"]]))
             file.write("  upcoming[%d][%d] = 1'b%s;\n" % (register["chain"], register["position"], register["spare"]))
         else:
-            file.write("  present[%d][%d] = dut.\\%s .register.state;\n"
-                       % (register["chain"], register["position"], register["name"]))
-            file.write("  upcoming[%d][%d] = dut.\\%s .register.next_state;\n"
-                       % (register["chain"], register["position"], register["name"]))
+            invert = "~" if register["inverted"] else ""
+            file.write("  present[%d][%d] = %sdut.\\%s .register.state;\n"
+                       % (register["chain"], register["position"], invert, register["reference"]))
+            file.write("  upcoming[%d][%d] = %sdut.\\%s .register.next_state;\n"
+                       % (register["chain"], register["position"], invert, register["reference"]))
     file.write("endtask\n")
 
 with open(os.path.join(arguments.output, "plan.json"), "w") as file:
     json.dump({"seed": arguments.seed, "chains": chains, "gates": gates, "macros": macros, "registers": registers,
                "patterns": patterns}, file, indent=1)
 
-print("%d patterns (seed %d) for %d registers in %d chains (%d spares), %d clock gates, %d registers behind them, %d macros"
-      % (len(patterns), arguments.seed, len(registers), len(chains), len(spare_registers), len(gates),
-         sum(1 for register in registers if register["gate"]), len(macros)))
+print("%d patterns (seed %d) for %d registers in %d chains (%d spares, %d inverted), %d clock gates, %d registers behind them, %d macros"
+      % (len(patterns), arguments.seed, len(registers), len(chains), len(spare_registers), len(inverted), len(gates),
+         sum(1 for register in registers if register.get("gate")), len(macros)))

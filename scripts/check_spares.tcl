@@ -25,6 +25,7 @@ proc centre_of {inst} {
 }
 
 set records [spare_records]
+set used [spare_used_roles]
 set spare_insts {}
 foreach record $records {
     dict set spare_insts [dict get $record instance] [$block findInst [dict get $record instance]]
@@ -110,6 +111,9 @@ dict for {cluster members} $clusters {
     set xs {}
     set ys {}
     foreach record $members {
+        if {[dict exists $used [dict get $record instance]]} {
+            continue
+        }
         set inst [dict get $spare_insts [dict get $record instance]]
         lassign [centre_of $inst] x y
         lappend xs $x
@@ -137,6 +141,9 @@ foreach inst $logic {
         }
         foreach place [dict get $cluster_places $cluster] {
             lassign $place master_name spare_x spare_y
+            if {$master_name ni $kinds} {
+                continue
+            }
             set reach [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
             if {![dict exists $nearest $master_name] || $reach < [dict get $nearest $master_name]} {
                 dict set nearest $master_name $reach
@@ -159,8 +166,15 @@ foreach kind $kinds {
         lappend reach_faults [format "%s %.1f um at %s" $short $reach $name]
     }
 }
-result reach [expr {[llength $logic] > 0 && ![llength $reach_faults]}] \
-    "[llength $logic] logic cells within $spare_reach um of each kind [lrange $reach_faults 0 4]"
+# After a metal fix the reach of the spares left is reported, since the fix uses up the spares
+# nearest its logic by intent.
+if {[dict size $used]} {
+    puts [format "NOTE reach_left       %d logic cells against the %d spares left, beyond %.0f um: %s" [llength $logic] \
+        [expr {[llength $records] - [dict size $used]}] $spare_reach [expr {[llength $reach_faults] ? $reach_faults : "none"}]]
+} else {
+    result reach [expr {[llength $logic] > 0 && ![llength $reach_faults]}] \
+        "[llength $logic] logic cells within $spare_reach um of each kind [lrange $reach_faults 0 4]"
+}
 
 # Each domain's scan flops against the spare flops of that domain, for a register added later.
 set domain_flops {}
@@ -203,7 +217,7 @@ set tie_faults {}
 foreach record $records {
     set name [dict get $record instance]
     set inst [dict get $spare_insts $name]
-    if {[dict get $record master] eq $spare_tie_master} {
+    if {[dict get $record master] eq $spare_tie_master || [dict exists $used $name]} {
         continue
     }
     set tie spare_[dict get $record cluster]_tie
@@ -230,7 +244,34 @@ foreach record $records {
         }
     }
 }
-result ties [expr {![llength $tie_faults]}] "every spare input tied in its cluster [lrange $tie_faults 0 4]"
+result ties [expr {![llength $tie_faults]}] "every input of the [expr {[llength $records] - [dict size $used]}] spares left tied in its cluster [lrange $tie_faults 0 4]"
+
+# USED SPARES
+# A spare taken by a metal fix has every input on a driven net and drives loads of its own.
+if {[dict size $used]} {
+    set use_faults {}
+    dict for {name role} $used {
+        if {![dict exists $spare_insts $name]} {
+            lappend use_faults "$name is no spare of the layout"
+            continue
+        }
+        foreach iterm [[dict get $spare_insts $name] getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend use_faults "$name/$pin floating"
+            } elseif {[$iterm isInputSignal]} {
+                set drivers [llength [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? $other : [continue]}}]]
+                if {$drivers != 1 && ![llength [$net getBTerms]]} {
+                    lappend use_faults "$name/$pin on [$net getName] with $drivers drivers"
+                }
+            } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+                lappend use_faults "$name/$pin drives nothing"
+            }
+        }
+    }
+    result used [expr {![llength $use_faults]}] "[dict size $used] spares in use, every pin connected [lrange $use_faults 0 4]"
+}
 
 # DONT_TOUCH
 set touch_faults {}
@@ -370,6 +411,11 @@ if {$routed} {
             $use_bin $count [percentile $values 50] [percentile $values 90] [percentile $values $use_percentile] [lindex $values end]]
         set use_faults {}
         set highest {0 -}
+        set fix_notes {}
+        set fixed_clusters {}
+        dict for {name role} $used {
+            dict set fixed_clusters [lindex [split $name _] 1] 1
+        }
         dict for {cluster box} $cluster_boxes {
             lassign $box x0 y0 x1 y1
             set sum 0.0
@@ -390,15 +436,23 @@ if {$routed} {
             }
             set rank [expr {100.0 * $below / $count}]
             puts [format "     use %-4s %6.1f um, percentile %5.1f" $cluster $mean $rank]
-            if {$rank > [lindex $highest 0]} {
+            if {$rank > [lindex $highest 0] && ![dict exists $fixed_clusters $cluster]} {
                 set highest [list $rank $cluster]
             }
-            if {$rank > $use_percentile} {
+            if {$rank > $use_percentile && [dict exists $fixed_clusters $cluster]} {
+                lappend fix_notes [format "%s at percentile %.1f" $cluster $rank]
+            } elseif {$rank > $use_percentile} {
                 lappend use_faults [format "%s at percentile %.1f" $cluster $rank]
             }
         }
+        # The wires of a metal fix run to the clusters that it takes from, so those are reported.
+        if {[dict size $used]} {
+            puts [format "NOTE routing_use      clusters used by the fix above percentile %.0f: %s" $use_percentile \
+                [expr {[llength $fix_notes] ? $fix_notes : "none"}]]
+        }
         result routing_use [expr {![llength $use_faults]}] \
-            [format "no cluster above percentile %.0f of met2+met3 use, highest %s at %.1f %s" $use_percentile \
+            [format "no cluster%s above percentile %.0f of met2+met3 use, highest %s at %.1f %s" \
+                [expr {[dict size $used] ? " left untouched by the fix" : ""}] $use_percentile \
                 [lindex $highest 1] [lindex $highest 0] [lrange $use_faults 0 4]]
     }
 } else {

@@ -84,6 +84,7 @@ proc spare_records {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set places [spare_chain_places]
+    set used [spare_used_roles]
     set records {}
     set spares {}
     foreach inst [$block getInsts] {
@@ -123,25 +124,63 @@ proc spare_records {} {
         if {[dict exists $places $name]} {
             lassign [dict get $places $name] chain position
         }
+        set use [expr {[dict exists $used $name] ? [string map {" " _} [dict get $used $name]] : "-"}]
+        set output -
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+                set output [[$iterm getNet] getName]
+            }
+        }
         lappend records [dict create instance $name master [[$inst getMaster] getName] \
             x [format %.2f [expr {$x / double($dbu)}]] y [format %.2f [expr {$y / double($dbu)}]] \
             cluster $cluster ties [expr {[llength $ties] ? [join $ties ,] : "-"}] clock_net $clock_net \
-            domain $domain root $root chain $chain position $position capture $capture]
+            domain $domain root $root chain $chain position $position capture $capture use $use output $output]
     }
     return $records
 }
 
 set spare_map_columns {instance master x y cluster ties clock_net domain root chain position capture}
 
+# SPARES IN USE
+# A metal fix lists the spares it takes with their roles (SPARE_USED, a table with the columns
+# instance and role); others are free.
+proc spare_used_roles {} {
+    set roles {}
+    if {![info exists ::env(SPARE_USED)] || $::env(SPARE_USED) eq ""} {
+        return $roles
+    }
+    set file [open $::env(SPARE_USED)]
+    set columns [split [gets $file] \t]
+    set instance [lsearch -exact $columns instance]
+    set role [lsearch -exact $columns role]
+    if {$instance < 0 || $role < 0} {
+        error "$::env(SPARE_USED) has no columns instance and role"
+    }
+    while {[gets $file line] >= 0} {
+        set fields [split $line \t]
+        dict set roles [lindex $fields $instance] [lindex $fields $role]
+    }
+    close $file
+    if {![dict size $roles]} {
+        error "$::env(SPARE_USED) lists no spare"
+    }
+    return $roles
+}
+
 proc write_spare_map {path {records {}}} {
     global spare_map_columns
     if {![llength $records]} {
         set records [spare_records]
     }
+    # A map of a metal fix adds each spare's role and output net.
+    set columns $spare_map_columns
+    if {[llength [lsearch -all -exact [lmap record $records {dict get $record use}] -]] < [llength $records]} {
+        lappend columns use output
+    }
     set file [open $path w]
-    puts $file [join $spare_map_columns \t]
+    puts $file [join $columns \t]
     foreach record $records {
-        puts $file [join [lmap column $spare_map_columns {dict get $record $column}] \t]
+        puts $file [join [lmap column $columns {dict get $record $column}] \t]
     }
     close $file
     puts "Spare map: [llength $records] spares in $path"
