@@ -157,9 +157,10 @@ include handoff.mk
 
 # SIGN-OFF
 # make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2, the 100 MHz grade of
-# release 2.0, the compact derivative of release 3.0 and its stepping B0 of release 3.1, and runs
-# each sign-off configuration and the project checks on each layout. With -j 2 two sign-off runs go
-# side by side, the compact and B0 first, since B0's sign-off waits for the compact's.
+# release 2.0, the compact derivative of release 3.0, its stepping B0 of release 3.1 and B0's metal
+# fix B1 of release 3.2, and runs each sign-off configuration and the project checks on each
+# layout. With -j 2 two sign-off runs go side by side, the compact, B0 and B1 first, since each of
+# them waits for the one before.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -193,9 +194,10 @@ signoff_release: finish views handoff_views $(DESIGN_DIR)/power_sources.toml
 	@$(MAKE) --no-print-directory signoff_checks
 
 SIGNOFF_RESULTS = $(SIGNOFF_RESULT) $(ECO_DIR)/signoff_result.txt $(ECO2_DIR)/signoff_result.txt \
-                  $(GRADE_DIR)/signoff_result.txt $(COMPACT_DIR)/signoff_result.txt $(B0_DIR)/signoff_result.txt
+                  $(GRADE_DIR)/signoff_result.txt $(COMPACT_DIR)/signoff_result.txt $(B0_DIR)/signoff_result.txt \
+                  $(B1_DIR)/signoff_result.txt
 
-signoff: signoff_compact signoff_b0 signoff_release signoff_eco1 signoff_eco2 signoff_grade
+signoff: signoff_compact signoff_b0 signoff_b1 signoff_release signoff_eco1 signoff_eco2 signoff_grade
 	@cat $(SIGNOFF_RESULTS)
 	@! grep -q 'failed:' $(SIGNOFF_RESULTS)
 
@@ -209,7 +211,9 @@ signoff: signoff_compact signoff_b0 signoff_release signoff_eco1 signoff_eco2 si
 # placement with the floorplan check, equivalence and the early sign-off, and the floorplan faults.
 # For stepping B0: its lock and design checks, its flow through placement with the spares, the
 # floorplan and spare checks, the spare faults, the capture check on a spare map that leaves a
-# chained spare out, equivalence of the placed netlist and the early sign-off.
+# chained spare out, equivalence of the placed netlist and the early sign-off. For stepping B1: its
+# lock, design and bench checks, the reset-settings case on B0's RTL, which must fail, and the RTL
+# probe of the core's loop settings on its mutant; the model's full period runs in model_check.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -249,6 +253,10 @@ ci:
 	$(MAKE) b0_check CHECK=capture_spare_fault CAPTURE_STAGE=3_place CAPTURE_PATTERNS=2
 	$(MAKE) b0_check CHECK=equivalence EQ_STAGE=3_place
 	signoff run $(B0_CONFIG) --early $(B0_DIR)/3_place.def --out build/signoff/ci_b0_early
+	$(MAKE) b1_sources
+	signoff run $(B1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_b1_sources
+	$(MAKE) b1_case_fault
+	$(MAKE) b1_loop_config_fault
 
 # PROJECT CHECKS
 include checks.mk
@@ -259,6 +267,7 @@ include grade.mk
 include compact.mk
 include b0.mk
 include b1.mk
+include b1_bench.mk
 include spares.mk
 include decap.mk
 include bench.mk

@@ -73,10 +73,12 @@ overflow_check: $(SIM_MACRO_MODELS)
 	    $(RTL_FILES) $(BENCH_FILES),$(RTL_INCLUDES),$(SIM_LIBRARIES),+test=overflow +period_ns=$(BENCH_PERIOD_NS)))
 
 # REFERENCE MODEL
-# The unit tests of the model and of the acquisition rule at the nominal and the 100 MHz words;
+# The unit tests of the model and of the acquisition rule at the nominal and the 100 MHz words,
+# then those of stepping B1's patched model with its full code period at the reset settings;
 # model_long runs C4 over every start state.
 model_check:
 	cd model && python3 -m unittest test_ranging_model test_speed_grade
+	$(MAKE) --no-print-directory b1_model_check
 
 model_long:
 	cd model && LONG_RUNS=1 python3 -m unittest test_ranging_model.NominalWordTest
