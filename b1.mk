@@ -12,7 +12,7 @@ B1_RELEASED := eco/b1/b0_release.txt
 B1_START_DIR ?= $(B0_DIR)
 
 .PHONY: b1_frozen b1_sources b1_synth b1_digests b1_edit b1_route b1_finish b1_handoff signoff_b1 b1_check b1_release_digests \
-        b1_digest_fault b1_mask_list b1_mask_list_fault b1_lef_check
+        b1_digest_fault b1_mask_list b1_mask_list_fault b1_lef_check b1_scan_hold port_trace b1_picture
 
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
 
@@ -222,3 +222,30 @@ b1_scan_hold: $(DESIGN_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_ff.spef scripts
 	    | sed '1s/\t.*/\tB0/'
 	@awk -v bar=$(B1_SCAN_HOLD_NS) '/^worst/ { found = 1; if ($$2 < bar) { print "SCAN HOLD FAIL: worst " $$2 " ns under " bar; exit 1 } } \
 	    END { if (!found) { print "SCAN HOLD FAIL: no worst line"; exit 1 } print "SCAN HOLD PASS" }' $(DESIGN_DIR)/reports/b1_scan_hold.txt
+
+# ONE PORT PATH IN BOTH TIMERS
+# The worst func setup path at ss into PORT_TRACE_PORT, with the reference register of its budget,
+# in the router's timer and in the open timer on the same layout and parasitics.
+PORT_TRACE_PORT ?= scan_out[4]
+
+port_trace: $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/6_final.def $(HANDOFF_DIR)/$(DESIGN)_ss.spef scripts/trace_port_path.tcl
+	@mkdir -p $(DESIGN_DIR)/reports $(LOG_DIR)
+	@for timer in router open; do \
+	  layout=$(DESIGN_DIR)/6_final.$$([ $$timer = router ] && echo odb || echo def); \
+	  tool=$$([ $$timer = router ] && echo "$(PNR) $(PNR_FLAGS)" || echo "openroad -no_splash -exit -threads $(THREADS)"); \
+	  PATHS_LAYOUT=$$layout PATHS_SPEF=$(HANDOFF_DIR)/$(DESIGN)_ss.spef PATHS_PORT='$(PORT_TRACE_PORT)' \
+	  PATHS_REPORT=$(DESIGN_DIR)/reports/port_trace_$$timer.txt $$tool scripts/trace_port_path.tcl \
+	    > $(LOG_DIR)/port_trace_$$timer.log 2>&1 || { tail -n 20 $(LOG_DIR)/port_trace_$$timer.log; exit 1; }; \
+	  echo "$$timer timer: $$(grep -m 1 'reference pin of clk_core' $(DESIGN_DIR)/reports/port_trace_$$timer.txt),\
+	 slack $$(grep -m 1 'slack (' $(DESIGN_DIR)/reports/port_trace_$$timer.txt | awk '{print $$1}')"; \
+	done
+
+# PICTURE OF THE FIX
+# The spares that B1 takes and the nets that it changes, over B1's layout around apb_regs, in um.
+B1_PICTURE_AREA ?= 1540 1060 1860 1360
+
+b1_picture: $(DESIGN_DIR)/6_final.def $(DESIGN_DIR)/reports/b1_spares.tsv eco/eco1_picture.tcl
+	ECO_DIR=$(DESIGN_DIR) PICTURE_AREA="$(B1_PICTURE_AREA)" PICTURE_OUTPUT=$(DESIGN_DIR)/reports/b1_fix.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_CELLS="$$(tail -n +2 $(DESIGN_DIR)/reports/b1_spares.tsv | cut -f 1)" \
+	PICTURE_NETS="$$(cat $(DESIGN_DIR)/reports/b1_changed_nets.txt)" \
+	    openroad -no_splash -exit -gui -threads $(THREADS) eco/eco1_picture.tcl > $(LOG_DIR)/b1_picture.log 2>&1

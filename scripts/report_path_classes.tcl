@@ -142,8 +142,14 @@ proc report {} {
         read_liberty $::env(VIEWS_DIR)/${macro}_ss.lib
     }
     read_db $::env(PATHS_DB)
+
+    # On a routed database the parasitics are read ahead of the constraints too, as at sign-off,
+    # because the port budgets take their reference register from the clock arrivals. Read after
+    # them, the reference came from the unloaded tree, a WRITE flop 0.6 ns early on stepping B0,
+    # and the port to scan_out[4] read 0.57 ns short of sign-off.
     if {$spef ne ""} {
         set ::clock_tree_built 1
+        read_spef $spef
     }
     source $sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
