@@ -10,6 +10,7 @@ B1_CONFIG := signoff/$(B1).toml
 B1_PATCHES := $(ECO_PATCHES) $(sort $(wildcard eco/b1/*.patch))
 B1_RELEASED := eco/b1/b0_release.txt
 B1_START_DIR ?= $(B0_DIR)
+B1_FUNCTIONAL_DIR = $(B1_DIR)/functional
 
 .PHONY: b1_frozen b1_sources b1_synth b1_digests b1_edit b1_route b1_finish b1_handoff signoff_b1 b1_check b1_release_digests \
         b1_digest_fault b1_mask_list b1_mask_list_fault b1_lef_check b1_scan_hold port_trace b1_picture
@@ -25,12 +26,26 @@ $(B1_JSON): $(STAMP_DIR)/b1_sources.sha
 b1_sources: $(B1_JSON)
 
 # SYNTHESIS OF THE PATCHED RTL
-# Sign-off's equivalence compares B1's layout with this netlist, which nothing else uses.
+# Sign-off's equivalence compares B1's layout with this netlist. The RTL states the fifteen
+# registers as the silicon stores them (eco/b1/stored.patch).
 $(B1_DIR)/synth.v: $(B1_JSON) $(VIEW_FILES) $(NPC_PADDING) FORCE
 	@$(MAKE) --no-print-directory $(foreach file,$(VIEW_FILES) $(NPC_PADDING),-o $(file)) synth \
 	    DESIGN_DIR=$(B1_DIR) DESIGN_JSON=$(B1_JSON)
 
 b1_synth: $(B1_DIR)/synth.v
+
+# FUNCTIONAL REFERENCE
+# The same sources without the stored statement, synthesized for the capture check, which then
+# takes the inverted registers from the ECO's record.
+B1_FUNCTIONAL_PATCHES := $(filter-out eco/b1/stored.patch,$(B1_PATCHES))
+b1_functional_INPUTS := $(B1_FUNCTIONAL_PATCHES) $(ECO_SOURCES) $(RELEASE_JSON)
+
+$(B1_FUNCTIONAL_DIR)/design.json: $(STAMP_DIR)/b1_functional.sha
+	$(call patched_sources,$(B1_FUNCTIONAL_DIR)/src,$(B1_FUNCTIONAL_PATCHES),$@)
+
+$(B1_FUNCTIONAL_DIR)/synth.v: $(B1_FUNCTIONAL_DIR)/design.json $(VIEW_FILES) $(NPC_PADDING) FORCE
+	@$(MAKE) --no-print-directory $(foreach file,$(VIEW_FILES) $(NPC_PADDING),-o $(file)) synth \
+	    DESIGN_DIR=$(B1_FUNCTIONAL_DIR) DESIGN_JSON=$(B1_FUNCTIONAL_DIR)/design.json
 
 # RELEASED B0
 # The ECO starts only from the B0 that was released: its final DEF, hand-off GDS and each GDS
@@ -80,8 +95,8 @@ $(B1_DIR)/b1_route.def: $(STAMP_DIR)/b1_route.sha
 b1_route: $(B1_DIR)/b1_route.def
 
 # FINAL LAYOUT AND GDS
-b1_final_INPUTS := eco/b1_final.tcl eco/eco1_common.tcl flow/stream_gds.py scripts/handoff_gds.py $(FLOW_SETTINGS) \
-                   $(B1_DIR)/b1_route.def $(B1_DIR)/b1_dont_touch.txt $(VIEW_FILES)
+b1_final_INPUTS := eco/b1_final.tcl eco/eco1_common.tcl flow/extract.tcl flow/stream_gds.py scripts/handoff_gds.py \
+                   $(FLOW_SETTINGS) $(SDC_FUNC) $(B1_DIR)/b1_route.def $(B1_DIR)/b1_dont_touch.txt $(VIEW_FILES)
 
 $(B1_DIR)/6_final.odb $(B1_DIR)/6_final.def $(B1_DIR)/6_final.v $(B1_DIR)/6_final.gds &: $(STAMP_DIR)/b1_final.sha
 	@echo "b1_final: $(B1_DIR)/logs/b1_final.log"
@@ -105,12 +120,12 @@ $(B1_DIR)/reports/scan_chains.txt: $(B1_START_DIR)/reports/scan_chains.txt
 	@mkdir -p $(@D)
 	cp $< $@
 
-B1_LAYOUT := $(addprefix $(B1_DIR)/,6_final.gds synth.v frozen_except.toml reports/scan_chains.txt reports/b1_spares.tsv \
-             reports/b1_inverted_flops.txt)
+B1_LAYOUT := $(addprefix $(B1_DIR)/,6_final.gds synth.v functional/synth.v frozen_except.toml reports/scan_chains.txt \
+             reports/b1_spares.tsv reports/b1_inverted_flops.txt)
 
 # CHECKS ON B1
 # In a make of B1's folder, which is told never to remake its layout or the shared views.
-B1_PRODUCTS := $(addprefix $(B1_DIR)/,synth.v 6_final.odb 6_final.def 6_final.v 6_final.gds reports/scan_chains.txt \
+B1_PRODUCTS := $(addprefix $(B1_DIR)/,synth.v functional/synth.v 6_final.odb 6_final.def 6_final.v 6_final.gds reports/scan_chains.txt \
                reports/b1_spares.tsv reports/b1_inverted_flops.txt reports/b1_changed_nets.txt) \
                $(VIEW_FILES) $(NPC_PADDING) $(B1_JSON)
 B1_GUARD := $(foreach file,$(B1_PRODUCTS),-o $(file))
@@ -121,6 +136,7 @@ B1_MAKE = $(MAKE) --no-print-directory $(B1_GUARD) DESIGN_DIR=$(B1_DIR) DESIGN_J
           SIGNOFF_CONFIG=$(B1_CONFIG) SIGNOFF_RUN=build/signoff/$(B1) HANDOFF_GDS=signed STAGE_GUARD="$(B1_GUARD)" \
           FLOORPLAN_CHECK_DB=$(B1_DIR)/6_final.odb HANDOFF_MODES="func shift capture" \
           SPARE_USED=$(B1_DIR)/reports/b1_spares.tsv CAPTURE_INVERTED=$(B1_DIR)/reports/b1_inverted_flops.txt \
+          CAPTURE_REFERENCE=$(B1_FUNCTIONAL_DIR)/synth.v \
           HANDOFF_INVERTED=$(B1_DIR)/reports/b1_inverted_flops.txt HANDOFF_MASK_LIST=1 \
           PROJECT_CHECKS="$(B1_PROJECT_CHECKS)"
 

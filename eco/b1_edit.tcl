@@ -30,8 +30,20 @@ set inverting_spares {
     sky130_fd_sc_hd__o21ai_1 {A1 B1}
     sky130_fd_sc_hd__xor2_1  {A}
 }
+# A Q side drives the register's three former loads, so it takes one of the kinds whose weaker
+# edge still has two transistors in parallel or one alone. On B0's layout an xnor2 and a nor2 on
+# Q sides left 0.87 and 0.78 ns of slew at ss against the limit of 0.75 ns.
+set driving_spares {sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__nand2_1}
 set select_spare sky130_fd_sc_hd__mux2_1
-set choice_cost 20000              ;# 20 um of distance for each place down the order of choice
+
+# Each kind's wire is weighed by its weaker edge against an inverter's: a NAND2 with joined inputs
+# falls through two transistors in series but rises through two in parallel, and counts 1.4, the
+# others with two in series 1.8, the xor kinds 2.0.
+set weakness {
+    sky130_fd_sc_hd__inv_1 1.0  sky130_fd_sc_hd__nand2_1 1.4  sky130_fd_sc_hd__mux2_1 1.0
+    sky130_fd_sc_hd__a21oi_1 1.8  sky130_fd_sc_hd__o21ai_1 1.8  sky130_fd_sc_hd__nor2_1 1.8
+    sky130_fd_sc_hd__xnor2_1 2.0  sky130_fd_sc_hd__xor2_1 2.0
+}
 
 # QUERIES
 proc register_flop {name bit} {
@@ -98,16 +110,23 @@ proc spare_is_free {inst} {
     return 1
 }
 
+# The free spare of the kinds given whose wire to the pins given, estimated as the sum of the
+# distances and weighed by the kind's weakness, is least.
 set taken {}
-proc take_spare {masters aim} {
-    global spares taken choice_cost
+proc take_spare {masters pins} {
+    global spares taken weakness
     set best {}
     dict for {name spare} $spares {
-        set rank [lsearch -exact $masters [dict get $spare master]]
-        if {[dict exists $taken $name] || $rank < 0 || ![spare_is_free [dict get $spare inst]]} {
+        set master [dict get $spare master]
+        if {[dict exists $taken $name] || $master ni $masters || ![spare_is_free [dict get $spare inst]]} {
             continue
         }
-        set cost [expr {[distance [centre [dict get $spare inst]] $aim] + $rank * $choice_cost}]
+        set place [centre [dict get $spare inst]]
+        set wire 0
+        foreach pin $pins {
+            set wire [expr {$wire + [distance $place [centre [$pin getInst]]]}]
+        }
+        set cost [expr {$wire * [dict get $weakness $master]}]
         if {$best eq {} || $cost < [lindex $best 0]} {
             set best [list $cost $name]
         }
@@ -180,9 +199,10 @@ proc invert_onto {inst input name} {
     return $new
 }
 
+# Q sides first, which drive the longer wires, then D sides from the spares left.
+set plans {}
 foreach {name bit} $inverted_bits {
     set flop [register_flop $name $bit]
-    set label "$name\[$bit\]"
     set d_pin [$flop findITerm D]
     set q_pin [$flop findITerm Q]
     set d_net [$d_pin getNet]
@@ -202,23 +222,32 @@ foreach {name bit} $inverted_bits {
         }
     }
     if {[llength $scan_loads] != 1 || ![llength $loads]} {
-        error "$label: [llength $scan_loads] scan loads and [llength $loads] other loads on [$q_net getName]"
+        error "$name\[$bit\]: [llength $scan_loads] scan loads and [llength $loads] other loads on [$q_net getName]"
     }
+    lappend plans [dict create name $name bit $bit flop $flop d_pin $d_pin q_pin $q_pin d_net $d_net q_net $q_net \
+        loads $loads scan [lindex $scan_loads 0]]
+}
 
-    set aim [centre $flop]
-    set d_spare [take_spare [dict keys $inverting_spares] $aim]
-    set stored_d [invert_onto $d_spare $d_net b1_${name}_${bit}_stored_d]
-    move_pin $d_pin $stored_d
-    lappend records [list [$d_spare getName] [[$d_spare getMaster] getName] "$label D" [$d_net getName] [$stored_d getName]]
-
-    set q_spare [take_spare [dict keys $inverting_spares] $aim]
-    set value [invert_onto $q_spare $q_net b1_${name}_${bit}_value]
-    foreach iterm $loads {
-        move_pin $iterm $value
+foreach plan $plans {
+    dict with plan {
+        set q_spare [take_spare $driving_spares [concat [list $q_pin] $loads]]
+        set value [invert_onto $q_spare $q_net b1_${name}_${bit}_value]
+        foreach iterm $loads {
+            move_pin $iterm $value
+        }
+        lappend records [list [$q_spare getName] [[$q_spare getMaster] getName] "$name\[$bit\] Q" [$q_net getName] [$value getName]]
+        puts "ECO: $name\[$bit\] Q side [$q_spare getName], [llength $loads] loads moved, scan path to [pin_name $scan] kept"
     }
-    lappend records [list [$q_spare getName] [[$q_spare getMaster] getName] "$label Q" [$q_net getName] [$value getName]]
-    puts "ECO: $label stored inverted by [$d_spare getName] and [$q_spare getName], [llength $loads] loads moved,\
-          scan path to [pin_name [lindex $scan_loads 0]] kept"
+}
+
+foreach plan $plans {
+    dict with plan {
+        set d_spare [take_spare [dict keys $inverting_spares] [list [driver_of $d_net] $d_pin]]
+        set stored_d [invert_onto $d_spare $d_net b1_${name}_${bit}_stored_d]
+        move_pin $d_pin $stored_d
+        lappend records [list [$d_spare getName] [[$d_spare getMaster] getName] "$name\[$bit\] D" [$d_net getName] [$stored_d getName]]
+        puts "ECO: $name\[$bit\] D side [$d_spare getName]"
+    }
 }
 
 # ID DECODE
@@ -360,21 +389,33 @@ puts "ECO: ID decode [$decode getName], true at word 0 alone of 1,024"
 # ID BITS 8 AND 9
 # At the ID address the local data net of each bit reads 1 in B0 (bit 8 true, bit 9 through an
 # inverting read gate). A spare mux passes it elsewhere and the cluster's low tie at word 0, so
-# both bits flip.
+# both bits flip. An and-or-invert gate that drives the local data has no output stage and can't
+# drive the wire to a cluster (bit 9's a221oi_1 gave 1.19 ns of slew at ss), so there the mux goes
+# on its lone OR input C1, which reads 0 at the ID address and takes the high tie.
 foreach bit $id_bits {
     set gate [dict get $gates $bit]
     set iterm [local_input $gate $bit]
+    set tie lo
+    set driver [[driver_of [$iterm getNet]] getInst]
+    if {[regexp {__a[0-9]+oi_} [[$driver getMaster] getName]] && [$driver findITerm C1] ne "NULL"} {
+        set iterm [$driver findITerm C1]
+        set tie hi
+    }
     set local [$iterm getNet]
-    set mux [take_spare [list $select_spare] [centre $gate]]
+    set mux [take_spare [list $select_spare] [list [driver_of $local] [driver_of $decode] $iterm]]
+    set cluster [lindex [split [$mux getName] _] 1]
     set selected [odb::dbNet_create $block b1_id_bit_${bit}_local]
     with_spare $mux {
         move_pin [$mux findITerm A0] $local
         move_pin [$mux findITerm S] $decode
+        if {$tie eq "hi"} {
+            move_pin [$mux findITerm A1] [$block findNet spare_${cluster}_hi]
+        }
         move_pin [output_of $mux] $selected
     }
     move_pin $iterm $selected
     lappend records [list [$mux getName] [[$mux getMaster] getName] "ID bit $bit" "[$local getName] [$decode getName]" [$selected getName]]
-    puts "ECO: ID bit $bit by [$mux getName] into [pin_name $iterm]"
+    puts "ECO: ID bit $bit by [$mux getName] into [pin_name $iterm], [expr {$tie eq "hi" ? "high" : "low"}] at word 0"
 }
 
 # RECORD

@@ -64,5 +64,44 @@ if {$antennas || $opens} {
     error "the routed layout has $antennas antenna violations and $opens wiring faults"
 }
 
+# CHANGED NETS ON SIGN-OFF'S EXTRACTION
+# No repair may run, so every changed net must stay 5% under its slew and capacitance limits at ss
+# as routed, and the stage stops on one that does not.
+set ::clock_tree_built 1
+source $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_signoff_parasitics b1_final
+set limit_share 0.95
+set rows {}
+set over {}
+set file [open $reports/b1_changed_nets.txt]
+set changed [split [string trim [read $file]] \n]
+close $file
+foreach name $changed {
+    set limits [net_limits $name]
+    set share 0.0
+    set fields {}
+    foreach kind {slew cap} {
+        if {[dict exists $limits $kind]} {
+            set share [expr {max($share, [dict get $limits $kind] / [dict get $limits ${kind}_limit])}]
+            lappend fields [format "%s %.4f of %.4f" $kind [dict get $limits $kind] [dict get $limits ${kind}_limit]]
+        }
+    }
+    lappend rows [format "  %-30s %.3f  %s" $name $share [join $fields ", "]]
+    if {$share > $limit_share} {
+        lappend over $name
+    }
+}
+set file [open $reports/b1_final.rpt w]
+puts $file "limit share [format %.2f $limit_share]"
+puts $file "changed nets [llength $rows], sign-off's extraction at ss"
+puts $file [join [lsort -real -decreasing -index 1 $rows] \n]
+puts $file "nets over the limit share [llength $over]"
+close $file
+puts [read [set file [open $reports/b1_final.rpt]]][close $file]
+if {[llength $over]} {
+    error "changed nets over [expr {100 * $limit_share}]% of a limit: $over"
+}
+
 # FINAL VIEWS AND GDS
 write_final_views

@@ -38,8 +38,8 @@ layers = ["mcon", "met1", "via", "met2", "via2", "met3"]
 reason = """New reset values of DLL_CFG and LOCK_CFG and ID version 2, made from B0's spare cells. \
 Fifteen registers store the complement behind two spare inverting cells each, and ID bits 8 and 9 \
 come from the ID decode through two spare muxes. The nets excepted are those whose pins the ECO \
-moved: the registers' D and Q nets, the new nets of the spares, the ties of the five clusters used, \
-the ID decode and the two local read data nets."""
+moved: the registers' D and Q nets, the new nets of the spares, the ties of the clusters used, the \
+ID decode and the two read data nets that the muxes take."""
 
 [[goal]]
 figure = "cells_added"
@@ -59,7 +59,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 71
+max = 73
 
 # MODES
 [[mode]]
