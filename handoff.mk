@@ -74,26 +74,37 @@ $(HANDOFF_DIR)/$(DESIGN)_clock_latency.txt: $(HANDOFF_LATENCIES)
 KEEPOUT_UM := $(shell sed -n 's/^set keepout_size *\([0-9.]*\).*/\1/p' flow/setup.tcl)
 HANDOFF_GDS ?= converted
 
+# The copies follow their sources' content: a make of a level's folder is told never to remake the
+# layout (-o), and then no rule that waits on the layout's date runs again.
 ifeq ($(HANDOFF_GDS),signed)
-$(HANDOFF_DIR)/$(DESIGN).gds: $(DESIGN_DIR)/6_final.gds
+handoff_gds_INPUTS := $(DESIGN_DIR)/6_final.gds
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMP_DIR)/handoff_gds.sha
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(DESIGN_DIR)/6_final.gds $@
 else
-$(HANDOFF_DIR)/$(DESIGN).gds: $(DESIGN_DIR)/6_final.gds scripts/handoff_gds.py flow/setup.tcl
+handoff_gds_INPUTS := $(DESIGN_DIR)/6_final.gds scripts/handoff_gds.py flow/setup.tcl
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(STAMP_DIR)/handoff_gds.sha
 	@mkdir -p $(HANDOFF_DIR)
-	$(PYTHON_EXE) scripts/handoff_gds.py --input $< --output $(@:.gds=.tmp.gds) --layer-map $(KIT_LAYERS) --keepout $(KEEPOUT_UM)
+	$(PYTHON_EXE) scripts/handoff_gds.py --input $(DESIGN_DIR)/6_final.gds --output $(@:.gds=.tmp.gds) \
+	    --layer-map $(KIT_LAYERS) --keepout $(KEEPOUT_UM)
 	mv $(@:.gds=.tmp.gds) $@
 endif
 
-$(HANDOFF_DIR)/$(DESIGN).v: $(DESIGN_DIR)/6_final.v
+handoff_netlist_INPUTS := $(DESIGN_DIR)/6_final.v
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(STAMP_DIR)/handoff_netlist.sha
 	@mkdir -p $(HANDOFF_DIR)
-	cp $< $@
+	cp $(DESIGN_DIR)/6_final.v $@
 
 # Placement writes the chain order, and later stages keep it. A metal fix that stores registers
 # inverted marks them, since they shift in and capture the complement.
 HANDOFF_INVERTED ?=
 
-$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(DESIGN_DIR)/6_final.odb $(HANDOFF_INVERTED)
+handoff_chains_INPUTS := $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/reports/scan_chains.txt $(HANDOFF_INVERTED)
+
+$(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(STAMP_DIR)/handoff_chains.sha
 	@mkdir -p $(HANDOFF_DIR)
 	@test -f $(DESIGN_DIR)/reports/scan_chains.txt || { echo "no $(DESIGN_DIR)/reports/scan_chains.txt"; exit 1; }
 ifeq ($(HANDOFF_INVERTED),)
@@ -125,9 +136,13 @@ HANDOFF_FILES = $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).lef $(HAND
 ifeq ($(SPARES),1)
 HANDOFF_FILES += $(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv
 
-$(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv: $(DESIGN_DIR)/6_final.odb scripts/spare_map.tcl
+spare_map_handoff_INPUTS := $(DESIGN_DIR)/6_final.odb scripts/spare_map.tcl flow/spares.tcl $(SPARE_USED)
+spare_map_handoff_SETTINGS := $(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv
+
+$(HANDOFF_DIR)/$(DESIGN)_spare_map.tsv: $(STAMP_DIR)/spare_map_handoff.sha
 	@mkdir -p $(HANDOFF_DIR)
-	@$(MAKE) --no-print-directory $(STAGE_GUARD) spare_map SPARE_MAP_DB=$< SPARE_MAP=$@
+	@$(MAKE) --no-print-directory $(STAGE_GUARD) spare_map SPARE_MAP_DB=$(DESIGN_DIR)/6_final.odb SPARE_MAP=$@ \
+	    SPARE_MAP_STAMP=spare_map_handoff
 endif
 
 # MASK LIST

@@ -10,7 +10,12 @@ SPARE_MAP ?= $(DESIGN_DIR)/reports/spare_map.tsv
 SPARE_USED ?=
 export SPARE_USED
 
-$(SPARE_MAP): $(SPARE_MAP_DB) scripts/spare_map.tcl flow/spares.tcl $(SPARE_USED)
+# The map follows the content of its database and scripts, as the hand-off copies do.
+SPARE_MAP_STAMP ?= spare_map
+$(SPARE_MAP_STAMP)_INPUTS := $(SPARE_MAP_DB) scripts/spare_map.tcl flow/spares.tcl $(SPARE_USED)
+$(SPARE_MAP_STAMP)_SETTINGS := $(SPARE_MAP)
+
+$(SPARE_MAP): $(STAMP_DIR)/$(SPARE_MAP_STAMP).sha
 	@mkdir -p $(@D) $(LOG_DIR)
 	@SPARE_MAP=$@ $(PNR) $(PNR_FLAGS) -db $(SPARE_MAP_DB) scripts/spare_map.tcl > $(LOG_DIR)/spare_map.log 2>&1 \
 	  || { tail -n 20 $(LOG_DIR)/spare_map.log; exit 1; }

@@ -85,10 +85,20 @@ foreach net [$block getNets] {
             }
         }
     }
-    # A routed net counts when the box of its wiring reaches the keep-out, which is the stricter test.
+    # A routed net counts when one of its wire or via shapes reaches the keep-out. The box of the
+    # whole net is too coarse on a routed layout, where a net that runs round the keep-out's corner
+    # spans it without a shape inside.
     set wire [$net getWire]
     if {$wire ne "NULL" && [overlaps [$wire getBBox] 0 0 $keepout $keepout]} {
-        lappend intruders "[$net getName] wire"
+        set shapes [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape xMin] < $keepout && [$shape yMin] < $keepout && [$shape xMax] > 0 && [$shape yMax] > 0} {
+                lappend intruders "[$net getName] wire"
+                break
+            }
+        }
     }
 }
 foreach bterm [$block getBTerms] {
