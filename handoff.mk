@@ -102,7 +102,8 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(STAMP_DIR)/handoff_netlist.sha
 # inverted marks them, since they shift in and capture the complement.
 HANDOFF_INVERTED ?=
 
-handoff_chains_INPUTS := $(DESIGN_DIR)/6_final.odb $(DESIGN_DIR)/reports/scan_chains.txt $(HANDOFF_INVERTED)
+# The chain report comes with the layout's database, which stands for it among the inputs.
+handoff_chains_INPUTS := $(DESIGN_DIR)/6_final.odb $(HANDOFF_INVERTED)
 
 $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt: $(STAMP_DIR)/handoff_chains.sha
 	@mkdir -p $(HANDOFF_DIR)
