@@ -455,3 +455,79 @@ Compact stepping B0.
        timer with the parasitics first, and the constraints are unchanged.
      - ``make critical_paths`` against sign-off's worst capture hold at ff on
        B0 and on release 3.0 (run 16)
+
+Compact stepping B1
+===================
+
+These cases were found in a reading of the plan for stepping B1 against the
+released B0, its run record and the ECO and check scripts. Their fixes are in
+the specification's section Compact stepping B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-23
+     - With no GDS or DEF of the released B0 kept, ``make`` rebuilds B0, and
+       the frozen check and the mask list compare B1 with that rebuild. If
+       the router or a setting moved between the releases, one cell a site
+       away or one met4 segment moved passes both, and B1's new met1 to met3
+       masks miss the released base.
+     - high
+     - The released B0's digests (final DEF, hand-off GDS and each GDS
+       layer) are committed as text. The ECO's first step compares the
+       rebuilt B0 with them and stops on a mismatch, and the mask list
+       compares B1 with the released per-layer digests.
+     - ``make b1_digests`` as the first step of the ECO, seen to fail on
+       release 3.0's layout as the base (``b1_digest_fault``); the mask
+       list (run 17)
+   * - DR-24
+     - B0 sets dont_touch on every spare gate and tie net, and a pin edit on
+       such an instance is refused. Clearing it on every spare lets a repair
+       resize or buffer them, which the frozen check rejects.
+     - high
+     - The ECO clears dont_touch only on the spares that it takes and on
+       their clusters' tie nets, by name from the spare map, sets it again
+       after the edits, and runs no repair, resizing or buffering command.
+     - sign-off's frozen check (base_layers, 0 cells added, removed, moved
+       or resized); the spare check's dont_touch and ties items on the
+       spares left (run 17)
+   * - DR-25
+     - A net that needs met4 could be listed and routed there. If the frozen
+       check names met4 too, nothing else guards it, and B1 becomes eight
+       masks, one of them the grid's strap layer.
+     - high
+     - The ECO routes on met1 to met3 and their vias only, in a session that
+       holds every other wire, the frozen check's ``layers`` names only
+       those with the ECO's nets excepted, and the mask list fails on any
+       other changed layer. No net needed met4.
+     - the frozen check; the mask list, seen to fail on a hand-off GDS with
+       one met4 wire moved by 0.46 um (``b1_mask_list_fault``) (run 17)
+   * - DR-26
+     - Each of the fifteen Q nets loses most of its load to the new
+       inverter, so its clock-to-Q at ff gets faster while it still drives
+       the next flop's scan input, where no hold buffer can be added.
+     - low
+     - The ECO's timing reads shift hold at ff on these fifteen scan paths
+       after the route, on sign-off's extraction. The worst is +0.208 ns and
+       the largest loss 48 ps, so no path needed a fix.
+     - ``make b1_check CHECK=b1_scan_hold`` against B0; sign-off's hold in
+       shift at ff (run 17)
+   * - DR-27
+     - DLL_LEN 9 gives about 49 chips an update, so 200 updates cover about
+       9,830 of the 1,009,470 chips. The largest E - L at lock may lie
+       outside the part that the case runs, and the case passes where lock
+       is lost elsewhere in the period.
+     - medium
+     - The model tracks at the new reset settings over one full period and
+       records the largest E - L after lock and its offset (29,731 in T2B,
+       a margin of 30,269 to LOCK_TOL). The testbench case places the loop
+       on that block.
+     - the model's full-period test in ``make model_check`` (in CI); the
+       case ``reset_tracking`` in sign-off's bench on B1's RTL and netlist,
+       seen to fail on B0's RTL (``make b1_case_fault``, in CI) (run 17)

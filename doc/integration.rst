@@ -800,3 +800,69 @@ Spare map
 gates from it, and a spare flip-flop's chain place tells the tester where a
 register added later will sit. Every spare flip-flop captures its tie value
 (0) in scan capture.
+
+Release 3.2: compact stepping B1
+================================
+
+Release 3.2 is signed off as ``ranging_channel_compact_b1``, a metal-only fix
+of B0 (specification, Compact stepping B1). ``make b1_handoff`` builds its
+views into ``build/ranging_channel_compact_b1/handoff``. B1 takes B0's slot at
+the top unchanged: sign-off's frozen check holds its cells and fill, ports,
+pins, pin order, outline and clock tree to B0's final DEF, and ``make b1_check
+CHECK=b1_lef_check`` finds its hand-off LEF equal to B0's in outline and in
+all 125 pins. The port budgets, constraints and modes are B0's.
+
+What the top takes from B1's own hand-off set:
+
+- The netlist, Liberty and SPEF, since 71 nets and 32 spare cells changed.
+- New test patterns, because fifteen registers of ``apb_regs`` capture the
+  complement of their functional value. The hand-off scan order marks them
+  ``inverted``, and the chains and their order are B0's.
+- The spare map, whose columns ``use`` and ``output`` give each spare that B1
+  took its role and its new net, and the mask list, which names the six
+  masks that B1 remakes: mcon, met1, via, met2, via2 and met3.
+
+For software, ``DLL_CFG`` and ``LOCK_CFG`` now reset to 0x00090C00 and
+0x0300EA60, which track and hold lock at 83.33 MHz, and ID reads 0x524E0230
+(version 0x02). The other registers must still be programmed for the uplink
+in use. The 100 MHz grade (release 2.0) is unchanged and keeps the reset
+values of release 1.1.
+
+Clock latencies
+---------------
+
+The tree is B0's. New wires beside some pclk leaves add up to 6 ps there.
+
+.. list-table:: Clock arrivals from the clock pin (ns), mean and range at the registers
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - B0 (run 16)
+     - B1 (run 17)
+   * - clk_core
+     - ss
+     - 2.883 (2.392 to 3.093)
+     - 2.883 (2.392 to 3.093)
+   * - clk_core
+     - tt
+     - 1.604 (1.325 to 1.742)
+     - 1.604 (1.325 to 1.742)
+   * - clk_core
+     - ff
+     - 1.081 (0.860 to 1.182)
+     - 1.081 (0.860 to 1.182)
+   * - pclk
+     - ss
+     - 2.097 (2.082 to 2.143)
+     - 2.101 (2.084 to 2.145)
+   * - pclk
+     - tt
+     - 1.128 (1.115 to 1.156)
+     - 1.129 (1.121 to 1.157)
+   * - pclk
+     - ff
+     - 0.747 (0.734 to 0.761)
+     - 0.748 (0.737 to 0.761)
+
+The SRAM clocks arrive within 3 ps of B0's.

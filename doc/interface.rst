@@ -206,8 +206,9 @@ Register map
    * - 0x000
      - ID
      - RO, local
-     - [31:16] 0x524E, [15:8] version 0x01, [7:0] LANES
-     - 0x524E0130 (48 lanes)
+     - [31:16] 0x524E, [15:8] version (0x01, 0x02 from stepping B1),
+       [7:0] LANES
+     - 0x524E0130 (48 lanes), 0x524E0230 in stepping B1
    * - 0x010
      - FREQ_NOM
      - RW, local
@@ -237,12 +238,12 @@ Register map
      - DLL_CFG
      - RW, local
      - [4:0] KP, [12:8] KI, [19:16] DLL_LEN (log2 of samples per update)
-     - 0x00080A04
+     - 0x00080A04, 0x00090C00 in stepping B1
    * - 0x028
      - LOCK_CFG
      - RW, local
      - [23:0] LOCK_TOL, [31:24] LOCK_COUNT
-     - 0x04001000
+     - 0x04001000, 0x0300EA60 in stepping B1
    * - 0x02C
      - CODE_CFG
      - RW, local
@@ -405,8 +406,10 @@ about 16 chips against a 2 Mcps uplink in every dwell of 4,096 cycles, and no
 acquisition resolves.
 
 The registers do not identify the grade. ID (0x524E0130) and every reset
-value are those of release 1.1, so software must know the grade from outside
-the block.
+value of releases 1.0 to 3.1 are those of release 1.1, so software must know
+the grade from outside the block. Stepping B1 (release 3.2) reads ID version
+0x02 (0x524E0230), so software can tell it from earlier steppings of the
+compact derivative.
 
 Requests that meet
 ==================
@@ -494,7 +497,10 @@ Resets
      - Unaffected. The core keeps its configuration copy.
    * - ACQUIRE after an APB reset alone
      - Carries the register reset values unless software has programmed the
-       registers again, which it must do first.
+       registers again, which it must do first. From stepping B1 the reset
+       values of ``DLL_CFG`` and ``LOCK_CFG`` track and hold lock at
+       83.33 MHz, and the other registers still need programming for the
+       uplink in use.
    * - core access while ``rst_core_n`` is low, or before the pclk side has
        seen the core leave reset
      - Ends with PSLVERR and no effect.

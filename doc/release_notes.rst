@@ -1,4 +1,141 @@
 =================
+Release notes 3.2
+=================
+
+Release 3.2 is stepping B1 of the compact derivative, a metal-only fix of B0.
+``DLL_CFG`` and ``LOCK_CFG`` reset to 0x00090C00 and 0x0300EA60, the settings
+with which the testbench tracks, so a channel acquired before software writes
+them holds lock at 83.33 MHz, and ID reads 0x524E0230 (version 0x02). Every
+other register, reset value and behaviour is B0's, and B1 takes B0's slot at
+the top with the same pins, outline, abstract and clock tree. The fix is an
+ECO on B0's routed database, built by ``make b1_finish`` in
+``build/ranging_channel_compact_b1`` and signed off by
+``signoff/ranging_channel_compact_b1.toml``, which includes B0's limits and
+goals, holds B1's cells, fill, pins, outline and clock tree to B0's final DEF
+and excepts only the ECO's own nets on met1 to met3. Run 17 signed it off with
+releases 1.0 to 3.1 from a clean clone of commit ee72d91 (the record of run
+17).
+
+.. image:: figures/compact_b1_fix_run17.png
+
+B1's routed layout around ``apb_regs`` from run 17 (x 1,540 to 1,860 um, y 990
+to 1,360 um), drawn by ``make b1_check CHECK=b1_picture B1_PICTURE_AREA="1540
+990 1860 1360"``: the 73 nets that the ECO routed (yellow) and the 32 spares
+that it took, with the profile macros in pink.
+
+Changes
+=======
+
+- Fifteen register bits of ``DLL_CFG`` and ``LOCK_CFG`` store the complement
+  of their value: a spare inverting cell between the D net and the D pin, and
+  a second that drives the former Q loads. Their scan paths are B0's
+  (specification, Compact stepping B1).
+- ID bits 8 and 9 pass through two spare MUX2 selected by the ID decode,
+  which the ECO finds by evaluating every word.
+- The 73 changed nets are routed on met1 to met3 in a session that holds every
+  other wire, and spliced into B0's layout. No cell is added, removed, moved or
+  resized.
+- The ECO's first step compares the rebuilt B0 with the released B0's
+  committed digests (final DEF, hand-off GDS and each GDS layer), and the
+  mask list compares B1's GDS with them.
+- The RTL, model and testbench changes are patches in ``eco/b1``. The RTL
+  states the fifteen registers as the silicon stores them, because sign-off's
+  RTL equivalence matched two of them only so.
+- The testbench's ``reset_apb`` run goes on to a case that acquires and
+  tracks with both registers at reset, from the model's worst code offset,
+  and the model tracks a full code period at those settings.
+- Checks of the project's own: the digest check with a fault on release
+  3.0's layout, the mask list with a fault on one moved met4 wire, the capture
+  check with the inverted registers from the ECO's record and a fault on a
+  list without one, the spare check with the spares in use, shift hold on the
+  fifteen scan paths, and B1's LEF pins against B0's.
+- The setup paths by class read the parasitics ahead of the constraints, as
+  sign-off does, which closes the gap on the port path that release 3.1
+  listed.
+
+Figures
+=======
+
+From run 17, read by sign-off and the project checks on B1's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - B0 (run 16)
+     - B1 (run 17)
+   * - cells, fill, pins, outline, clock tree
+     - B0's
+     -
+     - equal (frozen check, 0 cells added, removed, moved or resized)
+   * - masks changed
+     - mcon, met1, via, met2, via2, met3 at most
+     -
+     - those six (mask list)
+   * - setup at ss, registers
+     - 0 or more
+     - +0.815 ns
+     - +0.815 ns (lanes, ``lane_first[3]`` to lane 28)
+   * - hold at ff, func and shift
+     - 0 or more
+     - +0.146 ns (func), +0.152 ns (shift)
+     - +0.146 ns (func), +0.152 ns (shift)
+   * - capture hold at ff
+     - 0 or more
+     - +0.108 ns
+     - +0.105 ns (``host_response[4]`` to ``apb_prdata[4]``)
+   * - shift hold at ff, the fifteen scan paths
+     - 0 or more
+     - +0.200 ns
+     - +0.208 ns (``lock_tol[9]``)
+   * - clock slew at tt, insertion at ss
+     - 150 ps, 3.5 ns
+     - 139 ps, 3.093 ns
+     - 139 ps, 3.093 ns
+   * - static IR drop, workload power
+     - 3%, none set
+     - 0.34%, 66.3 mW
+     - 0.34% (6.18 mV), 66.3 mW
+   * - routed wire, vias
+     - none set
+     - 1,810.5 mm, 303,949
+     - 1,814.6 mm, 304,415
+   * - DRC, LVS, antennas, routing, equivalence
+     - clean, pass
+     - clean, pass
+     - clean, pass
+
+Hand-off
+========
+
+``make b1_handoff`` builds the set into
+``build/ranging_channel_compact_b1/handoff``: the GDS that sign-off read
+(sha256 00921a37... in run 17, and the same from a second build of the same files), the LEF, whose pins ``make b1_check CHECK=b1_lef_check`` compares
+with B0's, Liberty and SPEF at ss, tt and ff, the netlist, the SDC of the
+three modes at each corner, read back against sign-off, the skew schedule with
+its check, the clock arrivals, the scan order with the fifteen inverted
+registers marked, the spare map with the spares in use and their nets, and the
+mask list. The top takes B1's netlist, Liberty and SPEF, and test patterns are
+generated again (integration notes, Release 3.2: compact stepping B1).
+
+Open
+====
+
+- The spares left near ``apb_regs`` reach less far: the farthest logic cell
+  from an inverter is 266.4 um away, against 150 um in B0, so a second fix there
+  takes its inverting cells from farther clusters or from other kinds.
+- Cluster c69, which gave ten of its gates, now lies at the 98.6th percentile
+  of met2 and met3 use, above the 95th that B0's clusters keep. Its buffer and
+  two flip-flops are left.
+- The testbench case's alignment with the model's worst block rests on a
+  load cycle measured on the RTL and checked only by an RTL probe, and the
+  case uses the bench's uniform noise (sigma 147.5) against the model's
+  Gaussian 150.
+- The rest of release 3.1's list stands, but for the port path by class,
+  which is closed.
+
+=================
 Release notes 3.1
 =================
 

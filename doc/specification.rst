@@ -28,8 +28,9 @@ test. Release 1.0 is signed off and its RTL and flow stay as they are. Release
 Release 2.0 is a speed grade at 100 MHz with the function of release 1.1,
 built afresh from RTL to GDS (Speed grade: 100 MHz). Release 3.0 is a compact
 derivative of release 1.1 in a die of at most 3.5 mm2 (Compact derivative),
-and release 3.1 its second base with spare cells and decap (Compact stepping
-B0).
+release 3.1 its second base with spare cells and decap (Compact stepping B0),
+and release 3.2 a metal-only fix of B0 with reset values that hold lock
+(Compact stepping B1).
 Figures marked as estimates rest on the typical-only SRAM model.
 
 Units
@@ -603,7 +604,13 @@ domain. Each ACQUIRE carries the complete configuration to the core with the
 command, and the core's copy changes only then. The core keeps its copy
 through an APB reset. After an APB reset alone the registers return to their
 reset values, so software must program them again before the next ACQUIRE. The
-core's copy has the register reset values after a core reset.
+core's copy has the register reset values of releases 1.0 to 3.1 after a core
+reset, in stepping B1 too, where ``DLL_CFG`` and ``LOCK_CFG`` of the register
+file reset to other values. The copy's loop fields are never used: a core
+reset leads to clear and then idle, only an accepted ACQUIRE leads on to
+track, and that command replaces the whole copy. An RTL probe of the
+testbench fails any cycle in which the loop is enabled, or its sample, update
+or tolerance strobes run, between a core reset and the next accepted ACQUIRE.
 
 Acquisition integration
 =======================
@@ -1886,9 +1893,60 @@ and 2e-24 at -6 dB, at both clocks. Raising ``LOCK_TOL`` to restore the margin a
 (72,090), where no loss could then be seen. At 60,000 a T2B loop at -6 dB
 already cannot see a loss (its E - L saturates at 48,180), at either clock.
 
-The register reset values (0x00080A04, 0x04001000) lose lock again and again
-at either clock: their ``LOCK_TOL`` of 4,096 lies inside the E - L of the
-lattice and the code itself. Software must write both registers.
+Up to stepping B0 the register reset values (0x00080A04, 0x04001000) lose
+lock again and again at either clock, because their ``LOCK_TOL`` of 4,096 lies
+inside the E - L of the lattice and the code itself. On those releases
+software must write both registers before the first ACQUIRE. From stepping B1
+on both reset to the settings of the table above, so an ACQUIRE that carries
+them tracks and holds lock at 83.33 MHz.
+
+.. list-table:: Reset values by stepping
+   :header-rows: 1
+
+   * - register
+     - releases 1.0 to 3.1 (B0)
+     - release 3.2 (B1)
+   * - ``ID``
+     - 0x524E0130
+     - 0x524E0230
+   * - ``DLL_CFG``
+     - 0x00080A04 (KP 4, KI 10, DLL_LEN 8)
+     - 0x00090C00 (KP 0, KI 12, DLL_LEN 9)
+   * - ``LOCK_CFG``
+     - 0x04001000 (LOCK_TOL 4,096, LOCK_COUNT 4)
+     - 0x0300EA60 (LOCK_TOL 60,000, LOCK_COUNT 3)
+
+The ID values are those at 48 lanes. The core's copy of the configuration
+keeps the values of the first column in every stepping (Configuration).
+
+The E - L of a locked loop depends on where in the code's 1,009,470 chips an
+update reads and on the sample lattice there, and 200 updates of 512 samples
+cover about 1% of the period. The model therefore tracked at B1's reset
+settings over one whole period after lock (20,538 updates), at A = 1500 and
+sigma = 150, with no loss:
+
+.. list-table:: Largest E - L after lock over one code period, B1's reset settings
+   :header-rows: 1
+
+   * - level
+     - largest abs(E - L)
+     - received chip at the block's first sample
+     - margin to LOCK_TOL (60,000)
+   * - T2B
+     - 29,731 (0.50 of LOCK_TOL)
+     - 222,068
+     - 30,269, about 12.6 standard deviations of one update's noise
+   * - T4B
+     - 21,834 (0.36 of LOCK_TOL)
+     - 872,988
+     - 38,166
+
+Without the sample noise the largest E - L of the period is 28,500 in T2B and
+21,000 in T4B. The testbench case ``reset_tracking`` starts its received code
+on the model's lattice so that the loop's 18th update after the load reads the
+T2B block above, and holds lock for 200 updates with both registers at reset.
+On B1's RTL that block read 32,089, the largest of the case. The same case on
+B0's RTL finds no lock.
 
 The specification gives no code Doppler. The largest that it implies moves
 the code by one sub-chip between the middle of the longest integration of the
@@ -2367,6 +2425,212 @@ which gives that port path no reconvergence credit (0.116 ns). The report now
 reads the DEF in the open timer, parasitics first, and reads +0.099 ns on
 release 3.0 and +0.108 ns on B0, as sign-off does. Sign-off was not shown
 wrong, so the capture constraints are unchanged.
+
+Compact stepping B1
+===================
+
+Release 3.2, signed off as ``ranging_channel_compact_b1``, is a metal-only
+fix of B0. ``DLL_CFG`` and ``LOCK_CFG`` reset to the settings with which the
+testbench tracks (Loop and lock settings), and ID reads version 0x02
+(0x524E0230). Every other register, reset value and behaviour is B0's. B1 takes
+B0's slot at the top with the same pins, outline, abstract and clock tree. The
+model's full-period run at the new settings and ``LOCK_TOL``'s margin against
+it are given in Loop and lock settings.
+
+The fix is an ECO on B0's routed database as ``make`` rebuilds it. Its first
+step compares the rebuilt B0 with the digests of the B0 that was released (run
+16: final DEF 7f151705, hand-off GDS 1571bf76 and each GDS layer, committed as
+text), and stops on a mismatch. No cell is added, removed, moved or resized,
+filler and decap included. The new logic is made from B0's spare cells and
+the existing cells' pins, and only wires and vias on met1 to met3 change.
+
+Registers stored inverted
+-------------------------
+
+A flip-flop cannot change its reset kind in metal. Each register bit whose
+reset value changes therefore stores the complement: one spare inverting cell
+goes between its functional D net and its D pin, and a second drives all of
+its former Q loads (the read multiplexer, the configuration word into
+``cdc_handshake`` and its own hold path). Its scan input and the scan
+connection from its Q to the next flop stay as they are, so shift is
+unchanged and capture sees the complement of the functional value.
+
+A cell takes the inverted input on the pins that keep it a plain inverter,
+and its other inputs stay on the cluster's ties: the inverter on A, NAND2 and
+NOR2 on both inputs, the AOI21 on B1, the OAI21 on A1 and B1, the XNOR2 on A
+with B low and the XOR2 on A with B moved to the high tie. The Q sides are
+chosen first, since each drives three loads, and only from inverters and
+NAND2s, whose weaker edge has one transistor or two in parallel. Each spare
+is the free one whose estimated wire (the distances to the driver and the
+loads) weighed by the kind's weaker edge is least. A first choice by
+distance alone put an XNOR2 and a NOR2 on long Q nets, which read 0.87 and
+0.78 ns of slew at ss against the limit of 0.75 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - reset B0 to B1
+     - D side
+     - Q side
+     - scan path kept to
+   * - ``dll_kp[2]``
+     - 1 to 0
+     - ``spare_c68_inv0`` (inv_1)
+     - ``spare_c68_inv1`` (inv_1)
+     - ``dll_len[0]``
+   * - ``dll_ki[1]``
+     - 1 to 0
+     - ``spare_c64_aoi0`` (a21oi_1)
+     - ``spare_c64_inv0`` (inv_1)
+     - ``threshold[9]``
+   * - ``dll_ki[2]``
+     - 0 to 1
+     - ``spare_c52_inv1`` (inv_1)
+     - ``spare_c52_inv0`` (inv_1)
+     - ``threshold[10]``
+   * - ``dll_len[0]``
+     - 0 to 1
+     - ``spare_c83_nand0`` (nand2_1)
+     - ``spare_c83_inv0`` (inv_1)
+     - ``lock_tol[16]``
+   * - ``lock_tol[5]``
+     - 0 to 1
+     - ``spare_c69_xor0`` (xor2_1)
+     - ``spare_c69_inv1`` (inv_1)
+     - ``threshold[13]``
+   * - ``lock_tol[6]``
+     - 0 to 1
+     - ``spare_c69_nor1`` (nor2_1)
+     - ``spare_c69_inv0`` (inv_1)
+     - ``freq_nom[6]``
+   * - ``lock_tol[9]``
+     - 0 to 1
+     - ``spare_c64_nor0`` (nor2_1)
+     - ``spare_c64_inv1`` (inv_1)
+     - ``core_word[5]``
+   * - ``lock_tol[11]``
+     - 0 to 1
+     - ``spare_c52_nand0`` (nand2_1)
+     - ``spare_c64_nand1`` (nand2_1)
+     - ``freq_nom[9]``
+   * - ``lock_tol[12]``
+     - 1 to 0
+     - ``spare_c64_oai0`` (o21ai_1)
+     - ``spare_c64_nand0`` (nand2_1)
+     - ``core_word[116]``
+   * - ``lock_tol[13]``
+     - 0 to 1
+     - ``spare_c69_oai0`` (o21ai_1)
+     - ``spare_c69_nand0`` (nand2_1)
+     - ``core_word[98]``
+   * - ``lock_tol[14]``
+     - 0 to 1
+     - ``spare_c69_xnor0`` (xnor2_1)
+     - ``spare_c69_nand1`` (nand2_1)
+     - ``core_word[33]``
+   * - ``lock_tol[15]``
+     - 0 to 1
+     - ``spare_c69_aoi0`` (a21oi_1)
+     - ``spare_c83_inv1`` (inv_1)
+     - ``core_word[122]``
+   * - ``lock_count[0]``
+     - 0 to 1
+     - ``spare_c57_nand0`` (nand2_1)
+     - ``spare_c57_inv1`` (inv_1)
+     - ``spare_c83_flop0``
+   * - ``lock_count[1]``
+     - 0 to 1
+     - ``spare_c83_nor1`` (nor2_1)
+     - ``spare_c83_nand1`` (nand2_1)
+     - ``freq_nom[28]``
+   * - ``lock_count[2]``
+     - 1 to 0
+     - ``spare_c57_nand1`` (nand2_1)
+     - ``spare_c57_inv0`` (inv_1)
+     - ``freq_nom[26]``
+
+The two words change by 0x00010604 (``DLL_CFG``) and 0x0700FA60
+(``LOCK_CFG``). The core's copy in ``acq_ctrl`` keeps its reset value
+(Configuration).
+
+ID bits 8 and 9
+---------------
+
+Synthesis folded ID's constant into the read multiplexer. The ECO finds the
+ID decode among the nets ahead of the read gates of ``apb_prdata[8]`` and
+``[9]`` by evaluating every one of the 1,024 words: the net ``_02280_`` is
+true at word 0 alone. A spare MUX2 for each bit, selected by the decode,
+passes the bit's local read data elsewhere and a tie at word 0. Bit 8's local
+data net (``_02301_``) reads 1 at the ID address and takes the low tie.
+Bit 9's is driven by an ``a221oi_1``, which has no output stage and read
+1.19 ns of slew at ss on the wire to the cluster, so its mux goes on that
+gate's lone OR input ``C1`` (``_02304_``), which reads 0 at the ID address and
+takes the high tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - B0 to B1
+     - spare
+     - net taken
+     - into
+     - at word 0
+   * - 8
+     - 1 to 0
+     - ``spare_c69_mux0``
+     - ``_02301_``
+     - ``_25881_/A1``
+     - low tie
+   * - 9
+     - 0 to 1
+     - ``spare_c64_mux0``
+     - ``_02304_``
+     - ``_25884_/C1``
+     - high tie
+
+Spares and layers
+-----------------
+
+The fix takes 32 spares from six clusters around ``apb_regs``: c52 (3), c57
+(4), c64 (8), c68 (2), c69 (10) and c83 (5), of which 12 inverters, 9 NAND2, 3
+NOR2, 2 AOI21, 2 OAI21, 1 XNOR2, 1 XOR2 and 2 MUX2. Dont_touch is cleared on those
+spares and on their clusters' tie nets only, by name from the spare map, and
+set again after the edits. No repair, resizing or buffering command runs.
+
+The router takes up and moves the wires of nets next to those that it routes,
+the clock trunks and met4 too, whatever their wire type. The 71 changed nets
+are therefore routed in a session of their own from the edited DEF, in which
+every other net is held as special wiring of the same shapes, with met1 to
+met3 as the only routing layers and antennas cured by layer changes alone.
+Their wiring is spliced into the edited DEF. The 73 changed nets are the
+registers' D and Q nets, the 32 new nets, the low ties of the six clusters
+and the high ties of c64 and c69, the ID decode and the two nets that the
+muxes take. They
+take 5,564 um of wire (188 on met1, 3,047 on met2, 2,328 on met3) and 900
+vias, with no antenna violation. No repair runs, so the final stage reads
+every changed net on sign-off's extraction at ss and stops on one above 95%
+of its slew or capacitance limit. The highest is ``b1_lock_tol_15_value``,
+at 0.65 ns of slew (87% of 0.75 ns).
+
+The mask list compares B1's hand-off GDS with the released B0's digests layer
+by layer. mcon, met1, via, met2, via2 and met3 change, so B1 remakes six
+masks. The li1 layer's GDS shapes differ too, because each new mcon via is
+drawn with its li1 enclosure, but the enclosures lie inside the cells' own
+li1, and the merged li1 geometry equals B0's. met4, via3, via4 and met5 and
+every base layer are B0's.
+
+Timing of the fix
+-----------------
+
+Each Q net lost most of its load to the new inverter, so its clock-to-Q got
+faster while it still drives the next flop's scan input. Shift hold at ff on
+the fifteen scan paths, with sign-off's extraction, reads +0.208 ns at the
+worst (``lock_tol[9]``, +0.200 ns on B0). The largest loss is 48 ps, on
+``lock_count[2]`` (+0.333 to +0.285 ns), so no path needed a detour or a spare
+buffer. The D-side inverters add delay to the functional paths, which run on
+pclk at 50 ns.
 
 Targets
 =======

@@ -28,6 +28,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 14     lock edge span, four signed     sign-off     +0.48     0         +0.101    0 (real)     0      381,990 um2  `run 14`_
 15     compact 3.0, five signed        sign-off     +0.89     0         +0.099    0 (real)     0      375,440 um2  `run 15`_
 16     stepping B0 3.1, six signed     sign-off     +0.82     0         +0.108    0 (real)     0      381,646 um2  `run 16`_
+17     metal fix B1 3.2, seven signed  sign-off     +0.82     0         +0.105    0 (real)     0      381,646 um2  `run 17`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -43,6 +44,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 14: run14_signoff.rst
 .. _run 15: run15_signoff.rst
 .. _run 16: run16_signoff.rst
+.. _run 17: run17_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -55,6 +57,10 @@ registers from the critical-path report, which times as sign-off does, hold in
 capture at ff, and the cell area of the logic without the spares' 12,432 um2);
 releases 1.0 to 3.0 kept their layouts and figures. Run 16 signs off all six
 levels, on commit f393c15.
+Row 17 gives stepping B1 of release 3.2, B0's layout with 73 nets rerouted on
+met1 to met3 and 32 spares in use (the same cells, so the same cell area);
+releases 1.0 to 3.1 kept their layouts and figures. Run 17 signs off all seven
+levels, on commit ee72d91.
 
 Other records
 =============
@@ -80,6 +86,9 @@ Other records
 - `Stepping B0 trials <b0_trials.rst>`_: the band's density, the clock slew
   at tt by tree and trim bound, the spare placement's versions, the slew at
   sign-off and the flow's final report against sign-off.
+- `Stepping B1: the loop at its reset settings over a full code period
+  <b1_model.rst>`_: the model's full period, the testbench case placed on its
+  worst block, and its runs on B0's and B1's RTL.
 
 - `Acquisition integration and C4 study <acquisition_study.rst>`_: the model
   runs behind the acquisition rule and the longer T4B tracking case.

@@ -10,58 +10,59 @@ with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 
 <img src="doc/figures/compact_b0_run16.png" alt="Routed layout of stepping B0 with its spare clusters" width="470">
 
 Release 3.1, the compact's stepping B0, as routed in run 16, with its 92 spare clusters boxed in
-yellow. The pictures of releases 1.0 to 3.0 are in the [release notes](doc/release_notes.rst).
+yellow. Release 3.2 changes only its met1 to met3 around `apb_regs`; that picture and those of
+releases 1.0 to 3.0 are in the [release notes](doc/release_notes.rst).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**. Run 16 is `make signoff THREADS=8
--j2 SIGNOFF_FLAGS=--record` on a clean clone of commit f393c15 with an empty build folder
-([record](runs/run16_signoff.rst)). It gave `SIGNOFF PASS` at all six levels
-(`ranging_channel`, `_eco1`, `_eco2`, `_100mhz`, `_compact` and `_compact_b0`), and every
-project check passed on the six layouts. Releases 1.0 to 3.0 kept their final DEFs (sha256
-c137e4c5..., e92ab1f3..., 7cc9e4d7..., d6de6dd9... and f359b751...). `signoff run
-signoff/ranging_channel_compact_b0.toml --release` on run 16's B0 layout gave `SIGNOFF PASS`.
-Only `SIGNOFF PASS` from the `signoff` command, with every project check passing, counts as
-signed off. `tb/pending` is empty. The figures below come from runs 8 to 16 as noted. Commits after f393c15 change only documents and the layout picture, which no signed-off level reads.
+Releases 1.0, 1.1, 1.2, 2.0, 3.0, 3.1 and 3.2 are **signed off**. Run 17 is `make signoff
+THREADS=8 -j2 SIGNOFF_FLAGS=--record` on a clean clone of commit ee72d91 with an empty build
+folder ([record](runs/run17_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels
+(`ranging_channel`, `_eco1`, `_eco2`, `_100mhz`, `_compact`, `_compact_b0` and `_compact_b1`),
+and every project check passed on the seven layouts. Releases 1.0 to 3.1 kept their final DEFs
+(sha256 c137e4c5..., e92ab1f3..., 7cc9e4d7..., d6de6dd9..., f359b751... and 7f151705...).
+`signoff run signoff/ranging_channel_compact_b1.toml --release` on run 17's B1 layout gave
+`SIGNOFF PASS`. Only `SIGNOFF PASS` from the `signoff` command, with every project check
+passing, counts as signed off. `tb/pending` is empty. The figures below come from runs 8 to 17 as
+noted. Commits after ee72d91 change only documents and pictures, which no signed-off level reads.
 
-Release 3.1, stepping B0 (`ranging_channel_compact_b0`), is release 3.0 with spare cells and
-decap in its base layers, so that a later fix changes metal only. It keeps release 3.0's
-function, modes, targets, outline, pins and abstract; its netlist, parasitics, clock latencies
-and scan order are its own ([release notes](doc/release_notes.rst)).
+Release 3.2, stepping B1 (`ranging_channel_compact_b1`), is a metal-only fix of B0: `DLL_CFG`
+and `LOCK_CFG` reset to settings that hold lock and ID reads 0x524E0230. Fifteen registers store
+their complement behind 30 spare cells and two spare muxes make ID bits 8 and 9. Only mcon, met1,
+via, met2, via2 and met3 change against the released B0, whose digests are committed.
 
 ### Targets
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 3.0 | 3.1 |
-|---|---|---|---|---|---|---|---|
-| clk_core period (ns) | by release | 12.0 | 12.0 | 12.0 | 10.0 | 12.0 | 12.0 |
-| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.475 | +0.894 | +0.815 |
-| Port budgets | met | met | met | met | met | met | met |
-| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.146 |
-| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.101 | +0.099 | +0.108 |
-| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.085 | 3.089 | 3.093 |
-| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.212 | 0.345 |
-| Group offsets (ps) | within 150 | met | met | met | met | met | met |
-| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 131 | 146 | 139 |
-| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 0.99 | 0.65 | 0.62 |
-| Static IR drop, worst rail (%) | 3 or less | 0.43 | 0.43 | 0.43 | 0.52 | 0.34 | 0.34 |
-| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.0 | 63.6 | 66.3 |
-| Correlation (cycles) | 4,096 or less | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 |
-| Dropped samples | none | 0 | 0 | 0 | 0 | 0 | 0 |
-| Die area (um2) | by release | 4,624,717 | 4,624,717 | 4,624,717 | 4,624,717 | 3,445,294 | 3,445,294 |
-| Synthesized cells | | 29,770 | 29,942 | 29,942 | 30,624 | 29,942 | 29,942 |
-| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,722 | 36,641 | 37,075 |
-| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 |
-| Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 |
-| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 |
-| DRC and LVS | clean | clean | clean | clean | clean | clean | clean |
-| Equivalence | pass | pass | pass | pass | pass | pass | pass |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 3.0 | 3.1 | 3.2 |
+|---|---|---|---|---|---|---|---|---|
+| clk_core period (ns) | by release | 12.0 | 12.0 | 12.0 | 10.0 | 12.0 | 12.0 | 12.0 |
+| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.475 | +0.894 | +0.815 | +0.815 |
+| Port budgets | met | met | met | met | met | met | met | met |
+| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.146 | +0.146 |
+| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.101 | +0.099 | +0.108 | +0.105 |
+| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.085 | 3.089 | 3.093 | 3.093 |
+| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.212 | 0.345 | 0.346 |
+| Group offsets (ps) | within 150 | met | met | met | met | met | met | met |
+| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 131 | 146 | 139 | 139 |
+| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 0.99 | 0.65 | 0.62 | 0.62 |
+| Static IR drop, worst rail (%) | 3 or less | 0.43 | 0.43 | 0.43 | 0.52 | 0.34 | 0.34 | 0.34 |
+| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.0 | 63.6 | 66.3 | 66.3 |
+| Correlation (cycles) | 4,096 or less | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 |
+| Dropped samples | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Die area (um2) | by release | 4,624,717 | 4,624,717 | 4,624,717 | 4,624,717 | 3,445,294 | 3,445,294 | 3,445,294 |
+| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,722 | 36,641 | 37,075 | 37,075 |
+| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 | 381,646 |
+| Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 | 32 used, 1,348 left |
+| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 |
+| Masks changed | metal only in 3.2 | all | all | all | all | all | all | 6 (mcon to met3) |
+| DRC, LVS, equivalence | clean, pass | met | met | met | met | met | met | met |
 
-Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 2.0 from run 14, 3.0 from run 15 and 3.1
-from run 16, which rebuilt every layout and kept the earlier figures. From run 16 on, setup at
-registers is read as sign-off times (release 3.0's layout reads +0.890 ns there). Placed cells
-and area of 3.1 count the logic and its buffers; spares and decap are given apart. Timing, IR drop and power
-rest on the derated typical-only SRAM views and are estimates. Capture mode was first timed in
-release 1.2. The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
+Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 2.0 from run 14, 3.0 from run 15, 3.1 from
+run 16 and 3.2 from run 17, which rebuilt every layout and kept the earlier figures. Setup at
+registers is read as sign-off times from run 16 on. Placed cells and area of 3.1 and 3.2 count the
+logic and its buffers; spares and decap are given apart. Timing, IR drop and power rest on the
+derated typical-only SRAM views and are estimates. Capture mode was first timed in release 1.2.
+The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
 
 ### Open
 
@@ -91,10 +92,11 @@ Nothing is open in sign-off. These stay listed, each with the run that shows it:
   routed layouts, so another placement can move a cluster above the 95th percentile (highest
   92.9th); 11 sample points near the keep-out and the macros' edges have no cluster of every kind
   within 135 um, though every logic cell has one within 150 um (worst 140.1 um); the least decap
-  window holds 11.5 times, west of the profile stack; the setup paths by class (`path_classes`) are
-  read in the router's timer, which puts the worst port path at +0.652 ns, where the
-  critical-path report, timed as sign-off does, lists no port path among its ten worst (down to
-  +0.928 ns).
+  window holds 11.5 times, west of the profile stack.
+- Stepping B1 (run 17): around `apb_regs` the spares left reach less far (an inverter 266.4 um
+  from the farthest logic cell), and cluster c69, which gave ten gates, lies at the 98.6th
+  percentile of met2 and met3 use; the reset-settings case rests on a load cycle checked only
+  by an RTL probe, with the bench's uniform noise against the model's Gaussian.
 
 ## Releases
 
@@ -104,8 +106,9 @@ Release 1.0 is `make finish` in `build/ranging_channel`. Releases 1.1 (`make eco
 the 100 MHz grade, and 3.0 (`make compact_finish`), the compact derivative, run the shared flow
 on 1.1's patched sources with their own schedule and macro plan, in `build/ranging_channel_100mhz`
 and `_compact`. Release 3.1 (`make b0_finish`), stepping B0, runs it with the compact's settings
-and B0's own (`b0.mk`) in `build/ranging_channel_compact_b0`. Each level is signed off by
-`signoff/LEVEL.toml`.
+and B0's own (`b0.mk`) in `build/ranging_channel_compact_b0`. Release 3.2 (`make b1_finish`),
+stepping B1, is an ECO on B0's routed database from the patches in `eco/b1` (`b1.mk`), in
+`build/ranging_channel_compact_b1`. Each level is signed off by `signoff/LEVEL.toml`.
 
 ## Use
 
@@ -115,13 +118,13 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command. Sign-off's source, testbench, coverage and mutant checks of releases 1.0 to 1.2, the model's unit tests, the lane-count and probe runs, the flow through placement with equivalence of the placed netlist and the early sign-off, and the floorplan, scan shift, scan capture and reset checks. For the grade, its lock, design and testbench checks, the lock edge mutants, and its flow through placement with equivalence and the early sign-off. For the compact, its lock and design checks, placement with the floorplan check, equivalence and the early sign-off, and the floorplan faults. For B0, its lock and design checks, placement with the spares and the floorplan check, the spare check and its two faults, the capture check's spare fault, equivalence and the early sign-off. No check left CI |
-| `make signoff -j2` | all six layouts from RTL or ECO to GDS, the six sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's) |
+| `make ci` | the test command, about 15 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.2, its lock, design and testbench checks, the reset-settings case's fault on B0's RTL and the loop-settings probe's fault. No check left CI |
+| `make signoff -j2` | all seven layouts from RTL or ECO to GDS, the seven sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's; B1 adds the mask list, the digest, mask and capture faults, shift hold on its fifteen scan paths and its LEF against B0's) |
 | `make finish`, `make eco_repair`, `make eco2_final` | the layout of release 1.0, 1.1 or 1.2 |
 | `make handoff_release`, `make eco_handoff`, `make handoff` | the hand-off set of release 1.0, 1.1 or 1.2 |
-| `make grade_finish`, `make compact_finish`, `make b0_finish` | the layout of release 2.0, 3.0 or 3.1 |
-| `make grade_handoff`, `make compact_handoff`, `make b0_handoff` | the hand-off set of release 2.0, 3.0 or 3.1 |
-| `make eco_check`, `eco2_check`, `grade_check`, `compact_check` or `b0_check CHECK=NAME` | one project target on that level's layout (for example `path_classes`, `floorplan_check`, `spare_check`, `decap_check`) |
+| `make grade_finish`, `compact_finish`, `b0_finish`, `b1_finish` | the layout of release 2.0, 3.0, 3.1 or 3.2 |
+| `make grade_handoff`, `compact_handoff`, `b0_handoff`, `b1_handoff` | the hand-off set of release 2.0, 3.0, 3.1 or 3.2 |
+| `make eco_check`, `eco2_check`, `grade_check`, `compact_check`, `b0_check` or `b1_check CHECK=NAME` | one project target on that level's layout (for example `path_classes`, `spare_check`, `b1_picture`) |
 | `make grade_check CHECK=lock_edge_mutants` | the reacquire run with twelve hand mutants of the lock-lost logic at 12.0 and 10.0 ns |
 | `make compact_floorplan_faults` | three floorplans that the floorplan stage or check must refuse |
 | `make b0_picture` | B0's layout picture with the spare clusters marked |
@@ -135,12 +138,14 @@ Each `*handoff` target writes a level's views for the transponder's top level in
 the PLL keep-out free, Liberty and SPEF at ss, tt and ff, the netlist, self-contained SDC of the
 func, shift and capture modes at each corner, the clock latencies, the scan chain order, and the
 skew schedule with its check against the routed tree. B0's adds the spare map (instance, kind,
-place, cluster, tie and clock nets, chain place). The GDS is written without dates, so two
-builds of one layout give the same file (runs 15 and 16). The [integration notes](doc/integration.rst)
+place, cluster, tie and clock nets, chain place), and B1's marks the spares it uses, the inverted
+registers in the scan order and the masks it changes. The GDS is written without dates, so two
+builds of one layout give the same file (runs 15 to 17). The [integration notes](doc/integration.rst)
 describe each view and how the top uses it. The grade's LEF equals release 1.2's, and software on
 it writes FREQ_NOM = 85,899,346 after every reset. The compact has its own outline, pins and
 latencies. B0 keeps the compact's pins, outline and abstract, and its test patterns are
-generated again from its own netlist and scan order.
+generated again from its own netlist and scan order. B1 keeps B0's pins, abstract and tree, and
+its patterns are generated again since fifteen registers capture their complement.
 
 ## Documents
 
