@@ -294,3 +294,8 @@ Trials before the record
 What was not run: the hand-off GDS of B1 was not checked by a DRC or LVS run
 of its own beyond sign-off's, and the reset-settings case ran on B1's netlist
 only in sign-off's gate simulation.
+
+A clean clone of commit 0d83948, which adds only documents and the picture to
+ee72d91's build, passed ``.ci/run`` with an empty HOME in 19.0 min (exit 0),
+B1's lock, design and testbench checks, the case's fault on B0's RTL, the
+probe's fault and the model's full period among them.
