@@ -60,7 +60,7 @@ First review
      - With the local code leading by 100 chips the resolver gives n = 100,
        and loading each counter with n mod L_k puts the local code at
        position 100, not at the received position. The result is also
-       about 3,500 cycles old when it is loaded.
+       up to 2,149 cycles old when it is loaded (at 48 lanes).
      - high
      - A relative correction of the live counters in one cycle, with a
        borrow from the sub-chip phase. n is reported in status.

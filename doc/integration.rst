@@ -503,10 +503,10 @@ lock at either clock, so both are written on every grade.
      - 4 and 10
      - 4 and 10
 
-With these settings the loop keeps lock with a code Doppler of up to
-146 chips/s (6,285 units of the word) that ``FREQ_NOM`` leaves, the largest
-that the specification implies, and lags by under a tenth of a sub-chip at
-A = 1000 in T2B. Because of the sample lattice at the grade's word, the locked
+With these settings the loop kept lock with a code Doppler of 146 chips/s
+(6,285 units of the word) that ``FREQ_NOM`` leaves, and lags by under a tenth
+of a sub-chip at A = 1000 in T2B. The largest code Doppler that the
+specification implies is 149 chips/s (6,386 units), which was not run. Because of the sample lattice at the grade's word, the locked
 code may stand up to about 0.2 sub-chips from the received code at high SNR,
 against 0.05 at 83.33 MHz (specification, Loop and lock settings).
 

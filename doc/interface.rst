@@ -179,8 +179,8 @@ the access phase (no wait states) with ``apb_pready`` = 1 and
 ``apb_pslverr`` = 0.
 
 Core accesses cross to clk_core through the handshake and wait with
-``apb_pready`` = 0. When the core is out of reset a core access ends within
-16 pclk cycles of its setup phase. A PROFILE read while the profile
+``apb_pready`` = 0. Every core access, OKAY or with PSLVERR, ends at most 16
+pclk cycles after its setup phase. A PROFILE read while the profile
 accumulates can wait a further LANES + 8 clk_core cycles for a free macro
 cycle. ``apb_pslverr`` is 1 only in the cycle in which ``apb_pready`` is 1,
 and only for the cases listed under Resets. ``apb_prdata`` is defined only in
@@ -369,7 +369,8 @@ together with bits 9 to 13, and a core reset clears it. An APB reset alone
 leaves it as it is.
 ``DWELL_DONE`` counts the set swaps of the acquisition. ``PEAKn`` and
 ``PEAKVALn`` are cleared when the last dwell of an acquisition closes and are
-final when the state leaves resolve. Until then they keep the values of the
+final when the state leaves resolve. In between, a read may return the search's
+intermediate values. Until the last dwell closes they keep the values of the
 previous acquisition, or 0 after a core reset, because earlier dwells of an
 acquisition never reach the peak search. ``OFFSET`` and ``SUBCHIP`` change when the resolver
 finishes.
@@ -437,12 +438,12 @@ Requests that meet
    * - STOP or ACQUIRE while a dwell is correlated
      - The correlation ends when the core applies the command. No profile word
        is written after it, and the words of the passes that had not drained
-       keep their earlier values.
+       keep their earlier values. ``CORR_CYCLES`` keeps its value.
    * - ACQUIRE during tracking (re-acquire)
      - ``code_valid`` and the code outputs fall in the cycle after the core
        applies the command, the DLL stops, the frequency word returns to
-       ``FREQ_NOM`` of the new copy and both bin sets are cleared before the
-       first dwell.
+       ``FREQ_NOM`` of the new copy one cycle after the core applies the
+       command, and both bin sets are cleared before the first dwell.
    * - ACQUIRE with a dwell below the minimum or a dwell count of 0
      - Refused. ``dwell_error`` is set, the core keeps its configuration,
        state and other flags, and the access ends OKAY.

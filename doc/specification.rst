@@ -238,10 +238,13 @@ Load
 ----
 
 The load is a relative correction of the live state in one cycle, because any
-absolute position is stale by the time the resolver has finished (about 3,500
-cycles after the last dwell, or 84 chips at 2 Mcps). On the edge that ends
-the load cycle the NCO advances as usual and the correction is applied to the
-advanced state::
+absolute position is stale by the time the resolver has finished, up to
+T_swap + 90 cycles after the last dwell closes (2,149 cycles, or about 52 chips
+at 48 lanes and 2 Mcps). The state becomes track on the edge that starts the
+load cycle, so a sample taken on that edge enters the first DLL block paired
+with the NCO state before the correction. On the edge that ends the load cycle
+the NCO advances as usual and the correction is applied to the advanced
+state::
 
     u'   = (u_a - s) mod 8                 lower 29 phase bits kept
     b    = 1 when u_a < s, else 0
@@ -339,7 +342,9 @@ Clear
 The macros have no reset and scan shift writes them. Both sets are therefore
 cleared after the core reset is released and on every ACQUIRE command. The
 clear writes zero to words 0 to 239 of all six banks at once (240 cycles, the
-depth of the deepest bank), and samples are not folded until it ends. In
+depth of the deepest bank), and samples are not folded until it ends. After an
+ACQUIRE the first sample folded is the one taken on the 242nd edge after the
+edge that applies the command. In
 normal operation the closed set is cleared after its last correlator read, in
 the same way, before it becomes the active set again.
 
@@ -496,7 +501,10 @@ fails and the counters are not loaded.
 The resolver starts four cycles after the last profile word of the acquisition
 is written. By then the peak search has registered that word, its maximum and
 its threshold flag, so the resolver and the final threshold test read settled
-peaks. An earlier start would only load the counters earlier.
+peaks. An earlier start would only load the counters earlier. The state leaves
+resolve at most 90 cycles after the last profile write: the wait of four
+cycles, six rounding cycles and at most 77 search cycles, one per residue
+tried.
 
 The resolver takes the sub-chip offset from the range clock alone and rounds
 every component's chip offset against it, so that components whose peaks
@@ -530,12 +538,15 @@ After each block of samples the loop filter updates, with arithmetic shifts::
 
 The integrator and the first block of samples start on entry to tracking.
 This is a second-order loop, proportional plus integral on the code phase.
+Counted from the edge that takes a block's last sample, DLL_ERROR changes two
+edges later, lock and lock_lost five, FREQ_WORD six, and the NCO adds the new
+word from the seventh edge.
 
 Lock is set after ``LOCK_COUNT`` consecutive updates with ``|err| <= LOCK_TOL``
 and cleared after ``LOCK_COUNT`` consecutive updates with
 ``|err| > LOCK_TOL``. A ``LOCK_COUNT`` of 0 acts as 1. Lock drives
 ``code_valid``. Leaving the track state clears lock and the integrator and
-returns the frequency word to ``FREQ_NOM``.
+returns the frequency word to ``FREQ_NOM`` on the next edge.
 
 From release 1.1 the loop also reports a loss of lock. The update that clears
 lock in the track state sets STATUS bit 15 (``lock_lost``) in the same cycle.
@@ -1137,7 +1148,8 @@ running, and no port accepts a transfer while the logic behind it is in reset.
        and the core's configuration copy takes the register reset values.
        Samples are ignored. APB accesses that need the core end with
        PSLVERR and no effect. Local APB accesses are served as usual. The
-       macros keep their contents.
+       macros are not reset, so PROFILE words not written since the reset
+       have unknown content.
      - The core clears both bin sets and then waits in idle. The NCO
        starts from phase 0.
    * - ``presetn``
@@ -1950,15 +1962,16 @@ B0's RTL finds no lock.
 
 The specification gives no code Doppler. The largest that it implies moves
 the code by one sub-chip between the middle of the longest integration of the
-rule tables (T4B at -6 dB, ten dwells of 16,384 cycles) and its load about
-3,500 cycles after the last dwell, since the rule counts a fractional lead
-within one sub-chip as resolved and the discriminator is linear to two. That
-is 6,285 units of the frequency word at 100 MHz (146 chips/s, 73 ppm), at
-which that row still loads within two sub-chips in 0.99 of start states. The
-loop lags by ``Doppler * 2^KP / slope`` (0.08 sub-chips at A = 1000 in T2B)
-until the integrator takes the Doppler over after 2^(KI-KP) = 4,096 updates
-(84 ms). The RTL tracks a step from 6,285 above the word to 6,285 below it
-without a loss.
+rule tables (T4B at -6 dB, ten dwells of 16,384 cycles) and its load at most
+2,149 cycles after the last dwell (Peak search and resolver), since the rule
+counts a fractional lead within one sub-chip as resolved and the discriminator
+is linear to two. One sub-chip over those 84,069 cycles is 6,386 units of the
+frequency word at 100 MHz (149 chips/s, 74 ppm). The model and the RTL were
+run at 6,285 units, 1.6% under that. At 6,285 units that row still loads
+within two sub-chips in 0.99 of start states. The loop lags by ``Doppler * 2^KP / slope`` (0.08
+sub-chips at A = 1000 in T2B) until the integrator takes the Doppler over
+after 2^(KI-KP) = 4,096 updates (84 ms). The RTL tracks a step from 6,285
+above the word to 6,285 below it without a loss.
 
 Testbench at 10.0 ns
 --------------------

@@ -330,6 +330,12 @@ fractional lead as resolved within one sub-chip and the discriminator is
 linear to two, which leaves one sub-chip for the Doppler over 85,420 cycles:
 6,285 units of the frequency word, 146.3 chips/s or 73 ppm at 100 MHz.
 
+The load bound of about 3,500 cycles was too long. The state leaves resolve at
+most 90 cycles after the last profile write, so the load comes at most
+T_swap + 90 = 2,149 cycles after the last dwell at 48 lanes. One sub-chip over
+84,069 cycles is 6,386 units (148.7 chips/s). The model and RTL runs below
+were made at 6,285 units and were not repeated at 6,386.
+
 The model confirms it for that row (2,000 random states, fractional leads,
 the received code at the word plus the Doppler):
 
