@@ -23,6 +23,14 @@ $mux setLocation [expr {[$pin_box xMax] + round(20 * $dbu)}] [$pin_box yMin]
 detailed_placement
 $mux setPlacementStatus FIRM
 replace_cell [$mux getName] $clock_mux_cell
+# The wider cell can reach over a tap cell or a neighbour from the place found for the one that
+# synthesis chose, so it is placed again where it does.
+if {[catch {check_placement} message]} {
+    puts "Clock mux: $message, placed again"
+    $mux setPlacementStatus PLACED
+    detailed_placement
+    $mux setPlacementStatus FIRM
+}
 # Repair may not clone or resize a clock mux, since the shift-mode clocks are defined on the
 # outputs of these two cells.
 set_dont_touch [get_cells {u_core_clock_mux.u_mux u_apb_clock_mux.u_mux}]
