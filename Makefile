@@ -157,10 +157,10 @@ include handoff.mk
 
 # SIGN-OFF
 # make signoff rebuilds release 1.0, its ECOs of releases 1.1 and 1.2, the 100 MHz grade of
-# release 2.0, the compact derivative of release 3.0, its stepping B0 of release 3.1 and B0's metal
-# fix B1 of release 3.2, and runs each sign-off configuration and the project checks on each
-# layout. With -j 2 two sign-off runs go side by side, the compact, B0 and B1 first, since each of
-# them waits for the one before.
+# release 2.0, the compact derivative of release 3.0, its stepping B0 of release 3.1 and stepping B1
+# of release 3.3, and runs each sign-off configuration and the project checks on each layout. With
+# -j 2 two sign-off runs go side by side, the compact, B0 and B1 first, since each of them waits
+# for the one before.
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 STAGE_GUARD ?=
 
@@ -212,8 +212,10 @@ signoff: signoff_compact signoff_b0 signoff_b1 signoff_release signoff_eco1 sign
 # For stepping B0: its lock and design checks, its flow through placement with the spares, the
 # floorplan and spare checks, the spare faults, the capture check on a spare map that leaves a
 # chained spare out, equivalence of the placed netlist and the early sign-off. For stepping B1: its
-# lock, design and bench checks, the reset-settings case on B0's RTL, which must fail, and the RTL
-# probe of the core's loop settings on its mutant; the model's full period runs in model_check.
+# lock, design and bench checks, the five control cases on release 3.2's RTL, each of which must
+# fail, the reset-settings case on B0's RTL, which must fail, the RTL probe of the core's loop
+# settings on its mutant, and its flow through placement with the floorplan and spare checks,
+# equivalence and the early sign-off; the model's full period runs in model_check.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -255,8 +257,15 @@ ci:
 	signoff run $(B0_CONFIG) --early $(B0_DIR)/3_place.def --out build/signoff/ci_b0_early
 	$(MAKE) b1_sources
 	signoff run $(B1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_b1_sources
+	$(MAKE) b1_before_sources
+	$(MAKE) b1_fix_faults
 	$(MAKE) b1_case_fault
 	$(MAKE) b1_loop_config_fault
+	$(MAKE) b1_place
+	$(MAKE) b1_check CHECK=floorplan_check
+	$(MAKE) b1_check CHECK=spare_check SPARE_CHECK_DB=$(B1_DIR)/3_place.odb
+	$(MAKE) b1_check CHECK=equivalence EQ_STAGE=3_place
+	signoff run $(B1_CONFIG) --early $(B1_DIR)/3_place.def --out build/signoff/ci_b1_early
 
 # PROJECT CHECKS
 include checks.mk

@@ -1,7 +1,8 @@
-# COMPACT STEPPING B1 (release 3.2)
+# COMPACT STEPPING B1, RELEASE 3.2
 # B0's base with new reset values of DLL_CFG and LOCK_CFG and ID version 2, changed in metal only:
 # an ECO on B0's routed database that rewires spare cells on met1 to met3 and their vias. The
-# sources are B0's with the patches in eco/b1 applied on top.
+# sources are B0's with the patches in eco/b1 applied on top. The Makefile does not include this
+# file. It runs at commit 37a547d, where it is b1.mk.
 B1 := $(DESIGN)_compact_b1
 B1_DIR ?= build/$(B1)
 B1_SOURCE_DIR = $(B1_DIR)/src
