@@ -372,8 +372,9 @@ leaves it as it is.
 final when the state leaves resolve. In between, a read may return the search's
 intermediate values. Until the last dwell closes they keep the values of the
 previous acquisition, or 0 after a core reset, because earlier dwells of an
-acquisition never reach the peak search. ``OFFSET`` and ``SUBCHIP`` change when the resolver
-finishes.
+acquisition never reach the peak search. ``OFFSET`` and ``SUBCHIP`` change together with
+``acq_done`` when the resolver finishes, so a command that ends the resolve leaves them as they
+were.
 
 Commands
 --------
