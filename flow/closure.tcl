@@ -91,8 +91,11 @@ if {$step eq "slew"} {
     set drivers [signoff_slew_drivers $step]
     puts $file "before: [llength $drivers] drivers of nets over $closure_slew_limit ns: $drivers"
     foreach name $drivers {
-        set master [[[$block findInst $name] getMaster] getName]
-        if {[regexp {^(sky130_fd_sc_hd__(clkbuf|buf|inv|clkinv))_[0-9]+$} $master -> family]} {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        if {[$inst isDoNotTouch] || [string match *_16 $master]} {
+            puts $file "  $name ($master) is held or at its strongest size and keeps it"
+        } elseif {[regexp {^(sky130_fd_sc_hd__(clkbuf|buf|inv|clkinv))_[0-9]+$} $master -> family]} {
             replace_cell $name ${family}_16
         } else {
             puts $file "  $name ($master) is not a buffer or inverter and keeps its size"
