@@ -39,11 +39,12 @@ b1_before_sources: $(B1_BEFORE_JSON)
 # A make of B1's folder with B0's settings, and capture constraints that time scan_en. The shared
 # views are built by this make alone and never remade by B1's.
 B1_SDC_CAPTURE := constraints/capture_scan_en.sdc
+B1_PINS := compact/b0_pins.txt
 B1_GUARD = $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(B1_JSON),-o $(file))
-B1_PROJECT_CHECKS := $(COMPACT_PROJECT_CHECKS) spare_check decap_check b1_lef_check
+B1_PROJECT_CHECKS := $(COMPACT_PROJECT_CHECKS) spare_check decap_check b1_lef_check b1_pins_check
 B1_MAKE = $(MAKE) --no-print-directory $(B1_GUARD) DESIGN_DIR=$(B1_DIR) DESIGN_JSON=$(B1_JSON) \
           SKEW_SCHEDULE=$(COMPACT_SCHEDULE) MACRO_ARRANGEMENT=flow/arrangement_compact.tcl \
-          CAPTURE_BALANCE=1 EARLY_GROUPS="$(COMPACT_EARLY_GROUPS)" SDC_CAPTURE=$(B1_SDC_CAPTURE) \
+          CAPTURE_BALANCE=1 EARLY_GROUPS="$(COMPACT_EARLY_GROUPS)" SDC_CAPTURE=$(B1_SDC_CAPTURE) PIN_PLAN=$(B1_PINS) \
           SPARES=$(B0_SPARES) DECAP=$(B0_DECAP) PLACE_DENSITY=$(B0_PLACE_DENSITY) CLOCK_SLEW_TARGET=$(B0_CLOCK_SLEW) CLOCK_TRIM_SLEW=$(B0_CLOCK_TRIM_SLEW) CLOSURE_EXTRA_STEPS=$(B0_CLOSURE_EXTRA_STEPS) \
           SIGNOFF_CONFIG=$(B1_CONFIG) SIGNOFF_RUN=build/signoff/$(B1) \
           HANDOFF_MODES="func shift capture" STAGE_GUARD="$(B1_GUARD)" PROJECT_CHECKS="$(B1_PROJECT_CHECKS)"
@@ -80,6 +81,22 @@ b1_check: $(B1_JSON) views
 	@$(B1_MAKE) $(CHECK)
 
 endif
+
+# PIN PLAN
+# compact/b0_pins.txt is generated from B0's final DEF by scripts/pin_plan.py, since the pin placer
+# moves pins with the netlist. make b1_pins writes it again; make b1_pins_check compares it with a
+# fresh copy.
+B1_PINS_START ?= build/$(DESIGN)_compact_b0/6_final.def
+
+.PHONY: b1_pins b1_pins_check
+
+b1_pins: $(B1_PINS_START) scripts/pin_plan.py
+	python3 scripts/pin_plan.py $(B1_PINS_START) $(B1_PINS) --source "stepping B0"
+
+b1_pins_check: $(B1_PINS_START) scripts/pin_plan.py
+	@mkdir -p $(LOG_DIR)
+	python3 scripts/pin_plan.py $(B1_PINS_START) $(LOG_DIR)/b1_pins_from_start.txt --source "stepping B0"
+	@diff -q $(B1_PINS) $(LOG_DIR)/b1_pins_from_start.txt && echo "PIN PLAN PASS: $(B1_PINS) equals the plan of $(B1_PINS_START)"
 
 # ABSTRACT AGAINST B0
 # B1 takes B0's slot, so its hand-off LEF must equal B0's in outline and in every pin's direction,
