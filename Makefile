@@ -212,10 +212,11 @@ signoff: signoff_compact signoff_b0 signoff_b1 signoff_release signoff_eco1 sign
 # For stepping B0: its lock and design checks, its flow through placement with the spares, the
 # floorplan and spare checks, the spare faults, the capture check on a spare map that leaves a
 # chained spare out, equivalence of the placed netlist and the early sign-off. For stepping B1: its
-# lock, design and bench checks, the five control cases on release 3.2's RTL, each of which must
-# fail, the reset-settings case on B0's RTL, which must fail, the RTL probe of the core's loop
-# settings on its mutant, and its flow through placement with the floorplan and spare checks,
-# equivalence and the early sign-off; the model's full period runs in model_check.
+# lock, design and bench checks, the five control cases alone on release 3.2's RTL, each of which
+# must fail, and on B1's at 48 and 16 lanes, plain and with the RTL probes, the reset-settings case
+# on B0's RTL, which must fail, the RTL probe of the core's loop settings on its mutant, and its
+# flow through placement with the floorplan and spare checks, equivalence and the early sign-off;
+# the model's full period runs in model_check.
 CI_SIGNOFF_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci:
@@ -259,6 +260,7 @@ ci:
 	signoff run $(B1_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_b1_sources
 	$(MAKE) b1_before_sources
 	$(MAKE) b1_fix_faults
+	$(MAKE) b1_fix_cases
 	$(MAKE) b1_case_fault
 	$(MAKE) b1_loop_config_fault
 	$(MAKE) b1_place
@@ -277,6 +279,7 @@ include compact.mk
 include b0.mk
 include b1.mk
 include b1_bench.mk
+include b1_fixes_bench.mk
 include spares.mk
 include decap.mk
 include bench.mk
