@@ -221,6 +221,38 @@ proc try_removed_delay {name input_pin iterms target error} {
     return [list $error {} [list $back $name]]
 }
 
+# A late clock gate at its strongest size can sit behind a leaf buffer that drives it alone. Where
+# the level asks for it (CLOCK_TRIM_BYPASS), that buffer is taken out when the fit then comes
+# closer, and a later round may put delay cells in its place.
+set trim_bypass [expr {[info exists ::env(CLOCK_TRIM_BYPASS)] && $::env(CLOCK_TRIM_BYPASS) eq "1"}]
+
+proc try_bypassed_leaf {name input_pin iterms target error} {
+    global block
+    set inst [$block findInst $name]
+    set leaf [driver_of [$inst findITerm $input_pin]]
+    if {$leaf eq "NULL" || ![regexp {__(clkbuf|buf)_[0-9]+$} [[$leaf getMaster] getName]]} {
+        return {}
+    }
+    set loads [lmap iterm [[[output_of $leaf] getNet] getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1} {
+        return {}
+    }
+    lassign [cluster_cells $name $input_pin] cells
+    set masters [masters_of $cells]
+    set leaf_name [$leaf getName]
+    set leaf_master [[$leaf getMaster] getName]
+    release [list $leaf_name]
+    remove_delay $leaf_name
+    lassign [fit_cluster $name $input_pin $iterms $target] bypass_error bypass_choice
+    if {abs($bypass_error) < abs($error)} {
+        return [list $bypass_error $bypass_choice [concat $name [lindex [cluster_cells $name $input_pin] 0]] $leaf_name]
+    }
+    set back [insert_delay $name $input_pin [next_delay_stage $name]]
+    replace_cell $back $leaf_master
+    restore $cells $masters
+    return [list $error {} [list $back $name] {}]
+}
+
 proc trim_cluster {name input_pin group iterms topology} {
     global block trim_tolerance
     set target [cluster_target $group]
@@ -247,11 +279,21 @@ proc trim_cluster {name input_pin group iterms topology} {
             lassign [list $removed_error $removed_choice] error choice
         }
     }
+    set bypassed {}
+    if {$topology && $::trim_bypass && $error > $trim_tolerance && $chain_length == 0 && $input_pin eq "CLK"} {
+        lassign [try_bypassed_leaf $name $input_pin $iterms $target $error] bypass_error bypass_choice cells bypassed
+        if {[llength $cells]} {
+            lappend changed {*}$cells
+        }
+        if {[llength $bypass_choice]} {
+            lassign [list $bypass_error $bypass_choice] error choice
+        }
+    }
     foreach cell [concat $name [delay_chain $inst $input_pin]] {
         set_dont_touch $cell
     }
-    return [list [format "%-48s %-8s %+.3f -> %+.3f ns  %s" $name $group $before $error [join $choice +]] \
-        [lsort -unique $changed]]
+    return [list [format "%-48s %-8s %+.3f -> %+.3f ns  %s%s" $name $group $before $error [join $choice +] \
+        [expr {$bypassed eq "" ? "" : ", $bypassed taken out"}]] [lsort -unique $changed]]
 }
 
 set group_pins [schedule_pins]

@@ -63,7 +63,7 @@ picture: $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png
 
 # SKEW TRIM ON THE ROUTED TREE
 eco_INPUTS = flow/eco.tcl flow/routed.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES)
-eco_SETTINGS = $(FLOW_SWITCHES)
+eco_SETTINGS = $(FLOW_SWITCHES) $(CLOCK_TRIM_BYPASS)
 
 $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 	$(call run_stage,eco)
