@@ -105,3 +105,10 @@ B1_LEF_START ?= build/$(DESIGN)_compact_b0/handoff/$(DESIGN).lef
 
 b1_lef_check: $(HANDOFF_DIR)/$(DESIGN).lef $(B1_LEF_START) scripts/compare_lef_pins.py
 	python3 scripts/compare_lef_pins.py $(B1_LEF_START) $(HANDOFF_DIR)/$(DESIGN).lef
+
+# LAYOUT PICTURE
+# The hand-off GDS with every spare cluster marked in yellow, for the documents.
+.PHONY: b1_picture
+b1_picture: $(B1_DIR)/handoff/$(DESIGN).gds $(B1_DIR)/handoff/$(DESIGN)_spare_map.tsv scripts/picture_spares.py
+	$(PYTHON_EXE) scripts/picture_spares.py --gds $(B1_DIR)/handoff/$(DESIGN).gds \
+	    --spare-map $(B1_DIR)/handoff/$(DESIGN)_spare_map.tsv --output $(B1_DIR)/reports/layout_spares.png
