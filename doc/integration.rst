@@ -153,6 +153,10 @@ Timing
      - scan_clk in the pclk tree
      - 8 max, 0 min
      - 8 max, 0 min
+   * - ``scan_en`` (capture, release 3.3)
+     - scan_clk in the clk_core tree
+     - 8 max, 0 min
+     -
 
 The budgets count from the mean arrival of the clock at the block's
 registers. Each SDC gives them as plain numbers for its corner. An input
@@ -287,7 +291,10 @@ To shift, the tester:
 To capture, the tester keeps ``scan_mode``, the resets and the functional
 clocks as in shift, applies the pattern's sample and APB inputs, drops
 ``scan_en`` to 0 for exactly one ``scan_clk`` pulse and raises it again
-before the next rising edge. Every register and clock gate then takes its
+before the next rising edge. Each change of ``scan_en`` comes 0 to 8 ns after
+a rising edge of ``scan_clk``, the budget with which release 3.3 times it in
+capture. Earlier releases hold it by case analysis in every mode and do not
+time it. Every register and clock gate then takes its
 functional next state once, and the next shift unloads it. The functional
 inputs and outputs have the scan ports' budget in capture (the table above).
 
@@ -804,9 +811,10 @@ register added later will sit. Every spare flip-flop captures its tie value
 Release 3.2: compact stepping B1
 ================================
 
-Release 3.2 is signed off as ``ranging_channel_compact_b1``, a metal-only fix
-of B0 (specification, Compact stepping B1). ``make b1_handoff`` builds its
-views into ``build/ranging_channel_compact_b1/handoff``. B1 takes B0's slot at
+Release 3.2 was signed off in run 17 as ``ranging_channel_compact_b1``, a
+metal-only fix of B0 (specification, Compact stepping B1). At commit 37a547d
+``make b1_handoff`` builds its views into
+``build/ranging_channel_compact_b1/handoff``. B1 takes B0's slot at
 the top unchanged: sign-off's frozen check holds its cells and fill, ports,
 pins, pin order, outline and clock tree to B0's final DEF, and ``make b1_check
 CHECK=b1_lef_check`` finds its hand-off LEF equal to B0's in outline and in
@@ -866,3 +874,69 @@ The tree is B0's. New wires beside some pclk leaves add up to 6 ps there.
      - 0.748 (0.737 to 0.761)
 
 The SRAM clocks arrive within 3 ps of B0's.
+
+Release 3.3: compact stepping B1 with control fixes
+===================================================
+
+Release 3.3 is signed off as ``ranging_channel_compact_b1``, B1's function
+with five control fixes, placed and routed again with B0's settings
+(specification, Compact stepping B1, release 3.3). ``make b1_handoff`` builds
+its views into ``build/ranging_channel_compact_b1/handoff``. It takes B0's
+slot at the top: sign-off's frozen check holds its ports, pins, pin order and
+outline to B0's final DEF, and ``make b1_check CHECK=b1_lef_check`` finds its
+hand-off LEF equal to B0's in outline and in all 125 pins.
+
+What the top takes from release 3.3's own hand-off set:
+
+- The netlist, Liberty, SPEF, clock latencies and skew schedule check, since
+  placement, the tree and routing are new.
+- The scan chain order and new test patterns, since the chains are stitched
+  again, and the spare map of its own spare clusters.
+- Capture constraints that time ``scan_en`` (``ranging_channel_capture*.sdc``).
+  The tester must change ``scan_en`` between 0 and 8 ns after a ``scan_clk``
+  rising edge (Timing and Test above).
+
+For software, the registers, reset values and ID (0x524E0230) are release
+3.2's, so software can't tell the two apart from the block. The five rules
+that release 3.3 keeps and earlier releases break are listed in the
+specification, and software on earlier releases must allow for them:
+an ACQUIRE that meets the end of a clear, a STOP that meets the end of the
+resolver, OFFSET and SUBCHIP read before acq_done, PEAKn bit 16 after a new
+THRESHOLD, and the peak of a dwell cut by a command.
+
+Clock latencies
+---------------
+
+The tree is built again, so the latencies are release 3.3's own.
+
+.. list-table:: Clock arrivals from the clock pin (ns), mean and range at the registers
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - B0 (run 16)
+     - release 3.3 (run 18)
+   * - clk_core
+     - ss
+     - 2.883 (2.392 to 3.093)
+     - 3.003 (2.428 to 3.141)
+   * - clk_core
+     - tt
+     - 1.604 (1.325 to 1.742)
+     - 1.683 (1.344 to 1.766)
+   * - clk_core
+     - ff
+     - 1.081 (0.860 to 1.182)
+     - 1.140 (0.870 to 1.200)
+   * - pclk
+     - ss
+     - 2.097 (2.082 to 2.143)
+     - 2.117 (2.100 to 2.196)
+   * - pclk
+     - tt
+     - 1.128 (1.115 to 1.156)
+     - 1.131 (1.122 to 1.175)
+   * - pclk
+     - ff
+     - 0.747 (0.734 to 0.761)
+     - 0.747 (0.737 to 0.768)

@@ -1,4 +1,129 @@
 =================
+Release notes 3.3
+=================
+
+Release 3.3 is stepping B1 of the compact derivative with five control fixes,
+placed and routed again from RTL. It keeps release 3.2's registers, reset
+values and ID (0x524E0230), and B0's pins, outline and abstract, so it takes
+B0's slot at the top. Every mask is new, and the netlist, clock tree, scan
+chains, spare clusters and decap are its own. It is built by ``make
+b1_finish`` in ``build/ranging_channel_compact_b1`` with B0's settings and
+signed off by ``signoff/ranging_channel_compact_b1.toml``, which includes B0's
+limits and holds ports, pins, pin order and outline to B0's final DEF. Run 18
+signed it off with releases 1.0 to 3.1 from a clean clone of commit 1fc2a83
+(the record of run 18), but its spare check misses on routing use (Open).
+
+.. image:: figures/compact_b1_run18.png
+
+Release 3.3's hand-off GDS from run 18, drawn by ``make b1_picture``, with its
+93 spare clusters boxed in yellow.
+
+Changes
+=======
+
+- Five control fixes, as ``eco/b1/rtl_fixes.patch`` on B1's sources
+  (specification, Compact stepping B1, release 3.3): an ACQUIRE on the edge
+  that ends a clear runs its own clear, a STOP on the edge that ends the
+  resolver changes no flag, ``OFFSET`` and ``SUBCHIP`` change together with
+  ``acq_done``, PEAKn bit 16 keeps the threshold result of its own
+  acquisition, and a command that cuts the last dwell writes no further
+  profile word.
+- Five testbench cases, one per fix, at the end of five sign-off runs
+  (``eco/b1/bench_fixes.patch``). Each fails alone on release 3.2's RTL at 48
+  and 16 lanes (``make b1_fix_faults``).
+- Capture mode times ``scan_en`` with the scan ports' budget of 0 to 8 ns
+  (``constraints/capture_scan_en.sdc``), and the integration notes give the
+  tester that figure.
+- The floorplan places B0's pins from a plan of B0's final DEF, and the
+  routed-tree trim may take out a leaf buffer that drives a late clock gate
+  alone.
+- Release 3.2's metal ECO leaves the build and CI, and runs at commit 37a547d.
+
+Figures
+=======
+
+From run 18, read by sign-off and the project checks on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.2 (run 17)
+     - release 3.3 (run 18)
+   * - setup at ss, registers
+     - 0 or more
+     - +0.815 ns
+     - +0.764 ns (lanes, ``lane_first[1]`` to lane 8)
+   * - hold at ff, func and shift
+     - 0 or more
+     - +0.146 ns
+     - +0.159 ns
+   * - capture hold at ff
+     - 0 or more
+     - +0.105 ns
+     - +0.106 ns (``host_response[5]`` to ``apb_prdata[5]``)
+   * - ``scan_en`` in capture, setup at ss and hold at ff
+     - 0 or more
+     - not timed
+     - +23.302 ns, +0.232 ns
+   * - clock slew at tt, insertion at ss
+     - 150 ps, 3.5 ns
+     - 139 ps, 3.093 ns
+     - 133 ps, 3.141 ns
+   * - skew outside the groups at ss, group offsets
+     - 0.6 ns, 150 ps
+     - 0.346 ns, met
+     - 0.417 ns, met
+   * - hold cells
+     - under 8%
+     - 0.62%
+     - 0.72%
+   * - static IR drop, workload power
+     - 3%, none set
+     - 0.34%, 66.3 mW
+     - 0.34%, 65.8 mW
+   * - spares: cells, reach, routing use
+     - 150 um, 95th percentile
+     - 1,348 left
+     - 1,395, 138.4 um, 96.0th (missed)
+   * - decap, least window
+     - 10 times
+     - 1.87 nF, 11.5
+     - 1.84 nF, 10.9
+   * - routed wire, vias
+     - none set
+     - 1,814.6 mm, 304,415
+     - 1,841.3 mm, 305,486
+   * - DRC, LVS, antennas, routing, equivalence
+     - clean, pass
+     - clean, pass
+     - clean, pass
+
+Hand-off
+========
+
+``make b1_handoff`` builds release 3.3's set into
+``build/ranging_channel_compact_b1/handoff``: the GDS that sign-off read, the
+LEF, whose 125 pins and outline ``make b1_check CHECK=b1_lef_check`` finds
+equal to B0's, Liberty and SPEF at ss, tt and ff, the netlist, the SDC of the
+three modes at each corner, read back against sign-off, the skew schedule
+with its check, the clock arrivals, the scan order and the spare map. The top
+takes all of these but the LEF anew, and test patterns are generated again
+(integration notes, Release 3.3).
+
+Open
+====
+
+- The spare check fails on routing use: cover clusters c89 and c62 lie at the
+  96.0th and 95.3rd percentile of met2 and met3 use against the 95th. Keeping
+  cover clusters out of the busiest bins of the estimate left logic cells
+  250 um from a spare.
+- Release 3.3 reads the ID of release 3.2.
+- The rest of release 3.2's list applies to release 3.2 only, and release
+  3.1's list stands.
+
+=================
 Release notes 3.2
 =================
 
@@ -8,7 +133,7 @@ with which the testbench tracks, so a channel acquired before software writes
 them holds lock at 83.33 MHz, and ID reads 0x524E0230 (version 0x02). Every
 other register, reset value and behaviour is B0's, and B1 takes B0's slot at
 the top with the same pins, outline, abstract and clock tree. The fix is an
-ECO on B0's routed database, built by ``make b1_finish`` in
+ECO on B0's routed database, built at commit 37a547d by ``make b1_finish`` in
 ``build/ranging_channel_compact_b1`` and signed off by
 ``signoff/ranging_channel_compact_b1.toml``, which includes B0's limits and
 goals, holds B1's cells, fill, pins, outline and clock tree to B0's final DEF
@@ -109,7 +234,7 @@ From run 17, read by sign-off and the project checks on B1's final layout.
 Hand-off
 ========
 
-``make b1_handoff`` builds the set into
+At commit 37a547d ``make b1_handoff`` builds the set into
 ``build/ranging_channel_compact_b1/handoff``: the GDS that sign-off read
 (sha256 00921a37... in run 17, and the same from a second build of the same files), the LEF, whose pins ``make b1_check CHECK=b1_lef_check`` compares
 with B0's, Liberty and SPEF at ss, tt and ff, the netlist, the SDC of the

@@ -2442,8 +2442,9 @@ wrong, so the capture constraints are unchanged.
 Compact stepping B1
 ===================
 
-Release 3.2, signed off as ``ranging_channel_compact_b1``, is a metal-only
-fix of B0. ``DLL_CFG`` and ``LOCK_CFG`` reset to the settings with which the
+Release 3.2, signed off in run 17 as ``ranging_channel_compact_b1``, is a
+metal-only fix of B0. Its ECO (``eco/b1/metal.mk`` with the scripts and patches
+it names) runs at commit 37a547d, since the level now builds release 3.3. ``DLL_CFG`` and ``LOCK_CFG`` reset to the settings with which the
 testbench tracks (Loop and lock settings), and ID reads version 0x02
 (0x524E0230). Every other register, reset value and behaviour is B0's. B1 takes
 B0's slot at the top with the same pins, outline, abstract and clock tree. The
@@ -2644,6 +2645,94 @@ worst (``lock_tol[9]``, +0.200 ns on B0). The largest loss is 48 ps, on
 ``lock_count[2]`` (+0.333 to +0.285 ns), so no path needed a detour or a spare
 buffer. The D-side inverters add delay to the functional paths, which run on
 pclk at 50 ns.
+
+Compact stepping B1, release 3.3
+================================
+
+Release 3.3 is B1's function with five control fixes, placed and routed again
+from its RTL at the level ``ranging_channel_compact_b1`` with B0's settings
+(``make b1_finish``). Every mask is new. The outline, pins, pin order and
+abstract are B0's, and the pins are placed from a plan of B0's final DEF
+(``compact/b0_pins.txt``), so release 3.3 takes B0's slot at the top. The
+netlist, clock tree, scan chains, spare clusters and decap are its own. The
+register map, reset values and ID (0x524E0230) are release 3.2's.
+
+Control fixes
+-------------
+
+Each fix makes the block keep a rule of this specification or of the Ranging
+channel interface that releases 1.0 to 3.2 break. The RTL changes are
+``eco/b1/rtl_fixes.patch`` on B1's sources, and each testbench case fails on
+release 3.2's RTL (``make b1_fix_faults``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - case
+     - release 3.2
+     - release 3.3
+   * - ``clear_race``: ACQUIRE applied on the edge on which a clear ends
+     - The clear state takes the ``clear_done`` of the sweep that ended, so
+       the new clear goes straight to acquire and folds while it writes all
+       six banks.
+     - ``clear_done`` counts only when ``restart`` is low, so the command's
+       own clear runs its 240 cycles first (Clear).
+   * - ``resolver_stop``: STOP applied on the edge on which the resolver ends
+     - The state goes idle with no load, but ``acq_done`` is set.
+     - The end of the resolver counts only when no command comes in its
+       cycle, so no flag changes (Acquisition and tracking).
+   * - ``offset_hold``: ``OFFSET`` and ``SUBCHIP`` read during resolve
+     - They show the resolver's working registers, and a command that ends
+       the resolve leaves the stopped search's values.
+     - Registers of their own load with ``acq_done``.
+   * - ``peak_flag``: PEAKn bit 16 after a new ``THRESHOLD``
+     - The flag compares the held maximum with the new acquisition's
+       threshold in every cycle.
+     - The flag is set with the maximum, against the threshold of the
+       acquisition that found it.
+   * - ``cut_peak``: a command that cuts the last dwell's correlation
+     - The word in the saturate stage is written one edge after the command,
+       but never reaches the peak search.
+     - The abort gates that write-back and the overflow that it would set.
+
+Scan enable in capture
+----------------------
+
+Capture mode at this level (``constraints/capture_scan_en.sdc``) has no case
+analysis on ``scan_en``. Its budget is the scan ports', 0 to 8 ns after a
+``scan_clk`` edge, counted from the mean arrival of the core tree, so its
+fall before the capture edge and its rise before the next shift edge are
+timed to every SE pin and every clock gate's SCE pin at ss and ff. Functional
+and shift mode hold it at 0 and 1 by case analysis, as before.
+
+On the routed layout sign-off reads the ``scan_en`` paths with +23.302 ns of
+setup slack and +0.716 ns of hold slack at ss, and +28.674 ns and +0.232 ns at
+ff. No hold cell lies on them. The closure stage's hold repair in capture mode
+at ff added 176 cells (66 on B0), which drive D, SCD and gate inputs, never an
+SE or SCE pin.
+
+Layout
+------
+
+The new netlist moves the pin placer's choices, so the floorplan places the
+pins from a plan of B0's final DEF (``make b1_pins``), and sign-off's frozen
+check holds them to B0's. The routed-tree trim may take out a leaf buffer that
+drives a late clock gate alone (``CLOCK_TRIM_BYPASS``, set for this level
+only), which brought bin 5's capture gate from 161 ps late to 102 ps early and
+the CAPTURE group within 150 ps of its plan. The spare clusters and decap are
+placed by B0's rules: 93 clusters of 1,395 cells (12,567 um2), every logic
+cell within 138.4 um of each kind, and 1.84 nF of decap with every window at
+10.9 times its switched charge or more.
+
+Two cover clusters west of the profile stack's pin channel, c62 and c89, lie
+at the 95.3rd and 96.0th percentile of routed met2 and met3 use, above the
+95th that the spare check allows, so that check fails on release 3.3 and is
+listed as open in the README. Keeping cover clusters out of the busiest 11% of
+the placement's demand estimate moved both, but left logic cells 250 um from a
+spare, which fails the check's 150 um reach. The open items list of the
+testbench is locked and takes only rows against the sign-off command, so the
+miss has no pending row.
 
 Targets
 =======

@@ -29,6 +29,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 15     compact 3.0, five signed        sign-off     +0.89     0         +0.099    0 (real)     0      375,440 um2  `run 15`_
 16     stepping B0 3.1, six signed     sign-off     +0.82     0         +0.108    0 (real)     0      381,646 um2  `run 16`_
 17     metal fix B1 3.2, seven signed  sign-off     +0.82     0         +0.105    0 (real)     0      381,646 um2  `run 17`_
+18     B1 3.3 fixes, new layout       sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -45,6 +46,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 15: run15_signoff.rst
 .. _run 16: run16_signoff.rst
 .. _run 17: run17_signoff.rst
+.. _run 18: run18_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -61,6 +63,12 @@ Row 17 gives stepping B1 of release 3.2, B0's layout with 73 nets rerouted on
 met1 to met3 and 32 spares in use (the same cells, so the same cell area);
 releases 1.0 to 3.1 kept their layouts and figures. Run 17 signs off all seven
 levels, on commit ee72d91.
+Row 18 gives release 3.3, stepping B1 with five control fixes, placed and
+routed again with B0's settings (setup at registers from the critical-path
+report, hold in capture at ff, and the cell area of the logic without the
+spares' 12,567 um2); releases 1.0 to 3.1 kept their layouts and figures. In
+run 18 the `signoff` command passes at all seven levels, on commit 1fc2a83,
+and the spare check fails on release 3.3's routing use.
 
 Other records
 =============
