@@ -29,7 +29,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 15     compact 3.0, five signed        sign-off     +0.89     0         +0.099    0 (real)     0      375,440 um2  `run 15`_
 16     stepping B0 3.1, six signed     sign-off     +0.82     0         +0.108    0 (real)     0      381,646 um2  `run 16`_
 17     metal fix B1 3.2, seven signed  sign-off     +0.82     0         +0.105    0 (real)     0      381,646 um2  `run 17`_
-18     B1 3.3 fixes, new layout       sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
+18     B1 3.3 fixes, new layout        sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
