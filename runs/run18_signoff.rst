@@ -190,6 +190,13 @@ Figures
      - 1,814.6 mm, 304,415
      - 1,841.3 mm, 305,486
 
+CI
+--
+
+A clean clone of commit 1fc2a83 ran ``.ci/run`` with an empty HOME in 20.1
+min and exited 0, with B1's control cases, their faults on release 3.2's RTL,
+and B1's placement with its floorplan, spare, equivalence and early checks.
+
 Not run
 -------
 

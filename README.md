@@ -149,7 +149,7 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 19 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.3, its lock, design and testbench checks, the five control cases' faults on release 3.2's RTL and their runs at 48 and 16 lanes with and without the RTL probes, the reset-settings case's fault on B0's RTL, the loop-settings probe's fault, and placement with the floorplan and spare checks, equivalence and the early sign-off. Release 3.2's checks left CI with its ECO |
+| `make ci` | the test command, about 20 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.3, its lock, design and testbench checks, the five control cases' faults on release 3.2's RTL and their runs at 48 and 16 lanes with and without the RTL probes, the reset-settings case's fault on B0's RTL, the loop-settings probe's fault, and placement with the floorplan and spare checks, equivalence and the early sign-off. Release 3.2's checks left CI with its ECO |
 | `make signoff -j2` | all seven layouts from RTL or ECO to GDS, the seven sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's; B1 adds the spare and decap checks, its pin plan against B0's final DEF and its LEF against B0's) |
 | `make finish`, `make eco_repair`, `make eco2_final` | the layout of release 1.0, 1.1 or 1.2 |
 | `make handoff_release`, `make eco_handoff`, `make handoff` | the hand-off set of release 1.0, 1.1 or 1.2 |
