@@ -1,5 +1,5 @@
-# COMPACT STEPPING B1, RELEASE 3.3
-# B1's function (B0's sources with the patches of eco/b1) and five control fixes, placed and routed
+# COMPACT STEPPING B1, RELEASE 3.4
+# B1's function (B0's sources with the patches of eco/b1) and six control fixes, placed and routed
 # anew with B0's settings. The layout keeps B0's outline, pins and skew groups.
 B1 := $(DESIGN)_compact_b1
 B1_DIR ?= build/$(B1)
@@ -9,15 +9,21 @@ B1_CONFIG := signoff/$(B1).toml
 B1_PINS := compact/b0_pins.txt
 B1_FUNCTION_PATCHES := $(addprefix eco/b1/,bench.patch cases.patch model.patch rtl.patch)
 B1_FIX_RTL := eco/b1/rtl_fixes.patch
+B1_THRESHOLD_RTL := eco/b1/rtl_threshold.patch
 B1_FIX_BENCH := eco/b1/bench_fixes.patch
-B1_PATCHES := $(ECO_PATCHES) $(B1_FUNCTION_PATCHES) $(wildcard $(B1_FIX_RTL) $(B1_FIX_BENCH))
+B1_PATCHES := $(ECO_PATCHES) $(B1_FUNCTION_PATCHES) $(wildcard $(B1_FIX_RTL) $(B1_THRESHOLD_RTL) $(B1_FIX_BENCH))
 
-# Release 3.2's RTL with the fixed testbench, on which each new case must fail.
+# Release 3.2's RTL with the fixed testbench, on which each case of the five control fixes must fail.
 B1_BEFORE_DIR = $(B1_DIR)/before
 B1_BEFORE_JSON = $(B1_BEFORE_DIR)/design.json
-B1_BEFORE_PATCHES := $(filter-out $(B1_FIX_RTL),$(B1_PATCHES))
+B1_BEFORE_PATCHES := $(filter-out $(B1_FIX_RTL) $(B1_THRESHOLD_RTL),$(B1_PATCHES))
 
-.PHONY: b1_sources b1_before_sources
+# Release 3.3's RTL with the fixed testbench, on which the search threshold's case must fail.
+B1_R33_DIR = $(B1_DIR)/release33
+B1_R33_JSON = $(B1_R33_DIR)/design.json
+B1_R33_PATCHES := $(filter-out $(B1_THRESHOLD_RTL),$(B1_PATCHES))
+
+.PHONY: b1_sources b1_before_sources b1_r33_sources
 
 ifeq ($(DESIGN_DIR),$(RELEASE_DIR))
 
@@ -35,6 +41,13 @@ $(B1_BEFORE_JSON): $(STAMP_DIR)/b1_before.sha
 	$(call patched_sources,$(B1_BEFORE_DIR)/src,$(B1_BEFORE_PATCHES),$@)
 
 b1_before_sources: $(B1_BEFORE_JSON)
+
+b1_r33_INPUTS := $(B1_R33_PATCHES) $(ECO_SOURCES) $(RELEASE_JSON)
+
+$(B1_R33_JSON): $(STAMP_DIR)/b1_r33.sha
+	$(call patched_sources,$(B1_R33_DIR)/src,$(B1_R33_PATCHES),$@)
+
+b1_r33_sources: $(B1_R33_JSON)
 
 # B1'S FLOW
 # A make of B1's folder with B0's settings, and capture constraints that time scan_en. The shared
