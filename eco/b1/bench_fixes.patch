@@ -1,7 +1,7 @@
 diff -ruN a/tb/ranging_channel_tb.sv b/tb/ranging_channel_tb.sv
 --- a/tb/ranging_channel_tb.sv
 +++ b/tb/ranging_channel_tb.sv
-@@ -2098,6 +2098,579 @@
+@@ -2098,6 +2098,700 @@
      run_stream(case_path("reset_tracking.hex"));
    endtask
  
@@ -578,10 +578,131 @@ diff -ruN a/tb/ranging_channel_tb.sv b/tb/ranging_channel_tb.sv
 +             CUT_STEPS, dwell_min(lanes) + extra, dwell_min(lanes) + extra - CUT_STEPS + 1, fewest, most);
 +  endtask
 +
++  // THRESHOLD OF A CUT ACQUISITION
++  // The cut acquisition runs at the lowest threshold, and the ACQUIRE that cuts it carries the
++  // highest. Written words are told from unwritten ones as in the cut peak case. The cuts come one
++  // cycle later each time around the first profile write of C1's pass, then of C2's first pass. A
++  // cut that leaves one word of the pass written lands on the edge of that write, and one that
++  // leaves two lands one edge later. The pass's peak is then a word that the search takes in while
++  // the ACQUIRE replaces the core's copy of THRESHOLD, so the sweep must contain both cuts.
++  localparam int THRESHOLD_CUTS = 6;
++  localparam int FIRST_WRITES [2] = '{28, 84};   // swap to the first word of C1 and of C2
++
++  task automatic cut_threshold_test();
++    logic [31:0] words [72];
++    logic [31:0] phase;
++    logic [31:0] value;
++    logic [31:0] expected_phase;
++    logic [31:0] expected_value;
++    logic [31:0] status;
++    logic written_value;
++    int limits [2];
++    int counts [2];
++    int fewest [2];
++    int most [2];
++    logic [2:0] seen [2];   // cuts that wrote 0, 1 and 2 words of the pass
++    int spans;
++    int extra;
++    int launch_edge;
++    int start;
++    int first_sample;
++    int samples;
++    int cut;
++    int previous;
++
++    core_restart("cut_threshold");
++    write_config(CONFIG_RESETS[0], dwell_min(lanes), 1, 32'h0, 1'b1);
++    apb_write(ADDR_CMD, CMD_ACQUIRE);
++    wait_done(0);
++    apb_write(ADDR_CMD, CMD_STOP);
++
++    limits = '{8 * LENGTHS[0], (8 * LENGTHS[1] < lanes) ? 8 * LENGTHS[1] : lanes};
++    cut = 0;
++    previous = 0;
++    for (int pass = 0; pass < 2; pass++) begin
++      fewest[pass] = 1000;
++      most[pass] = -1;
++      seen[pass] = 3'b000;
++
++      // The first cut is planned two cycles before the pass's first write.
++      spans = (dwell_min(lanes) + CLEAR_CYCLES + 2 + FIRST_WRITES[pass] + 10) / launch_cycles + 1;
++      extra = spans * launch_cycles - dwell_min(lanes) - CLEAR_CYCLES - 2 - FIRST_WRITES[pass] + 2;
++      for (int step = 0; step < THRESHOLD_CUTS; step++) begin
++        write_config(CONFIG_RESETS[0], dwell_min(lanes) + extra - step, 1, 32'h8000_0000, 1'b1);
++        launch_edge = next_edge(pclk_edge() + 2, 0);
++        launch_on_edge(launch_edge);
++        start = core_cycle;
++        apb_write(ADDR_CMD, CMD_ACQUIRE);
++        apb_write(ADDR_THRESHOLD, 32'h7FFF_FFFF);
++
++        // samples inside the dwell only
++        first_sample = core_cycle + CLEAR_CYCLES + 20;
++        samples = (start + CLEAR_CYCLES + dwell_min(lanes) + extra - step - 20 - first_sample) / 4;
++        samples -= 1 - samples % 2;
++        @(posedge clk_core);
++        #1.0;
++        start_uplink(first_sample, 32'h0, 300000 + 7919 * cut, CONFIG_RESETS[0], CUT_AMPLITUDE, 1'b1);
++        wait_cycle(first_sample + 4 * samples - 4);
++        uplink_on = 1'b0;
++        uplink_pending = 1'b0;
++        launch_on_edge(launch_edge + spans * launch_pclks);
++        apb_write(ADDR_CMD, CMD_ACQUIRE);
++        apb_write(ADDR_CMD, CMD_STOP);
++
++        // C1 and C2's first pass up to the first word left unwritten
++        read_status(status);
++        if (status[2:0] != STATE_IDLE) fail($sformatf("cut_threshold: STATUS 0x%08h after cut %0d", status, cut));
++        for (int k = 0; k < 2; k++) begin
++          counts[k] = 0;
++          do begin
++            apb_read(ADDR_PROFILE + 12'(4 * (BASES[k] + counts[k])), value);
++            words[BASES[k] + counts[k]] = value;
++            if (value != 32'h0) counts[k]++;
++          end while (value != 32'h0 && counts[k] < limits[k]);
++        end
++        if (counts[0] + counts[1] < previous) begin
++          fail($sformatf("cut_threshold: cut %0d wrote %0d words of C1 and C2, the earlier cut %0d", cut,
++                         counts[0] + counts[1], previous));
++        end
++        previous = counts[0] + counts[1];
++        fewest[pass] = (counts[pass] < fewest[pass]) ? counts[pass] : fewest[pass];
++        most[pass] = (counts[pass] > most[pass]) ? counts[pass] : most[pass];
++        if (counts[pass] < 3) seen[pass][counts[pass]] = 1'b1;
++
++        // a peak on a written word has bit 16 from the cut acquisition's threshold
++        for (int k = 0; k < 6; k++) begin
++          written_value = 1'b0;
++          expected_phase = 32'h0;
++          expected_value = 32'h0;
++          apb_read(ADDR_PEAK + 12'(4 * k), phase);
++          apb_read(ADDR_PEAKVAL + 12'(4 * k), value);
++          if (k < 2) begin
++            for (int p = 0; p < counts[k]; p++) written_value |= (words[BASES[k] + p] == value);
++            written_peak(words, BASES[k], counts[k], expected_phase, expected_value);
++          end
++          if (written_value && !phase[16]) begin
++            fail($sformatf("cut_threshold: cut %0d, C%0d: PEAK%0d 0x%08h with bit 16 clear, and PEAKVAL%0d %0d is a word written at THRESHOLD 0x80000000 (written words of C%0d: %0d)",
++                           cut, k + 1, k, phase, k, $signed(value), k + 1, counts[k]));
++          end else if (phase !== expected_phase || value !== expected_value) begin
++            fail($sformatf("cut_threshold: cut %0d, C%0d: PEAK%0d 0x%08h and PEAKVAL%0d %0d, the written words give 0x%08h and %0d",
++                           cut, k + 1, k, phase, k, $signed(value), expected_phase, $signed(expected_value)));
++          end
++        end
++        cut++;
++      end
++      if (seen[pass] != 3'b111) begin
++        fail($sformatf("cut_threshold: the cuts wrote %0d to %0d words of C%0d's first pass, and must leave 0, 1 and 2",
++                       fewest[pass], most[pass], pass + 1));
++      end
++    end
++    $display("cut_threshold: %0d cuts by an ACQUIRE carrying THRESHOLD 0x7FFFFFFF, %0d to %0d words of C1's pass and %0d to %0d of C2's first pass written at 0x80000000",
++             cut, fewest[0], most[0], fewest[1], most[1]);
++  endtask
++
  `ifdef RTL_PROBES
    // RTL PROBES
    // These read names inside the design, which the netlists do not keep, so only the project's own
-@@ -2250,16 +2823,21 @@
+@@ -2250,16 +2944,21 @@
        "registers": begin
          scan_clock_on = 1'b1;
          registers_test();
@@ -604,7 +725,7 @@ diff -ruN a/tb/ranging_channel_tb.sv b/tb/ranging_channel_tb.sv
        end
        "corners": begin
          logic [31:0] c6_value;
-@@ -2272,8 +2850,21 @@
+@@ -2272,8 +2971,23 @@
          run_stream(case_path("reacquire.hex"));
          lock_edge_test();
        end
@@ -616,6 +737,7 @@ diff -ruN a/tb/ranging_channel_tb.sv b/tb/ranging_channel_tb.sv
 +      "profile": begin
 +        run_stream(case_path("profile.hex"));
 +        cut_peak_test();
++        cut_threshold_test();
 +      end
 +      "workload", "offsets", "tracking", "overflow", "reset_tracking":
          run_stream(case_path({test_name, ".hex"}));
@@ -624,6 +746,7 @@ diff -ruN a/tb/ranging_channel_tb.sv b/tb/ranging_channel_tb.sv
 +      "offset_hold": offset_hold_test();
 +      "peak_flag": peak_flag_test();
 +      "cut_peak": cut_peak_test();
++      "cut_threshold": cut_threshold_test();
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
