@@ -53,12 +53,14 @@ b1_r33_sources: $(B1_R33_JSON)
 # A make of B1's folder with B0's settings, and capture constraints that time scan_en. The shared
 # views are built by this make alone and never remade by B1's.
 B1_SDC_CAPTURE := constraints/capture_scan_en.sdc
+B1_SPARE_FREE_BINS ?= 1
 B1_GUARD = $(foreach file,$(VIEW_FILES) $(NPC_PADDING) $(B1_JSON),-o $(file))
 B1_PROJECT_CHECKS := $(COMPACT_PROJECT_CHECKS) spare_check decap_check b1_lef_check b1_pins_check
 B1_MAKE = $(MAKE) --no-print-directory $(B1_GUARD) DESIGN_DIR=$(B1_DIR) DESIGN_JSON=$(B1_JSON) \
           SKEW_SCHEDULE=$(COMPACT_SCHEDULE) MACRO_ARRANGEMENT=flow/arrangement_compact.tcl \
           CAPTURE_BALANCE=1 EARLY_GROUPS="$(COMPACT_EARLY_GROUPS)" SDC_CAPTURE=$(B1_SDC_CAPTURE) PIN_PLAN=$(B1_PINS) \
           SPARES=$(B0_SPARES) DECAP=$(B0_DECAP) PLACE_DENSITY=$(B0_PLACE_DENSITY) CLOCK_SLEW_TARGET=$(B0_CLOCK_SLEW) CLOCK_TRIM_SLEW=$(B0_CLOCK_TRIM_SLEW) CLOSURE_EXTRA_STEPS=$(B0_CLOSURE_EXTRA_STEPS) CLOCK_TRIM_BYPASS=1 \
+          SPARE_FREE_BINS=$(B1_SPARE_FREE_BINS) \
           SIGNOFF_CONFIG=$(B1_CONFIG) SIGNOFF_RUN=build/signoff/$(B1) \
           HANDOFF_MODES="func shift capture" STAGE_GUARD="$(B1_GUARD)" PROJECT_CHECKS="$(B1_PROJECT_CHECKS)"
 

@@ -13,7 +13,7 @@ $(DESIGN_DIR)/2_floorplan.odb: $(STAMP_DIR)/floorplan.sha
 
 # PLACEMENT
 place_INPUTS = flow/place.tcl flow/spares.tcl $(FLOW_SETTINGS) flow/scan.tcl $(DESIGN_DIR)/2_floorplan.odb $(SDC_FUNC) $(VIEW_FILES)
-place_SETTINGS = $(FLOW_SWITCHES)
+place_SETTINGS = $(FLOW_SWITCHES)$(if $(SPARE_FREE_BINS), $(SPARE_FREE_BINS))
 
 $(DESIGN_DIR)/3_place.odb $(DESIGN_DIR)/3_place.def $(DESIGN_DIR)/3_place.v &: $(STAMP_DIR)/place.sha
 	$(call run_stage,place)

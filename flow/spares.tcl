@@ -113,19 +113,30 @@ proc spares::add_demand {column row length} {
 }
 
 # Mean demand over a footprint and a ring of one bin around it, since the logic still moves.
+# SPARE_FREE_BINS=1 leaves out the bins whose centre lies on a macro or in the keep-out. They carry
+# no demand and would make a spot beside a macro edge look quiet.
 proc spares::box_demand {box} {
     variable bin
     variable demand
     lassign $box x0 y0 x1 y1
+    set free_only [expr {[info exists ::env(SPARE_FREE_BINS)] && $::env(SPARE_FREE_BINS) eq "1"}]
     set sum 0.0
     set count 0
     for {set column [expr {int($x0 / $bin) - 1}]} {$column <= int($x1 / $bin) + 1} {incr column} {
         for {set row [expr {int($y0 / $bin) - 1}]} {$row <= int($y1 / $bin) + 1} {incr row} {
+            set x [expr {($column + 0.5) * $bin}]
+            set y [expr {($row + 0.5) * $bin}]
+            if {$free_only && ![box_is_free [list $x $y $x $y]]} {
+                continue
+            }
             if {[info exists demand($column,$row)]} {
                 set sum [expr {$sum + $demand($column,$row)}]
             }
             incr count
         }
+    }
+    if {!$count} {
+        error "no free bin around the spot $box"
     }
     return [expr {$sum / $count}]
 }
