@@ -27,7 +27,7 @@ built = "$layout/power_sources.toml"
 [frozen]
 start = "$pins_from/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = """B1's function with five control fixes, placed and routed again from RTL with B0's settings, \
+reason = """B1's function with six control fixes, placed and routed again from RTL with B0's settings, \
 that takes B0's slot at the top: only the ports, pins, pin order and outline are held."""
 
 # MODES
