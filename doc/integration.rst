@@ -153,7 +153,7 @@ Timing
      - scan_clk in the pclk tree
      - 8 max, 0 min
      - 8 max, 0 min
-   * - ``scan_en`` (capture, release 3.3)
+   * - ``scan_en`` (capture, releases 3.3 and 3.4)
      - scan_clk in the clk_core tree
      - 8 max, 0 min
      -
@@ -292,8 +292,8 @@ To capture, the tester keeps ``scan_mode``, the resets and the functional
 clocks as in shift, applies the pattern's sample and APB inputs, drops
 ``scan_en`` to 0 for exactly one ``scan_clk`` pulse and raises it again
 before the next rising edge. Each change of ``scan_en`` comes 0 to 8 ns after
-a rising edge of ``scan_clk``, the budget with which release 3.3 times it in
-capture. Earlier releases hold it by case analysis in every mode and do not
+a rising edge of ``scan_clk``, the budget with which releases 3.3 and 3.4
+time it in capture. Earlier releases hold it by case analysis in every mode and do not
 time it. Every register and clock gate then takes its
 functional next state once, and the next shift unloads it. The functional
 inputs and outputs have the scan ports' budget in capture (the table above).
@@ -875,18 +875,24 @@ The tree is B0's. New wires beside some pclk leaves add up to 6 ps there.
 
 The SRAM clocks arrive within 3 ps of B0's.
 
-Release 3.3: compact stepping B1 with control fixes
+Release 3.4: compact stepping B1 with control fixes
 ===================================================
 
-Release 3.3 is signed off as ``ranging_channel_compact_b1``, B1's function
-with five control fixes, placed and routed again with B0's settings
-(specification, Compact stepping B1, release 3.3). ``make b1_handoff`` builds
-its views into ``build/ranging_channel_compact_b1/handoff``. It takes B0's
-slot at the top: sign-off's frozen check holds its ports, pins, pin order and
-outline to B0's final DEF, and ``make b1_check CHECK=b1_lef_check`` finds its
-hand-off LEF equal to B0's in outline and in all 125 pins.
+Release 3.4 is ``ranging_channel_compact_b1``, B1's function with six control
+fixes, placed and routed again with B0's settings (specification, Compact
+stepping B1, release 3.4). It replaces release 3.3, whose views the top must
+not use: release 3.3 sets PEAKn bit 16 against the wrong threshold after an
+ACQUIRE that cuts the last dwell. ``make b1_handoff`` builds release 3.4's
+views into ``build/ranging_channel_compact_b1/handoff``. It takes B0's slot at
+the top: sign-off's frozen check holds its ports, pins, pin order and outline
+to B0's final DEF, and ``make b1_check CHECK=b1_lef_check`` finds its hand-off
+LEF equal to B0's in outline and in all 125 pins. The ``signoff`` command
+passes on it, and two project checks miss (README, Status). A spare cluster
+lies at the 95.9th percentile of met2 and met3 use against the 95th, which
+leaves a metal fix near it less free routing. One decap window west of the
+profile stack holds 9.7 times its switched charge against 10.
 
-What the top takes from release 3.3's own hand-off set:
+What the top takes from release 3.4's own hand-off set:
 
 - The netlist, Liberty, SPEF, clock latencies and skew schedule check, since
   placement, the tree and routing are new.
@@ -897,17 +903,18 @@ What the top takes from release 3.3's own hand-off set:
   rising edge (Timing and Test above).
 
 For software, the registers, reset values and ID (0x524E0230) are release
-3.2's, so software can't tell the two apart from the block. The five rules
-that release 3.3 keeps and earlier releases break are listed in the
-specification, and software on earlier releases must allow for them:
+3.2's, so software can't tell releases 3.2, 3.3 and 3.4 apart from the block.
+The six rules that release 3.4 keeps and earlier releases break are listed in
+the specification, and software on earlier releases must allow for them:
 an ACQUIRE that meets the end of a clear, a STOP that meets the end of the
 resolver, OFFSET and SUBCHIP read before acq_done, PEAKn bit 16 after a new
-THRESHOLD, and the peak of a dwell cut by a command.
+THRESHOLD, the peak of a dwell cut by a command, and PEAKn bit 16 after an
+ACQUIRE that cuts the last dwell.
 
 Clock latencies
 ---------------
 
-The tree is built again, so the latencies are release 3.3's own.
+The tree is built again, so the latencies are release 3.4's own.
 
 .. list-table:: Clock arrivals from the clock pin (ns), mean and range at the registers
    :header-rows: 1
@@ -915,28 +922,28 @@ The tree is built again, so the latencies are release 3.3's own.
    * - clock
      - corner
      - B0 (run 16)
-     - release 3.3 (run 18)
+     - release 3.4 (run 19)
    * - clk_core
      - ss
      - 2.883 (2.392 to 3.093)
-     - 3.003 (2.428 to 3.141)
+     - 2.897 (2.354 to 3.097)
    * - clk_core
      - tt
      - 1.604 (1.325 to 1.742)
-     - 1.683 (1.344 to 1.766)
+     - 1.617 (1.311 to 1.735)
    * - clk_core
      - ff
      - 1.081 (0.860 to 1.182)
-     - 1.140 (0.870 to 1.200)
+     - 1.090 (0.857 to 1.171)
    * - pclk
      - ss
      - 2.097 (2.082 to 2.143)
-     - 2.117 (2.100 to 2.196)
+     - 2.149 (2.135 to 2.173)
    * - pclk
      - tt
      - 1.128 (1.115 to 1.156)
-     - 1.131 (1.122 to 1.175)
+     - 1.157 (1.137 to 1.189)
    * - pclk
      - ff
      - 0.747 (0.734 to 0.761)
-     - 0.747 (0.737 to 0.768)
+     - 0.772 (0.750 to 0.790)

@@ -372,7 +372,10 @@ leaves it as it is.
 final when the state leaves resolve. In between, a read may return the search's
 intermediate values. Until the last dwell closes they keep the values of the
 previous acquisition, or 0 after a core reset, because earlier dwells of an
-acquisition never reach the peak search. ``OFFSET`` and ``SUBCHIP`` change together with
+acquisition never reach the peak search. Bit 16 of ``PEAKn`` compares the
+maximum with the ``THRESHOLD`` of the acquisition that found it, also for the
+words that reach the search after an ACQUIRE that cuts the last dwell.
+``OFFSET`` and ``SUBCHIP`` change together with
 ``acq_done`` when the resolver finishes, so a command that ends the resolve leaves them as they
 were.
 

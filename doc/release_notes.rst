@@ -1,9 +1,130 @@
 =================
+Release notes 3.4
+=================
+
+Release 3.4 is stepping B1 of the compact derivative with six control fixes,
+placed and routed again from RTL. It replaces release 3.3, whose fix of PEAKn
+bit 16 left out the words that reach the peak search after an ACQUIRE that
+cuts the last dwell. It keeps release 3.2's registers, reset values and ID
+(0x524E0230), and B0's pins, outline and abstract, so it takes B0's slot at
+the top. Every mask is new. It is built by ``make b1_finish`` in
+``build/ranging_channel_compact_b1`` and signed off by
+``signoff/ranging_channel_compact_b1.toml``. Run 19 gave ``SIGNOFF PASS`` on
+it with releases 1.0 to 3.1 from a clean clone of commit 51a8c48 (the record
+of run 19). Its spare check misses on routing use, and its decap check misses
+in one window (Open).
+
+.. image:: figures/compact_b1_run19.png
+
+Release 3.4's hand-off GDS from run 19, drawn by ``make b1_picture``, with its
+92 spare clusters boxed in yellow.
+
+Changes
+=======
+
+- The peak search copies ``THRESHOLD`` when it starts and sets PEAKn bit 16
+  against that copy (``eco/b1/rtl_threshold.patch``, specification, Compact
+  stepping B1, release 3.4).
+- The testbench case ``cut_threshold`` at the end of the sign-off bench's
+  profile run (``eco/b1/bench_fixes.patch``). It fails alone on release 3.3's
+  RTL at 48 and 16 lanes (``make b1_fix_faults``).
+- The spare placement averages a spot's demand over the bins off the macros
+  (``SPARE_FREE_BINS``, B1 only), which moved the clusters away from the macro
+  edges where the routed use is highest.
+
+Figures
+=======
+
+From run 19, read by sign-off and the project checks on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - release 3.3 (run 18)
+     - release 3.4 (run 19)
+   * - setup at ss, registers
+     - 0 or more
+     - +0.764 ns
+     - +0.816 ns (``code_taps[0]`` to lane 0)
+   * - hold at ff, func and shift
+     - 0 or more
+     - +0.159 ns
+     - +0.156 ns
+   * - capture hold at ff
+     - 0 or more
+     - +0.106 ns
+     - +0.108 ns (``host_response[6]`` to ``apb_prdata[6]``)
+   * - ``scan_en`` in capture, setup at ss and hold at ff
+     - 0 or more
+     - +23.302 ns, +0.232 ns
+     - +24.771 ns, +0.143 ns
+   * - clock slew at tt, insertion at ss
+     - 150 ps, 3.5 ns
+     - 133 ps, 3.141 ns
+     - 140 ps, 3.097 ns
+   * - skew outside the groups at ss, group offsets
+     - 0.6 ns, 150 ps
+     - 0.417 ns, met
+     - 0.227 ns, met
+   * - hold cells
+     - under 8%
+     - 0.72%
+     - 0.58%
+   * - static IR drop, workload power
+     - 3%, none set
+     - 0.34%, 65.8 mW
+     - 0.34%, 66.0 mW
+   * - spares: cells, reach, routing use
+     - 150 um, 95th percentile
+     - 1,395, 138.4 um, 96.0th (missed)
+     - 1,380, 142.2 um, 95.9th (missed)
+   * - decap, least window
+     - 10 times
+     - 1.84 nF, 10.9
+     - 1.86 nF, 9.7 (missed)
+   * - routed wire, vias
+     - none set
+     - 1,841.3 mm, 305,486
+     - 1,811.7 mm, 305,325
+   * - DRC, LVS, antennas, routing, equivalence
+     - clean, pass
+     - clean, pass
+     - clean, pass
+
+Hand-off
+========
+
+``make b1_handoff`` builds release 3.4's set into
+``build/ranging_channel_compact_b1/handoff``: the GDS that sign-off read, the
+LEF, whose 125 pins and outline ``make b1_check CHECK=b1_lef_check`` finds
+equal to B0's, Liberty and SPEF at ss, tt and ff, the netlist, the SDC of the
+three modes at each corner, read back against sign-off, the skew schedule
+with its check, the clock arrivals, the scan order and the spare map. The top
+takes all of these but the LEF anew, and test patterns are generated again
+(integration notes, Release 3.4).
+
+Open
+====
+
+- The spare check fails on routing use: cover cluster c68, west of the
+  profile stack, lies at the 95.9th percentile of met2 and met3 use against
+  the 95th. Three ways of placing the clusters missed (specification, Compact
+  stepping B1, release 3.4). The miss stands on the testbench's pending list.
+- The decap check fails in window c7r3, west of the profile stack, with 9.7
+  times its switched charge against 10. The window's switched charge nearly
+  doubled against release 3.3, and the cause was not traced. The miss stands
+  on the testbench's pending list.
+- Release 3.4 reads the ID of release 3.2.
+- Release 3.3's list no longer applies, and release 3.1's list stands.
+
+=================
 Release notes 3.3
 =================
 
 Release 3.3 is stepping B1 of the compact derivative with five control fixes,
-placed and routed again from RTL. It keeps release 3.2's registers, reset
+placed and routed again from RTL. Release 3.4 replaces it. It keeps release 3.2's registers, reset
 values and ID (0x524E0230), and B0's pins, outline and abstract, so it takes
 B0's slot at the top. Every mask is new, and the netlist, clock tree, scan
 chains, spare clusters and decap are its own. It is built by ``make
@@ -25,9 +146,11 @@ Changes
   (specification, Compact stepping B1, release 3.3): an ACQUIRE on the edge
   that ends a clear runs its own clear, a STOP on the edge that ends the
   resolver changes no flag, ``OFFSET`` and ``SUBCHIP`` change together with
-  ``acq_done``, PEAKn bit 16 keeps the threshold result of its own
-  acquisition, and a command that cuts the last dwell writes no further
-  profile word.
+  ``acq_done``, PEAKn bit 16 is set with the maximum, and a command that cuts
+  the last dwell writes no further profile word. The flag is still compared
+  with the configuration copy of ``THRESHOLD``, which an ACQUIRE that cuts the
+  last dwell replaces before the last two words reach the search. Release 3.4
+  fixes that.
 - Five testbench cases, one per fix, at the end of five sign-off runs
   (``eco/b1/bench_fixes.patch``). Each fails alone on release 3.2's RTL at 48
   and 16 lanes (``make b1_fix_faults``).

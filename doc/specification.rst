@@ -2444,7 +2444,7 @@ Compact stepping B1
 
 Release 3.2, signed off in run 17 as ``ranging_channel_compact_b1``, is a
 metal-only fix of B0. Its ECO (``eco/b1/metal.mk`` with the scripts and patches
-it names) runs at commit 37a547d, since the level now builds release 3.3. ``DLL_CFG`` and ``LOCK_CFG`` reset to the settings with which the
+it names) runs at commit 37a547d, since the level now builds release 3.4. ``DLL_CFG`` and ``LOCK_CFG`` reset to the settings with which the
 testbench tracks (Loop and lock settings), and ID reads version 0x02
 (0x524E0230). Every other register, reset value and behaviour is B0's. B1 takes
 B0's slot at the top with the same pins, outline, abstract and clock tree. The
@@ -2646,55 +2646,65 @@ worst (``lock_tol[9]``, +0.200 ns on B0). The largest loss is 48 ps, on
 buffer. The D-side inverters add delay to the functional paths, which run on
 pclk at 50 ns.
 
-Compact stepping B1, release 3.3
+Compact stepping B1, release 3.4
 ================================
 
-Release 3.3 is B1's function with five control fixes, placed and routed again
+Release 3.4 is B1's function with six control fixes, placed and routed again
 from its RTL at the level ``ranging_channel_compact_b1`` with B0's settings
 (``make b1_finish``). Every mask is new. The outline, pins, pin order and
 abstract are B0's, and the pins are placed from a plan of B0's final DEF
-(``compact/b0_pins.txt``), so release 3.3 takes B0's slot at the top. The
+(``compact/b0_pins.txt``), so release 3.4 takes B0's slot at the top. The
 netlist, clock tree, scan chains, spare clusters and decap are its own. The
-register map, reset values and ID (0x524E0230) are release 3.2's.
+register map, reset values and ID (0x524E0230) are release 3.2's. Release 3.3
+(run 18) had the first five fixes and is replaced by release 3.4.
 
 Control fixes
 -------------
 
 Each fix makes the block keep a rule of this specification or of the Ranging
-channel interface that releases 1.0 to 3.2 break. The RTL changes are
-``eco/b1/rtl_fixes.patch`` on B1's sources, and each testbench case fails on
-release 3.2's RTL (``make b1_fix_faults``).
+channel interface that earlier releases break. The RTL changes are
+``eco/b1/rtl_fixes.patch`` and ``eco/b1/rtl_threshold.patch`` on B1's
+sources. The first five cases fail on release 3.2's RTL and ``cut_threshold``
+on release 3.3's (``make b1_fix_faults``).
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
 
    * - case
-     - release 3.2
-     - release 3.3
+     - earlier release
+     - release 3.4
    * - ``clear_race``: ACQUIRE applied on the edge on which a clear ends
-     - The clear state takes the ``clear_done`` of the sweep that ended, so
-       the new clear goes straight to acquire and folds while it writes all
-       six banks.
+     - Release 3.2: the clear state takes the ``clear_done`` of the sweep
+       that ended, so the new clear goes straight to acquire and folds while
+       it writes all six banks.
      - ``clear_done`` counts only when ``restart`` is low, so the command's
        own clear runs its 240 cycles first (Clear).
    * - ``resolver_stop``: STOP applied on the edge on which the resolver ends
-     - The state goes idle with no load, but ``acq_done`` is set.
+     - Release 3.2: the state goes idle with no load, but ``acq_done`` is set.
      - The end of the resolver counts only when no command comes in its
        cycle, so no flag changes (Acquisition and tracking).
    * - ``offset_hold``: ``OFFSET`` and ``SUBCHIP`` read during resolve
-     - They show the resolver's working registers, and a command that ends
-       the resolve leaves the stopped search's values.
+     - Release 3.2: they show the resolver's working registers, and a command
+       that ends the resolve leaves the stopped search's values.
      - Registers of their own load with ``acq_done``.
    * - ``peak_flag``: PEAKn bit 16 after a new ``THRESHOLD``
-     - The flag compares the held maximum with the new acquisition's
-       threshold in every cycle.
-     - The flag is set with the maximum, against the threshold of the
-       acquisition that found it.
+     - Release 3.2: the flag compares the held maximum with the new
+       acquisition's threshold in every cycle.
+     - The flag is set with the maximum.
    * - ``cut_peak``: a command that cuts the last dwell's correlation
-     - The word in the saturate stage is written one edge after the command,
-       but never reaches the peak search.
+     - Release 3.2: the word in the saturate stage is written one edge after
+       the command, but never reaches the peak search.
      - The abort gates that write-back and the overflow that it would set.
+   * - ``cut_threshold``: an ACQUIRE that cuts the last dwell's correlation
+     - Release 3.3: the search compares a word with the configuration copy of
+       ``THRESHOLD`` when it takes the word, two edges after
+       ``result_valid``. The ACQUIRE replaces that copy, so the words written
+       in the cycle before the command and in its cycle are flagged against
+       the new threshold.
+     - The search copies ``THRESHOLD`` when it starts and compares every
+       word with that copy, so the flag is set against the threshold of the
+       acquisition that found the maximum.
 
 Scan enable in capture
 ----------------------
@@ -2706,11 +2716,10 @@ fall before the capture edge and its rise before the next shift edge are
 timed to every SE pin and every clock gate's SCE pin at ss and ff. Functional
 and shift mode hold it at 0 and 1 by case analysis, as before.
 
-On the routed layout sign-off reads the ``scan_en`` paths with +23.302 ns of
-setup slack and +0.716 ns of hold slack at ss, and +28.674 ns and +0.232 ns at
-ff. No hold cell lies on them. The closure stage's hold repair in capture mode
-at ff added 176 cells (66 on B0), which drive D, SCD and gate inputs, never an
-SE or SCE pin.
+On the routed layout sign-off reads the ``scan_en`` paths with +24.771 ns of
+setup slack and +0.590 ns of hold slack at ss, and +29.187 ns and +0.143 ns at
+ff. The closure stage's hold repair in capture mode at ff added 86 cells (66
+on B0).
 
 Layout
 ------
@@ -2719,20 +2728,42 @@ The new netlist moves the pin placer's choices, so the floorplan places the
 pins from a plan of B0's final DEF (``make b1_pins``), and sign-off's frozen
 check holds them to B0's. The routed-tree trim may take out a leaf buffer that
 drives a late clock gate alone (``CLOCK_TRIM_BYPASS``, set for this level
-only), which brought bin 5's capture gate from 161 ps late to 102 ps early and
-the CAPTURE group within 150 ps of its plan. The spare clusters and decap are
-placed by B0's rules: 93 clusters of 1,395 cells (12,567 um2), every logic
-cell within 138.4 um of each kind, and 1.84 nF of decap with every window at
-10.9 times its switched charge or more.
+only), which keeps the CAPTURE group within 150 ps of its plan.
 
-Two cover clusters west of the profile stack's pin channel, c62 and c89, lie
-at the 95.3rd and 96.0th percentile of routed met2 and met3 use, above the
-95th that the spare check allows, so that check fails on release 3.3 and is
-listed as open in the README. Keeping cover clusters out of the busiest 11% of
-the placement's demand estimate moved both, but left logic cells 250 um from a
-spare, which fails the check's 150 um reach. The open items list of the
-testbench is locked and takes only rows against the sign-off command, so the
-miss has no pending row.
+The spare clusters and decap are placed by B0's rules with one change
+(``SPARE_FREE_BINS``, set for this level only). The demand around a spot is
+averaged over the bins off the macros and the keep-out, because the bins on a
+macro carry no demand and made spots beside a macro edge look quiet. The
+layout holds 92 clusters of 1,380 cells (12,432 um2) with every logic cell
+within 142.2 um of each kind, and 1.86 nF of decap.
+
+The decap check fails on one window. Window c7r3 (x = 1,392 to 1,589 um,
+y = 592 to 786 um, west of the profile stack) holds 21.2 pF against 2.18 pF
+switched per cycle, 9.7 times against the 10 that the check asks, with 6,178
+um2 of it left to filler. Its switched charge nearly doubled against release
+3.3's 1.16 pF in the same window, and clock cells switch 47% of it. The cause
+was not traced further, and the miss stands on the testbench's pending list
+with that of the spare check below.
+
+One cover cluster, c68 at x = 1,384 um and y = 991 um west of the profile
+stack, lies at the 95.9th percentile of routed met2 and met3 use, above the
+95th that the spare check allows. That check fails on release 3.4, and the
+miss stands on the testbench's pending list. The west end of the profile
+stack's north channel and the band along the stack's west edge carry the
+block's densest met2 and met3. In each of four routed B1 layouts that we read,
+every sample point there had a spot within 135 um below the 95th percentile,
+but which spots those were changed with the placement. No spot near the
+channel's west end stayed below the 95th in all six layouts read (B0's and
+five of B1's). Three ways of placing the clusters were tried, and each missed
+(record of run 19):
+
+- Demand from a timing-driven placement in place of the first one left one
+  cluster at the 97.5th percentile.
+- Demand from the routed use of an earlier B1 layout left one cluster at the
+  96.5th. The map of another layout left two clusters above the 95th and a
+  logic cell 151.6 um from a spare.
+- The bins off the macros alone, as released, leave one cluster at the
+  95.9th.
 
 Targets
 =======
