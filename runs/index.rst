@@ -30,6 +30,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 16     stepping B0 3.1, six signed     sign-off     +0.82     0         +0.108    0 (real)     0      381,646 um2  `run 16`_
 17     metal fix B1 3.2, seven signed  sign-off     +0.82     0         +0.105    0 (real)     0      381,646 um2  `run 17`_
 18     B1 3.3 fixes, new layout        sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
+19     B1 3.4 threshold, spares        sign-off     +0.82     0         +0.108    0 (real)     0      383,973 um2  `run 19`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -47,6 +48,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 16: run16_signoff.rst
 .. _run 17: run17_signoff.rst
 .. _run 18: run18_signoff.rst
+.. _run 19: run19_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -69,6 +71,10 @@ report, hold in capture at ff, and the cell area of the logic without the
 spares' 12,567 um2); releases 1.0 to 3.1 kept their layouts and figures. In
 run 18 the `signoff` command passes at all seven levels, on commit 1fc2a83,
 and the spare check fails on release 3.3's routing use.
+Row 19 gives release 3.4, release 3.3 with the peak search's own threshold and
+the spare spots rated by the bins off the macros (the same readings as row
+18). In run 19 the `signoff` command passes at all seven levels, on commit
+51a8c48, and the spare and decap checks fail on release 3.4.
 
 Other records
 =============

@@ -63,20 +63,20 @@ ranging_channel_compact_b0,timed_endpoints,42005
 ranging_channel_compact_b0,wire_length_um,1.8105e+06
 ranging_channel_compact_b1,bench_correlate_cycles,2059
 ranging_channel_compact_b1,bench_dropped_samples,0
-ranging_channel_compact_b1,cell_area_um2,393530
+ranging_channel_compact_b1,cell_area_um2,396405
 ranging_channel_compact_b1,core_area_um2,3.36338e+06
 ranging_channel_compact_b1,die_area_um2,3.44529e+06
 ranging_channel_compact_b1,die_aspect,1.3939
 ranging_channel_compact_b1,excepted_endpoints,1530
 ranging_channel_compact_b1,exceptions,29
-ranging_channel_compact_b1,hold_slack_ns,0.105644
+ranging_channel_compact_b1,hold_slack_ns,0.107624
 ranging_channel_compact_b1,max_delays_ns,102
 ranging_channel_compact_b1,period_ns,12
-ranging_channel_compact_b1,power_mw,65.788
+ranging_channel_compact_b1,power_mw,65.99
 ranging_channel_compact_b1,setup_slack_ns,0
-ranging_channel_compact_b1,synth_cells,29516
-ranging_channel_compact_b1,timed_endpoints,48796
-ranging_channel_compact_b1,wire_length_um,1.84125e+06
+ranging_channel_compact_b1,synth_cells,29524
+ranging_channel_compact_b1,timed_endpoints,49044
+ranging_channel_compact_b1,wire_length_um,1.81173e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
 ranging_channel_eco1,cell_area_um2,373413

@@ -7,73 +7,74 @@ theorem, then tracks the range clock with a delay-locked loop and hands the rege
 chip, strobe and sub-chip phase to the downlink modulator. It is one flat block in sky130hd
 with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 20 MHz.
 
-<img src="doc/figures/compact_b1_run18.png" alt="Routed layout of release 3.3 with its spare clusters" width="470">
+<img src="doc/figures/compact_b1_run19.png" alt="Routed layout of release 3.4 with its spare clusters" width="470">
 
-Release 3.3, the compact's stepping B1 with five control fixes, as routed in run 18, with its 93
-spare clusters boxed in yellow. The pictures of releases 1.0 to 3.2 are in the
+Release 3.4, the compact's stepping B1 with six control fixes, as routed in run 19, with its 92
+spare clusters boxed in yellow. The pictures of releases 1.0 to 3.3 are in the
 [release notes](doc/release_notes.rst).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**, and release 3.3 is signed off by
-the `signoff` command but **misses one project check**. Run 18 is `make signoff THREADS=8 -j2
-SIGNOFF_FLAGS=--record` on a clean clone of commit 1fc2a83 with an empty build folder
-([record](runs/run18_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
+Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**, and release 3.4 is signed off by
+the `signoff` command but **misses two project checks**. Run 19 is `make signoff THREADS=8 -j2
+SIGNOFF_FLAGS=--record` on a clean clone of commit 51a8c48 with an empty build folder
+([record](runs/run19_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
 `_eco1`, `_eco2`, `_100mhz`, `_compact`, `_compact_b0` and `_compact_b1`), and every project check
-passed on the seven layouts except the spare check on `_compact_b1`, where two spare clusters lie
-at the 95.3rd and 96.0th percentile of met2 and met3 use against the 95th, so the make exited 2.
-`signoff run signoff/ranging_channel_compact_b1.toml --release` on the same layout gave
-`SIGNOFF PASS`. Releases 1.0 to 3.1
-kept their final DEFs (sha256 c137e4c5..., e92ab1f3..., 7cc9e4d7..., d6de6dd9..., f359b751...
-and 7f151705...). Only `SIGNOFF PASS` from the `signoff` command, with every project check
-passing, counts as signed off. `tb/pending` is empty, and it is locked, so it takes no row for a
-project check. The figures below come from runs 8 to 18 as noted. Commits after 1fc2a83 change
-only documents, pictures and the picture target, which no signed-off level reads.
+passed on the seven layouts except two on `_compact_b1`, so the make exited 2. In the spare check
+one spare cluster lies at the 95.9th percentile of met2 and met3 use against the 95th, and in the
+decap check one window holds 9.7 times its switched charge against 10. Both misses are rows of
+`tb/pending`. `signoff run signoff/ranging_channel_compact_b1.toml --release`
+on the same layout gave `SIGNOFF PASS`. Releases 1.0 to 3.1 kept their final DEFs (sha256
+c137e4c5..., e92ab1f3..., 7cc9e4d7..., d6de6dd9..., f359b751... and 7f151705...). Only
+`SIGNOFF PASS` from the `signoff` command, with every project check passing, counts as signed
+off. The figures below come from runs 8 to 19 as noted. Commits after 51a8c48 change only
+documents, pictures and the decap row of `tb/pending`, which no layout reads.
 
-Release 3.3 (`ranging_channel_compact_b1`) is stepping B1's function with five control fixes,
+Release 3.4 (`ranging_channel_compact_b1`) is stepping B1's function with six control fixes,
 placed and routed again from RTL with B0's settings, so every mask is new. It keeps B0's pins,
 outline and abstract, its registers and ID (0x524E0230) are release 3.2's, and its capture
-constraints time `scan_en` with the scan ports' budget of 0 to 8 ns. The fixes make it keep five
-rules of the specification and interface that releases 1.0 to 3.2 break (specification, Compact
-stepping B1, release 3.3). Release 3.2, B0's metal-only fix, was signed off in run 17 from commit
-ee72d91. The level now builds release 3.3, so release 3.2's ECO (`eco/b1/metal.mk`, the scripts
-`eco/b1_*.tcl`, `eco/b1/stored.patch`, `eco/b1/b0_release.txt` and
-`signoff/ranging_channel_compact_b1.frozen.toml`) stays in the tree outside the build and CI, and
-runs at commit 37a547d.
+constraints time `scan_en` with the scan ports' budget of 0 to 8 ns. The fixes make it keep six
+rules of the specification and interface that earlier releases break (specification, Compact
+stepping B1, release 3.4). Release 3.3 (run 18) had five of them and is replaced. Release 3.2,
+B0's metal-only fix, was signed off in run 17 from commit ee72d91, and its ECO (`eco/b1/metal.mk`,
+the scripts `eco/b1_*.tcl`, `eco/b1/stored.patch`, `eco/b1/b0_release.txt` and
+`signoff/ranging_channel_compact_b1.frozen.toml`) stays in the tree outside the build and CI,
+and runs at commit 37a547d.
 
 ### Targets
 
-| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 3.0 | 3.1 | 3.2 | 3.3 |
+| Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 3.0 | 3.1 | 3.2 | 3.4 |
 |---|---|---|---|---|---|---|---|---|---|
 | clk_core period (ns) | by release | 12.0 | 12.0 | 12.0 | 10.0 | 12.0 | 12.0 | 12.0 | 12.0 |
-| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.475 | +0.894 | +0.815 | +0.815 | +0.764 |
+| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.475 | +0.894 | +0.815 | +0.815 | +0.816 |
 | Port budgets | met | met | met | met | met | met | met | met | met |
-| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.146 | +0.146 | +0.159 |
-| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.101 | +0.099 | +0.108 | +0.105 | +0.106 |
-| scan_en in capture, ss setup and ff hold (ns) | 0 or more | not timed | not timed | not timed | not timed | not timed | not timed | not timed | +23.302, +0.232 |
-| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.085 | 3.089 | 3.093 | 3.093 | 3.141 |
-| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.212 | 0.345 | 0.346 | 0.417 |
+| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.146 | +0.146 | +0.156 |
+| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.101 | +0.099 | +0.108 | +0.105 | +0.108 |
+| scan_en in capture, ss setup and ff hold (ns) | 0 or more | not timed | not timed | not timed | not timed | not timed | not timed | not timed | +24.771, +0.143 |
+| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.085 | 3.089 | 3.093 | 3.093 | 3.097 |
+| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.212 | 0.345 | 0.346 | 0.227 |
 | Group offsets (ps) | within 150 | met | met | met | met | met | met | met | met |
-| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 131 | 146 | 139 | 139 | 133 |
-| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 0.99 | 0.65 | 0.62 | 0.62 | 0.72 |
+| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 131 | 146 | 139 | 139 | 140 |
+| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 0.99 | 0.65 | 0.62 | 0.62 | 0.58 |
 | Static IR drop, worst rail (%) | 3 or less | 0.43 | 0.43 | 0.43 | 0.52 | 0.34 | 0.34 | 0.34 | 0.34 |
-| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.0 | 63.6 | 66.3 | 66.3 | 65.8 |
+| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.0 | 63.6 | 66.3 | 66.3 | 66.0 |
 | Correlation (cycles) | 4,096 or less | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 |
 | Dropped samples | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Die area (um2) | by release | 4,624,717 | 4,624,717 | 4,624,717 | 4,624,717 | 3,445,294 | 3,445,294 | 3,445,294 | 3,445,294 |
-| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,722 | 36,641 | 37,075 | 37,075 | 36,691 |
-| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 | 381,646 | 380,963 |
-| Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 | 32 used, 1,348 left | 1,395, 12,567, 138.4 |
-| Spare clusters' met2+met3 use (percentile) | 95 or less | none | none | none | none | none | 92.9 | 98.6 at c69, used by the fix | **96.0 at c89, missed** |
-| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 | 1.84, 10.9 |
+| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,722 | 36,641 | 37,075 | 37,075 | 36,479 |
+| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 | 381,646 | 383,973 |
+| Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 | 32 used, 1,348 left | 1,380, 12,432, 142.2 |
+| Spare clusters' met2+met3 use (percentile) | 95 or less | none | none | none | none | none | 92.9 | 98.6 at c69, used by the fix | **95.9 at c68, missed** |
+| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 | **1.86, 9.7, missed** |
 | Masks changed | metal only in 3.2 | all | all | all | all | all | all | 6 (mcon to met3) | all |
 | DRC, LVS, equivalence | clean, pass | met | met | met | met | met | met | met | met |
 
 Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 2.0 from run 14, 3.0 from run 15, 3.1 from
-run 16, 3.2 from run 17 and 3.3 from run 18, which rebuilt every layout and kept the earlier
-figures of releases 1.0 to 3.1. Setup at registers is read as sign-off times from run 16 on. Placed
-cells and area of 3.1 to 3.3 count the logic and its buffers; spares and decap are given apart.
-Release 3.3 is the first to time `scan_en`. Timing, IR drop and power rest on the
+run 16, 3.2 from run 17 and 3.4 from run 19, which rebuilt every layout and kept the earlier
+figures of releases 1.0 to 3.1. Release 3.3's figures (run 18) are in the release notes. Setup at
+registers is read as sign-off times from run 16 on. Placed cells and area of 3.1 to 3.4 count the
+logic and its buffers, and spares and decap are given apart. Releases 3.3 and 3.4 time `scan_en`.
+Timing, IR drop and power rest on the
 derated typical-only SRAM views and are estimates. Capture mode was first timed in release 1.2.
 The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
 
@@ -81,19 +82,24 @@ The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
 
 The `signoff` command passes at every level. These stay listed, each with the run that shows it:
 
-- Release 3.3 (run 18): the spare check fails on routing use. Cover clusters c89 and c62, west
-  of the profile stack's pin channel, lie at the 96.0th and 95.3rd percentile of met2 and met3
-  use against the 95th. Keeping cover clusters out of the busiest 11% of the placement's
-  estimate moved them but left logic cells 250 um from a spare (specification, Compact stepping
-  B1, release 3.3). It has no pending row, since `tb/pending` is locked.
-- Releases 1.0 to 3.2 keep the five control faults that release 3.3 fixes, and time `scan_en` in
-  no mode. Release 3.3 reads the same ID as 3.2 (0x524E0230), so software can't tell them apart.
-- The five control cases (run 18): the first clear's sweep reaches the nine edges from 233 to
-  250 cycles that an ACQUIRE can reach from pclk, not every edge. The project ran them on the
-  netlists in the simulator and in sign-off's gate simulation, but not in its own Verilator
-  build. The documents leave open PEAKn bit 16 of a component that took no word, whether a word
-  written on the command's own edge counts as after it, and the order of `DROPPED` when a valid
-  meets an accepted ACQUIRE.
+- Release 3.4 (run 19): the spare check fails on routing use. Cover cluster c68, west of the
+  profile stack, lies at the 95.9th percentile of met2 and met3 use against the 95th. Three
+  ways of placing the clusters missed, at the 97.5th, 96.5th and 95.9th (specification, Compact
+  stepping B1, release 3.4). The miss is listed in `tb/pending`.
+- Release 3.4 (run 19): the decap check fails in window c7r3, west of the profile stack, with
+  9.7 times its switched charge against 10 (2.18 pF switched, 1.16 pF in release 3.3's layout,
+  47% of it in clock cells). The cause was not traced. The miss is listed in `tb/pending`.
+- Releases 1.0 to 3.2 keep the five control faults that release 3.3 fixed, and release 3.3 keeps
+  the threshold fault that release 3.4 fixes. Releases 1.0 to 3.2 time `scan_en` in no mode.
+  Releases 3.3 and 3.4 read the same ID as 3.2 (0x524E0230), so software can't tell them apart.
+- The six control cases (runs 18 and 19): the first clear's sweep reaches the nine edges from 233
+  to 250 cycles that an ACQUIRE can reach from pclk, not every edge. Sign-off's gate simulation
+  ran all six on both netlists, and the project's simulator ran the first five on them, but none
+  ran in the project's own Verilator build. The documents leave open PEAKn bit 16 of a component that took no word, whether a word
+  written on the command's own edge counts as after it, the order of `DROPPED` when a valid
+  meets an accepted ACQUIRE, and whether software may read the peaks of a cut acquisition, which
+  never resolves. The sign-off bench's profile run fails at 16 lanes, since its dwell of 4,096
+  cycles is below that lane count's `DWELL_MIN`, so `cut_threshold` runs at 16 lanes only alone.
 - The grade's implied code Doppler is 6,386 units of the word, and the model and RTL ran at
   6,285 ([record](runs/loop_100mhz.rst)).
 
@@ -135,7 +141,7 @@ Release 1.0 is `make finish` in `build/ranging_channel`. Releases 1.1 (`make eco
 the 100 MHz grade, and 3.0 (`make compact_finish`), the compact derivative, run the shared flow
 on 1.1's patched sources with their own schedule and macro plan, in `build/ranging_channel_100mhz`
 and `_compact`. Release 3.1 (`make b0_finish`), stepping B0, runs it with the compact's settings
-and B0's own (`b0.mk`) in `build/ranging_channel_compact_b0`. Release 3.3 (`make b1_finish`),
+and B0's own (`b0.mk`) in `build/ranging_channel_compact_b0`. Release 3.4 (`make b1_finish`),
 stepping B1 with the control fixes, runs it with B0's settings on B0's sources and the patches in
 `eco/b1` (`b1.mk`), in `build/ranging_channel_compact_b1`, with B0's pin plan and the capture
 constraints of `constraints/capture_scan_en.sdc`. Release 3.2, the metal-only ECO of the same
@@ -149,17 +155,17 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command, about 20 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.3, its lock, design and testbench checks, the five control cases' faults on release 3.2's RTL and their runs at 48 and 16 lanes with and without the RTL probes, the reset-settings case's fault on B0's RTL, the loop-settings probe's fault, and placement with the floorplan and spare checks, equivalence and the early sign-off. Release 3.2's checks left CI with its ECO |
+| `make ci` | the test command, about 20 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.4, its lock, design and testbench checks, the five control cases' faults on release 3.2's RTL, `cut_threshold`'s fault on release 3.3's RTL, the six cases' runs at 48 and 16 lanes with and without the RTL probes, the reset-settings case's fault on B0's RTL, the loop-settings probe's fault, and placement with the floorplan and spare checks, equivalence and the early sign-off. Release 3.2's checks left CI with its ECO |
 | `make signoff -j2` | all seven layouts from RTL or ECO to GDS, the seven sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's; B1 adds the spare and decap checks, its pin plan against B0's final DEF and its LEF against B0's) |
 | `make finish`, `make eco_repair`, `make eco2_final` | the layout of release 1.0, 1.1 or 1.2 |
 | `make handoff_release`, `make eco_handoff`, `make handoff` | the hand-off set of release 1.0, 1.1 or 1.2 |
-| `make grade_finish`, `compact_finish`, `b0_finish`, `b1_finish` | the layout of release 2.0, 3.0, 3.1 or 3.3 |
-| `make grade_handoff`, `compact_handoff`, `b0_handoff`, `b1_handoff` | the hand-off set of release 2.0, 3.0, 3.1 or 3.3 |
+| `make grade_finish`, `compact_finish`, `b0_finish`, `b1_finish` | the layout of release 2.0, 3.0, 3.1 or 3.4 |
+| `make grade_handoff`, `compact_handoff`, `b0_handoff`, `b1_handoff` | the hand-off set of release 2.0, 3.0, 3.1 or 3.4 |
 | `make eco_check`, `eco2_check`, `grade_check`, `compact_check`, `b0_check` or `b1_check CHECK=NAME` | one project target on that level's layout (for example `path_classes`, `spare_check`, `b1_picture`) |
 | `make grade_check CHECK=lock_edge_mutants` | the reacquire run with twelve hand mutants of the lock-lost logic at 12.0 and 10.0 ns |
 | `make compact_floorplan_faults` | three floorplans that the floorplan stage or check must refuse |
-| `make b1_fix_faults`, `make b1_fix_cases` | the five control cases alone on release 3.2's RTL, each of which must fail, and on 3.3's |
-| `make b0_picture`, `make b1_picture` | B0's or release 3.3's layout picture with the spare clusters marked |
+| `make b1_fix_faults`, `make b1_fix_cases` | the six control cases alone on the release before their fix (3.2's RTL, 3.3's for `cut_threshold`), each of which must fail, and on 3.4's |
+| `make b0_picture`, `make b1_picture` | B0's or release 3.4's layout picture with the spare clusters marked |
 
 build/ is a link to a cache folder and is never committed.
 
@@ -169,14 +175,14 @@ Each `*handoff` target writes a level's views for the transponder's top level in
 `handoff/` folder: the signed-off GDS with the SRAM layouts merged, an L-shaped LEF that leaves
 the PLL keep-out free, Liberty and SPEF at ss, tt and ff, the netlist, self-contained SDC of the
 func, shift and capture modes at each corner, the clock latencies, the scan chain order, and the
-skew schedule with its check against the routed tree. B0's and release 3.3's add the spare map
-(instance, kind, place, cluster, tie and clock nets, chain place), and release 3.3's capture SDC
+skew schedule with its check against the routed tree. B0's and release 3.4's add the spare map
+(instance, kind, place, cluster, tie and clock nets, chain place), and release 3.4's capture SDC
 times `scan_en`. The GDS is written without dates, so two builds of one layout give the same file
-(runs 15 to 18). The [integration notes](doc/integration.rst)
+(runs 15 to 19). The [integration notes](doc/integration.rst)
 describe each view and how the top uses it. The grade's LEF equals release 1.2's, and software on
 it writes FREQ_NOM = 85,899,346 after every reset. The compact has its own outline, pins and
 latencies. B0 keeps the compact's pins, outline and abstract, and its test patterns are
-generated again from its own netlist and scan order. Release 3.3 keeps B0's pins, outline and
+generated again from its own netlist and scan order. Release 3.4 keeps B0's pins, outline and
 abstract, and its netlist, tree, latencies, chains and test patterns are its own.
 
 ## Documents
