@@ -114,8 +114,9 @@ Open
   stepping B1, release 3.4). The miss stands on the testbench's pending list.
 - The decap check fails in window c7r3, west of the profile stack, with 9.7
   times its switched charge against 10. The window's switched charge nearly
-  doubled against release 3.3, and the cause was not traced. The miss stands
-  on the testbench's pending list.
+  doubled against release 3.3, since the profile macros' four WRITE taps now
+  lie in it. Why the decap stage left it short was not traced. The miss
+  stands on the testbench's pending list.
 - Release 3.4 reads the ID of release 3.2.
 - Release 3.3's list no longer applies, and release 3.1's list stands.
 

@@ -2741,9 +2741,12 @@ The decap check fails on one window. Window c7r3 (x = 1,392 to 1,589 um,
 y = 592 to 786 um, west of the profile stack) holds 21.2 pF against 2.18 pF
 switched per cycle, 9.7 times against the 10 that the check asks, with 6,178
 um2 of it left to filler. Its switched charge nearly doubled against release
-3.3's 1.16 pF in the same window, and clock cells switch 47% of it. The cause
-was not traced further, and the miss stands on the testbench's pending list
-with that of the spare check below.
+3.3's 1.16 pF in the same window, and clock cells switch 47% of it. The four
+WRITE taps of the profile macros (``clkbuf_16``) and two ``clkbuf_16`` leaf
+buffers lie in this window in release 3.4, where release 3.3 had one macro
+tap there. Why the decap stage left the window short was not traced, and the
+miss stands on the testbench's pending list with that of the spare check
+below.
 
 One cover cluster, c68 at x = 1,384 um and y = 991 um west of the profile
 stack, lies at the 95.9th percentile of routed met2 and met3 use, above the

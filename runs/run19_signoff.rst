@@ -188,12 +188,33 @@ The decap check fails on release 3.4's layout::
     FAIL decap check: 1 of 55 windows under 10x
 
 In run 18 the same window held 23.624 pF against 1.162 pF switched, 20.3
-times. Release 3.4's layout has two spare clusters there (c48 and c67), each
-kept 10 um clear of decap, where run 18's had one (c71), and the window's
-switched charge nearly doubled. Which cells switch more was not traced, no
-fix was tried, and the miss is the second row of ``tb/pending``. The decap
-check needs sign-off's power by instance, so the development builds could not
-run it.
+times. Sign-off's power by instance, summed over the cells placed in the
+window, gives the change (internal and switching power at the workload):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in c7r3
+     - run 18
+     - run 19
+   * - clock buffers and inverters
+     - 36 cells, 0.159 mW
+     - 45 cells, 0.272 mW
+   * - ``sdfrtp`` registers
+     - 42 cells, 0.043 mW
+     - 32 cells, 0.124 mW
+   * - every cell
+     - 2,602 cells, 0.311 mW
+     - 2,689 cells, 0.567 mW
+
+The busiest clock cells in run 19's window are the four WRITE taps of the
+profile macros (``u_profile_accum_g_macro_*__write*``, ``clkbuf_16``) and two
+``clkbuf_16`` leaf buffers. In run 18 one macro tap lay there. The window also
+holds two spare clusters (c48 and c67), each kept 10 um clear of decap, where
+run 18's held one (c71). Why the decap stage, which keeps 12 sites clear on
+each side of a clock cell, left the window short was not traced. No fix was
+tried, and the miss is the second row of ``tb/pending``. The decap check needs
+sign-off's power by instance, so the development builds could not run it.
 
 Figures
 -------

@@ -88,7 +88,8 @@ The `signoff` command passes at every level. These stay listed, each with the ru
   stepping B1, release 3.4). The miss is listed in `tb/pending`.
 - Release 3.4 (run 19): the decap check fails in window c7r3, west of the profile stack, with
   9.7 times its switched charge against 10 (2.18 pF switched, 1.16 pF in release 3.3's layout,
-  47% of it in clock cells). The cause was not traced. The miss is listed in `tb/pending`.
+  47% of it in clock cells, where the profile macros' four WRITE taps now lie). Why the decap
+  stage left the window short was not traced. The miss is listed in `tb/pending`.
 - Releases 1.0 to 3.2 keep the five control faults that release 3.3 fixed, and release 3.3 keeps
   the threshold fault that release 3.4 fixes. Releases 1.0 to 3.2 time `scan_en` in no mode.
   Releases 3.3 and 3.4 read the same ID as 3.2 (0x524E0230), so software can't tell them apart.
