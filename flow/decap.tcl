@@ -22,10 +22,127 @@ set decap_lane_count 12            ;# lane registers that put a bin in the lane 
 set decap_spare_margin 10.0        ;# um around every spare cluster without decap
 set decap_spare_join 20.0          ;# um between spare cells of one cluster
 
+# SPARE CLUSTERS
+# Spare cells closer than decap_spare_join belong to one cluster, whose box grown by the margin
+# takes no decap, so that a metal fix finds room for its buffers beside the spares. Boxes in
+# database units.
+proc decap_spare_clusters {block} {
+    global decap_spare_join
+    set clusters {}
+    set reach [expr {round($decap_spare_join * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set joined [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set kept {}
+        foreach cluster $clusters {
+            lassign $cluster cx0 cy0 cx1 cy1
+            lassign $joined jx0 jy0 jx1 jy1
+            if {$cx0 - $reach <= $jx1 && $jx0 <= $cx1 + $reach && $cy0 - $reach <= $jy1 && $jy0 <= $cy1 + $reach} {
+                set joined [list [expr {min($cx0, $jx0)}] [expr {min($cy0, $jy0)}] [expr {max($cx1, $jx1)}] [expr {max($cy1, $jy1)}]]
+            } else {
+                lappend kept $cluster
+            }
+        }
+        set clusters [linsert $kept end $joined]
+    }
+    return $clusters
+}
+
+# OCCUPIED SPANS
+# The spans of each row (by index from the lowest row) that take no decap: every cell, padded
+# masters with their free site on each side, macros with their halo, though the rows are cut there
+# already, clock cells with clock_clearance sites on each side, hard blockages, and every spare
+# cluster's box grown by decap_spare_margin.
+proc decap_occupied {block clock_clearance} {
+    global decap_spare_margin npc_padded_cells macro_halo
+    set dbu [$block getDbUnitsPerMicron]
+    set rows [$block getRows]
+    set site [[lindex $rows 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set row_base [lindex [lsort -integer [lmap row $rows {lindex [$row getOrigin] 1}]] 0]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set occupied {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set master [$inst getMaster]
+        set name [$master getName]
+        set grow_x 0
+        set grow_y 0
+        if {[$master isBlock]} {
+            set grow_x $halo
+            set grow_y $halo
+        } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)_} $name]} {
+            set grow_x [expr {$clock_clearance * $site_width}]
+        } elseif {$name in $npc_padded_cells} {
+            set grow_x $site_width
+        }
+        set first [expr {max(0, ([$box yMin] - $grow_y - $row_base) / $row_height)}]
+        set last [expr {([$box yMax] + $grow_y - $row_base - 1) / $row_height}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend occupied $index [list [expr {[$box xMin] - $grow_x}] [expr {[$box xMax] + $grow_x}]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft]} {
+            continue
+        }
+        set box [$blockage getBBox]
+        set first [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
+        set last [expr {([$box yMax] - $row_base - 1) / $row_height}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend occupied $index [list [$box xMin] [$box xMax]]
+        }
+    }
+    set margin [expr {round($decap_spare_margin * $dbu)}]
+    foreach cluster [decap_spare_clusters $block] {
+        lassign $cluster x0 y0 x1 y1
+        set first [expr {max(0, ($y0 - $margin - $row_base) / $row_height)}]
+        set last [expr {($y1 + $margin - $row_base - 1) / $row_height}]
+        for {set index $first} {$index <= $last} {incr index} {
+            dict lappend occupied $index [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
+        }
+    }
+    return $occupied
+}
+
+# FREE RUNS
+# Each free run of a row between the occupied spans, row by row from west to east: the row, its
+# first site and the site after its last.
+proc decap_free_runs {block occupied} {
+    set rows [$block getRows]
+    set site [[lindex $rows 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set row_base [lindex [lsort -integer [lmap row $rows {lindex [$row getOrigin] 1}]] 0]
+    set runs {}
+    foreach row $rows {
+        lassign [$row getOrigin] row_x row_y
+        set index [expr {($row_y - $row_base) / $row_height}]
+        set count [$row getSiteCount]
+        set spans [expr {[dict exists $occupied $index] ? [lsort -integer -index 0 [dict get $occupied $index]] : {}}]
+        set row_end [expr {$row_x + $count * $site_width}]
+        set next 0
+        foreach span [linsert $spans end [list $row_end $row_end]] {
+            lassign $span x0 x1
+            set start_site $next
+            set end_site [expr {min($count, int(floor(($x0 - $row_x) / double($site_width))))}]
+            set next [expr {max($next, int(ceil(($x1 - $row_x) / double($site_width))))}]
+            if {$end_site > $start_site} {
+                lappend runs [list $row $start_site $end_site]
+            }
+        }
+    }
+    return $runs
+}
+
 proc place_decap {reports} {
     global decap_masters decap_target decap_margin decap_gate_density decap_switching decap_bin
     global decap_stretch decap_reserve_sites decap_reserve_share decap_base_share decap_lane_count
-    global decap_clock_clearance decap_hot_share decap_hot_sites decap_spare_margin decap_spare_join npc_padded_cells macro_halo
+    global decap_clock_clearance decap_hot_share decap_hot_sites
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set db [ord::get_db]
@@ -36,7 +153,6 @@ proc place_decap {reports} {
     set site_width [$site getWidth]
     set row_height [$site getHeight]
     set site_area [expr {$site_width * $row_height / double($dbu * $dbu)}]
-    set row_base [lindex [lsort -integer [lmap row $rows {lindex [$row getOrigin] 1}]] 0]
     set sizes {}
     foreach name $decap_masters {
         set master [$db findMaster $name]
@@ -48,38 +164,19 @@ proc place_decap {reports} {
     set smallest [lindex [lsort -integer [dict values $sizes]] 0]
 
     # OCCUPIED SPANS AND DEMAND
-    # Padded masters keep their free site on each side, and macros their halo, though the rows are
-    # cut there already. Clock cells keep decap_clock_clearance on each side, since the trim on the
-    # routed tree resizes them and adds delay cells beside them, and with the rest of the row locked
-    # a delay cell landed up to 160 um away. Every other cell adds its switching estimate to the
-    # demand of its bin.
-    set occupied {}
+    # Clock cells keep decap_clock_clearance on each side, since the trim on the routed tree resizes
+    # them and adds delay cells beside them, and with the rest of the row locked a delay cell landed
+    # up to 160 um away. Every other cell adds its switching estimate to the demand of its bin.
+    set occupied [decap_occupied $block $decap_clock_clearance]
     set demand {}
     set lane_registers {}
     set hot_cells {}
     set hot_bins {}
     set bin [expr {round($decap_bin * $dbu)}]
-    set halo [expr {round($macro_halo * $dbu)}]
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
         set master [$inst getMaster]
         set name [$master getName]
-        set grow_x 0
-        set grow_y 0
-        if {[$master isBlock]} {
-            set grow_x $halo
-            set grow_y $halo
-        } elseif {[regexp {__(clkbuf|clkinv|clkdlybuf|s?dlclkp)_} $name]} {
-            set grow_x [expr {$decap_clock_clearance * $site_width}]
-        } elseif {$name in $npc_padded_cells} {
-            set grow_x $site_width
-        }
-        set first [expr {max(0, ([$box yMin] - $grow_y - $row_base) / $row_height)}]
-        set last [expr {([$box yMax] + $grow_y - $row_base - 1) / $row_height}]
-        for {set index $first} {$index <= $last} {incr index} {
-            dict lappend occupied $index [list [expr {[$box xMin] - $grow_x}] [expr {[$box xMax] + $grow_x}]]
-        }
-
         if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd|decap|diode)_} $name]} {
             continue
         }
@@ -115,50 +212,6 @@ proc place_decap {reports} {
             }
         }
     }
-    foreach blockage [$block getBlockages] {
-        if {[$blockage isSoft]} {
-            continue
-        }
-        set box [$blockage getBBox]
-        set first [expr {max(0, ([$box yMin] - $row_base) / $row_height)}]
-        set last [expr {([$box yMax] - $row_base - 1) / $row_height}]
-        for {set index $first} {$index <= $last} {incr index} {
-            dict lappend occupied $index [list [$box xMin] [$box xMax]]
-        }
-    }
-
-    # SPARE CLUSTERS
-    # Spare cells closer than decap_spare_join belong to one cluster, whose box grown by the margin
-    # takes no decap, so that a metal fix finds room for its buffers beside the spares.
-    set clusters {}
-    set reach [expr {round($decap_spare_join * $dbu)}]
-    foreach inst [$block getInsts] {
-        if {![string match spare_* [$inst getName]]} {
-            continue
-        }
-        set box [$inst getBBox]
-        set joined [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set kept {}
-        foreach cluster $clusters {
-            lassign $cluster cx0 cy0 cx1 cy1
-            lassign $joined jx0 jy0 jx1 jy1
-            if {$cx0 - $reach <= $jx1 && $jx0 <= $cx1 + $reach && $cy0 - $reach <= $jy1 && $jy0 <= $cy1 + $reach} {
-                set joined [list [expr {min($cx0, $jx0)}] [expr {min($cy0, $jy0)}] [expr {max($cx1, $jx1)}] [expr {max($cy1, $jy1)}]]
-            } else {
-                lappend kept $cluster
-            }
-        }
-        set clusters [linsert $kept end $joined]
-    }
-    set margin [expr {round($decap_spare_margin * $dbu)}]
-    foreach cluster $clusters {
-        lassign $cluster x0 y0 x1 y1
-        set first [expr {max(0, ($y0 - $margin - $row_base) / $row_height)}]
-        set last [expr {($y1 + $margin - $row_base - 1) / $row_height}]
-        for {set index $first} {$index <= $last} {incr index} {
-            dict lappend occupied $index [list [expr {$x0 - $margin}] [expr {$x1 + $margin}]]
-        }
-    }
 
     # FREE STRETCHES
     # Each free run of a row is cut into stretches of at most decap_stretch.
@@ -166,30 +219,17 @@ proc place_decap {reports} {
     set stretches {}
     set free {}
     set free_sites 0
-    foreach row $rows {
+    foreach run [decap_free_runs $block $occupied] {
+        lassign $run row start_site end_site
         lassign [$row getOrigin] row_x row_y
-        set index [expr {($row_y - $row_base) / $row_height}]
-        set count [$row getSiteCount]
-        set spans [expr {[dict exists $occupied $index] ? [lsort -integer -index 0 [dict get $occupied $index]] : {}}]
-        set row_end [expr {$row_x + $count * $site_width}]
-        set next 0
-        foreach span [linsert $spans end [list $row_end $row_end]] {
-            lassign $span x0 x1
-            set start_site $next
-            set end_site [expr {min($count, int(floor(($x0 - $row_x) / double($site_width))))}]
-            set next [expr {max($next, int(ceil(($x1 - $row_x) / double($site_width))))}]
-            if {$end_site <= $start_site} {
-                continue
-            }
-            incr free_sites [expr {$end_site - $start_site}]
-            set pieces [expr {int(ceil(($end_site - $start_site) / double($stretch_sites)))}]
-            for {set piece 0} {$piece < $pieces} {incr piece} {
-                set first [expr {$start_site + $piece * ($end_site - $start_site) / $pieces}]
-                set last [expr {$start_site + ($piece + 1) * ($end_site - $start_site) / $pieces}]
-                set key [list [expr {($row_x + ($first + $last) / 2 * $site_width) / $bin}] [expr {($row_y + $row_height / 2) / $bin}]]
-                lappend stretches [list $row $first $last $key]
-                dict set free $key [expr {([dict exists $free $key] ? [dict get $free $key] : 0.0) + ($last - $first) * $site_area}]
-            }
+        incr free_sites [expr {$end_site - $start_site}]
+        set pieces [expr {int(ceil(($end_site - $start_site) / double($stretch_sites)))}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+            set first [expr {$start_site + $piece * ($end_site - $start_site) / $pieces}]
+            set last [expr {$start_site + ($piece + 1) * ($end_site - $start_site) / $pieces}]
+            set key [list [expr {($row_x + ($first + $last) / 2 * $site_width) / $bin}] [expr {($row_y + $row_height / 2) / $bin}]]
+            lappend stretches [list $row $first $last $key]
+            dict set free $key [expr {([dict exists $free $key] ? [dict get $free $key] : 0.0) + ($last - $first) * $site_area}]
         }
     }
 
@@ -255,7 +295,7 @@ proc place_decap {reports} {
 
     # REPORT
     set file [open $reports/5_decap.rpt w]
-    puts $file [format "spare clusters kept clear %d" [llength $clusters]]
+    puts $file [format "spare clusters kept clear %d" [llength [decap_spare_clusters $block]]]
     puts $file [format "free sites before decap %d (%.0f um2)" $free_sites [expr {$free_sites * $site_area}]]
     set total_count 0
     set total_area 0.0
