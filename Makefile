@@ -33,6 +33,8 @@ CLOCK_TRIM_SLEW ?=
 # and the band's global placement density.
 SPARES ?= 0
 DECAP ?= 0
+# Stepping B1's decap top-up on the closed layout (flow/topup.tcl).
+DECAP_TOPUP ?= 0
 PLACE_DENSITY ?=
 CLOSURE_EXTRA_STEPS ?=
 # Stepping B1 lets the routed tree's trim take out a leaf buffer in front of a late clock gate.

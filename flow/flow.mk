@@ -83,8 +83,20 @@ $(DESIGN_DIR)/5_closure.odb $(DESIGN_DIR)/5_closure.v &: $(STAMP_DIR)/closure.sh
 	    || { tail -n 40 $(LOG_DIR)/closure_$$step.log; exit 1; }; \
 	done
 
+# DECAP TOP-UP
+# Where a level asks for it (DECAP_TOPUP=1), decap takes free sites of the closed layout in the
+# windows of the decap check that hold too little against the open timer's switching.
+TOPUP_INPUT_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_closure,5_eco)
+export TOPUP_INPUT_DB
+topup_INPUTS = flow/topup.tcl flow/decap.tcl flow/routed.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/$(TOPUP_INPUT_DB).odb \
+               $(SDC_FUNC) $(VIEW_FILES)
+topup_SETTINGS = $(FLOW_SWITCHES) $(TOPUP_INPUT_DB)
+
+$(DESIGN_DIR)/5_topup.odb $(DESIGN_DIR)/5_topup.v &: $(STAMP_DIR)/topup.sha
+	$(call run_stage,topup)
+
 # FINISH
-FINISH_DB = $(if $(filter 1,$(CAPTURE_BALANCE)),5_closure,5_eco)
+FINISH_DB = $(if $(filter 1,$(DECAP_TOPUP)),5_topup,$(TOPUP_INPUT_DB))
 export FINISH_DB
 finish_INPUTS = flow/finish.tcl flow/stream_gds.py flow/extract.tcl scripts/final_timing.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/$(FINISH_DB).odb $(SDC_FUNC) $(VIEW_FILES)
 finish_SETTINGS = $(FLOW_SWITCHES)
