@@ -7,11 +7,11 @@ source [file join [file dirname [info script]] decap.tcl]
 # Where a level asks for it, decap takes free sites of the closed, routed layout in each window of
 # the decap check that holds less than decap_target times decap_margin its switched charge, until
 # the window reaches that or has no room left. The decap stage ahead of routing judges switching by
-# cell area and class; the open timer's power by instance, on the layout's extracted wires, reads
-# the clock drivers by their loads, where the class figures read the profile macros' taps about
-# three times low. On run 19's layout, with default activities, it read the clock cells within 4%
-# of sign-off's power on the workload in total, and the registers and other logic 2.5 and 1.5
-# times high.
+# cell area and class. The open timer's power by instance, on the layout's extracted wires, reads
+# the clock drivers by their loads, where the class figures read the drivers of drive 16 beside
+# the profile stack up to three times low. On run 19's layout, with default activities, it read
+# the clock cells within 4% of sign-off's power on the workload in total, and the registers and
+# other logic 2.5 and 1.5 times high.
 # Clock cells keep no clearance here: the trim that needed it is done. Spare clusters keep
 # decap_spare_margin, padded masters their free site and macros their halo. The new decap adds no
 # wire: its supply pins lie on the rails. It stays out of runs shorter than the smallest decap,
