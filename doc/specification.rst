@@ -2730,23 +2730,33 @@ check holds them to B0's. The routed-tree trim may take out a leaf buffer that
 drives a late clock gate alone (``CLOCK_TRIM_BYPASS``, set for this level
 only), which keeps the CAPTURE group within 150 ps of its plan.
 
-The spare clusters and decap are placed by B0's rules with one change
-(``SPARE_FREE_BINS``, set for this level only). The demand around a spot is
-averaged over the bins off the macros and the keep-out, because the bins on a
-macro carry no demand and made spots beside a macro edge look quiet. The
+The spare clusters and decap are placed by B0's rules with two changes, both
+set for this level only. The first (``SPARE_FREE_BINS``) averages the demand
+around a spot over the bins off the macros and the keep-out, because the bins
+on a macro carry no demand and made spots beside a macro edge look quiet. The
 layout holds 92 clusters of 1,380 cells (12,432 um2) with every logic cell
-within 142.2 um of each kind, and 1.86 nF of decap.
+within 142.2 um of each kind.
 
-The decap check fails on one window. Window c7r3 (x = 1,392 to 1,589 um,
-y = 592 to 786 um, west of the profile stack) holds 21.2 pF against 2.18 pF
-switched per cycle, 9.7 times against the 10 that the check asks, with 6,178
-um2 of it left to filler. Its switched charge nearly doubled against release
-3.3's 1.16 pF in the same window, and clock cells switch 47% of it. The four
-WRITE taps of the profile macros (``clkbuf_16``) and two ``clkbuf_16`` leaf
-buffers lie in this window in release 3.4, where release 3.3 had one macro
-tap there. Why the decap stage left the window short was not traced, and the
-miss stands on the testbench's pending list with that of the spare check
-below.
+The second (``DECAP_TOPUP``) adds decap after the closure. The decap stage
+ahead of global routing rates switching by cell area and class, and west of
+the profile stack, where the profile macros' four WRITE taps and two
+``clkbuf_16`` leaf buffers lie, those figures read window c7r3 (x = 1,392 to
+1,589 um, y = 592 to 786 um) at 1.45 pF per cycle against the 2.18 pF of
+sign-off's power on the workload: the registers 1.9 times low and the clock
+drivers of drive 8 and 16 1.4 times, the macro taps 1.6 to 2.4 times and the
+two leaf buffers about 3 times. That used up the
+stage's margin of 1.5, and with the stage's reserves the window held 9.7 times
+its switched charge against 10. The top-up stage (``flow/topup.tcl``) reads
+the open timer's power by instance on the closed layout, extracted with
+sign-off's settings at the typical corner and with default activities, which
+read run 19's clock cells within 4% of sign-off's figure in total and the
+registers and other logic 2.5 and 1.5 times high. It fills free sites of each
+window of the decap check with decap until the window holds 15 times that
+charge (the stage's target with its margin) or has no room left. Clock cells
+keep no clearance here, since the routed trim is done, and spare clusters keep
+their 10 um. It adds 21,767 decap cells (164,550 um2) in 25 windows and no
+wire. The layout holds 70,567 decap cells of 702,973 um2, 2.37 nF, and the
+least window, c7r3, holds 15.4 times its switched charge.
 
 One cover cluster, c68 at x = 1,384 um and y = 991 um west of the profile
 stack, lies at the 95.9th percentile of routed met2 and met3 use, above the
