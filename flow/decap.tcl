@@ -139,20 +139,13 @@ proc decap_free_runs {block occupied} {
     return $runs
 }
 
-proc place_decap {reports} {
-    global decap_masters decap_target decap_margin decap_gate_density decap_switching decap_bin
-    global decap_stretch decap_reserve_sites decap_reserve_share decap_base_share decap_lane_count
-    global decap_clock_clearance decap_hot_share decap_hot_sites
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
+# MASTERS AND NEW CELLS
+# Each decap master's width in sites of the rows, and the largest master that fits a room of so
+# many sites (decap_masters runs from the largest down).
+proc decap_sizes {block} {
+    global decap_masters
     set db [ord::get_db]
-
-    # ROWS AND MASTERS
-    set rows [$block getRows]
-    set site [[lindex $rows 0] getSite]
-    set site_width [$site getWidth]
-    set row_height [$site getHeight]
-    set site_area [expr {$site_width * $row_height / double($dbu * $dbu)}]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set sizes {}
     foreach name $decap_masters {
         set master [$db findMaster $name]
@@ -161,6 +154,48 @@ proc place_decap {reports} {
         }
         dict set sizes $name [expr {[$master getWidth] / $site_width}]
     }
+    return $sizes
+}
+
+proc decap_fitting {sizes room} {
+    global decap_masters
+    foreach name $decap_masters {
+        if {[dict get $sizes $name] <= $room} {
+            break
+        }
+    }
+    return $name
+}
+
+# A decap cell of the master at a site of the row, named stem_N with the first free N from number
+# on, PLACED and dont_touch. Returns that N.
+proc decap_create {block name row site stem number} {
+    while {[$block findInst ${stem}_$number] ne "NULL"} {
+        incr number
+    }
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${stem}_$number]
+    $inst setOrient [$row getOrient]
+    lassign [$row getOrigin] row_x row_y
+    $inst setLocation [expr {$row_x + $site * [[$row getSite] getWidth]}] $row_y
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $number
+}
+
+proc place_decap {reports} {
+    global decap_masters decap_target decap_margin decap_gate_density decap_switching decap_bin
+    global decap_stretch decap_reserve_sites decap_reserve_share decap_base_share decap_lane_count
+    global decap_clock_clearance decap_hot_share decap_hot_sites
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # ROWS AND MASTERS
+    set rows [$block getRows]
+    set site [[lindex $rows 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set site_area [expr {$site_width * $row_height / double($dbu * $dbu)}]
+    set sizes [decap_sizes $block]
     set smallest [lindex [lsort -integer [dict values $sizes]] 0]
 
     # OCCUPIED SPANS AND DEMAND
@@ -270,22 +305,10 @@ proc place_decap {reports} {
         set length [expr {$last - $first}]
         set reserve [expr {max($sites, int(ceil($share * $length)))}]
         set usable [expr {$length - $reserve}]
-        lassign [$row getOrigin] row_x row_y
         set position [expr {$first + $reserve}]
         while {$usable >= $smallest} {
-            foreach name $decap_masters {
-                if {[dict get $sizes $name] <= $usable} {
-                    break
-                }
-            }
-            while {[$block findInst decap_$number] ne "NULL"} {
-                incr number
-            }
-            set inst [odb::dbInst_create $block [$db findMaster $name] decap_$number]
-            $inst setOrient [$row getOrient]
-            $inst setLocation [expr {$row_x + $position * $site_width}] $row_y
-            $inst setPlacementStatus PLACED
-            $inst setDoNotTouch 1
+            set name [decap_fitting $sizes $usable]
+            set number [decap_create $block $name $row $position decap $number]
             dict incr placed "$kind $name"
             incr position [dict get $sizes $name]
             incr usable -[dict get $sizes $name]

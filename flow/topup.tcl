@@ -31,7 +31,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 read_parasitics 5_topup [list tt]
 
@@ -53,14 +52,7 @@ proc window_of {x y} {
     return [list [expr {min($across - 1, max(0, int(($x - $x0) / $step_x)))}] \
                  [expr {min($up - 1, max(0, int(($y - $y0) / $step_y)))}]]
 }
-set sizes {}
-foreach name $decap_masters {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-        error "decap master $name is not in the libraries"
-    }
-    dict set sizes $name [expr {[$master getWidth] / $site_width}]
-}
+set sizes [decap_sizes $block]
 set smallest [lindex [lsort -integer [dict values $sizes]] 0]
 set site_capacitance [expr {$site_width * $row_height / double($dbu * $dbu) * $decap_gate_density * 1e-15}]
 
@@ -150,22 +142,10 @@ dict for {key charge} $switched {
     set ordered [lsort -real -decreasing -index 0 [expr {[dict exists $pieces $key] ? [dict get $pieces $key] : {}}]]
     foreach piece $ordered {
         lassign $piece busy row from to
-        lassign [$row getOrigin] row_x row_y
         set position $from
         while {$added < $need && $to - $position >= $smallest} {
-            foreach name $decap_masters {
-                if {[dict get $sizes $name] <= $to - $position} {
-                    break
-                }
-            }
-            while {[$block findInst decap_topup_$number] ne "NULL"} {
-                incr number
-            }
-            set inst [odb::dbInst_create $block [$db findMaster $name] decap_topup_$number]
-            $inst setOrient [$row getOrient]
-            $inst setLocation [expr {$row_x + $position * $site_width}] $row_y
-            $inst setPlacementStatus PLACED
-            $inst setDoNotTouch 1
+            set name [decap_fitting $sizes [expr {$to - $position}]]
+            set number [decap_create $block $name $row $position decap_topup $number]
             incr position [dict get $sizes $name]
             set added [expr {$added + [dict get $sizes $name] * $site_capacitance}]
             incr cells
