@@ -31,6 +31,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 17     metal fix B1 3.2, seven signed  sign-off     +0.82     0         +0.105    0 (real)     0      381,646 um2  `run 17`_
 18     B1 3.3 fixes, new layout        sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
 19     B1 3.4 threshold, spares        sign-off     +0.82     0         +0.108    0 (real)     0      383,973 um2  `run 19`_
+20     B1 3.4 decap top-up             sign-off     +0.82     0         +0.108    0 (real)     0      383,973 um2  `run 20`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -49,6 +50,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 17: run17_signoff.rst
 .. _run 18: run18_signoff.rst
 .. _run 19: run19_signoff.rst
+.. _run 20: run20_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -75,6 +77,10 @@ Row 19 gives release 3.4, release 3.3 with the peak search's own threshold and
 the spare spots rated by the bins off the macros (the same readings as row
 18). In run 19 the `signoff` command passes at all seven levels, on commit
 51a8c48, and the spare and decap checks fail on release 3.4.
+Row 20 gives release 3.4 with decap added on its closed layout, in free sites
+and without a wire, so its readings are those of row 19. In run 20 the
+`signoff` command passes at all seven levels, on commit d3f89c0, and the
+spare check fails on release 3.4.
 
 Other records
 =============

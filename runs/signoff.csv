@@ -72,7 +72,7 @@ ranging_channel_compact_b1,exceptions,29
 ranging_channel_compact_b1,hold_slack_ns,0.107624
 ranging_channel_compact_b1,max_delays_ns,102
 ranging_channel_compact_b1,period_ns,12
-ranging_channel_compact_b1,power_mw,65.99
+ranging_channel_compact_b1,power_mw,65.9901
 ranging_channel_compact_b1,setup_slack_ns,0
 ranging_channel_compact_b1,synth_cells,29524
 ranging_channel_compact_b1,timed_endpoints,49044
