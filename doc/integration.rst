@@ -887,10 +887,9 @@ views into ``build/ranging_channel_compact_b1/handoff``. It takes B0's slot at
 the top: sign-off's frozen check holds its ports, pins, pin order and outline
 to B0's final DEF, and ``make b1_check CHECK=b1_lef_check`` finds its hand-off
 LEF equal to B0's in outline and in all 125 pins. The ``signoff`` command
-passes on it, and two project checks miss (README, Status). A spare cluster
+passes on it, and one project check misses (README, Status): a spare cluster
 lies at the 95.9th percentile of met2 and met3 use against the 95th, which
-leaves a metal fix near it less free routing. One decap window west of the
-profile stack holds 9.7 times its switched charge against 10.
+leaves a metal fix near it less free routing.
 
 What the top takes from release 3.4's own hand-off set:
 
@@ -922,7 +921,7 @@ The tree is built again, so the latencies are release 3.4's own.
    * - clock
      - corner
      - B0 (run 16)
-     - release 3.4 (run 19)
+     - release 3.4 (run 20)
    * - clk_core
      - ss
      - 2.883 (2.392 to 3.093)

@@ -9,14 +9,13 @@ cuts the last dwell. It keeps release 3.2's registers, reset values and ID
 (0x524E0230), and B0's pins, outline and abstract, so it takes B0's slot at
 the top. Every mask is new. It is built by ``make b1_finish`` in
 ``build/ranging_channel_compact_b1`` and signed off by
-``signoff/ranging_channel_compact_b1.toml``. Run 19 gave ``SIGNOFF PASS`` on
-it with releases 1.0 to 3.1 from a clean clone of commit 51a8c48 (the record
-of run 19). Its spare check misses on routing use, and its decap check misses
-in one window (Open).
+``signoff/ranging_channel_compact_b1.toml``. Run 20 gave ``SIGNOFF PASS`` on
+it with releases 1.0 to 3.1 from a clean clone of commit d3f89c0 (the record
+of run 20). Its spare check misses on routing use (Open).
 
-.. image:: figures/compact_b1_run19.png
+.. image:: figures/compact_b1_run20.png
 
-Release 3.4's hand-off GDS from run 19, drawn by ``make b1_picture``, with its
+Release 3.4's hand-off GDS from run 20, drawn by ``make b1_picture``, with its
 92 spare clusters boxed in yellow.
 
 Changes
@@ -31,11 +30,15 @@ Changes
 - The spare placement averages a spot's demand over the bins off the macros
   (``SPARE_FREE_BINS``, B1 only), which moved the clusters away from the macro
   edges where the routed use is highest.
+- A decap top-up on the closed layout (``flow/topup.tcl``, ``DECAP_TOPUP``, B1
+  only) fills free sites of each decap window up to 15 times the open timer's
+  switched charge, or as room allows. It adds 21,767 decap cells and no wire,
+  and the least window holds 15.4 times its switched charge.
 
 Figures
 =======
 
-From run 19, read by sign-off and the project checks on the final layout.
+From run 20, read by sign-off and the project checks on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +46,7 @@ From run 19, read by sign-off and the project checks on the final layout.
    * - target
      - limit
      - release 3.3 (run 18)
-     - release 3.4 (run 19)
+     - release 3.4 (run 20)
    * - setup at ss, registers
      - 0 or more
      - +0.764 ns
@@ -83,7 +86,7 @@ From run 19, read by sign-off and the project checks on the final layout.
    * - decap, least window
      - 10 times
      - 1.84 nF, 10.9
-     - 1.86 nF, 9.7 (missed)
+     - 2.37 nF, 15.4
    * - routed wire, vias
      - none set
      - 1,841.3 mm, 305,486
@@ -112,11 +115,6 @@ Open
   profile stack, lies at the 95.9th percentile of met2 and met3 use against
   the 95th. Three ways of placing the clusters missed (specification, Compact
   stepping B1, release 3.4). The miss stands on the testbench's pending list.
-- The decap check fails in window c7r3, west of the profile stack, with 9.7
-  times its switched charge against 10. The window's switched charge nearly
-  doubled against release 3.3, since the profile macros' four WRITE taps now
-  lie in it. Why the decap stage left it short was not traced. The miss
-  stands on the testbench's pending list.
 - Release 3.4 reads the ID of release 3.2.
 - Release 3.3's list no longer applies, and release 3.1's list stands.
 

@@ -2738,25 +2738,25 @@ layout holds 92 clusters of 1,380 cells (12,432 um2) with every logic cell
 within 142.2 um of each kind.
 
 The second (``DECAP_TOPUP``) adds decap after the closure. The decap stage
-ahead of global routing rates switching by cell area and class, and west of
-the profile stack, where the profile macros' four WRITE taps and two
-``clkbuf_16`` leaf buffers lie, those figures read window c7r3 (x = 1,392 to
-1,589 um, y = 592 to 786 um) at 1.45 pF per cycle against the 2.18 pF of
-sign-off's power on the workload: the registers 1.9 times low and the clock
-drivers of drive 8 and 16 1.4 times, the macro taps 1.6 to 2.4 times and the
-two leaf buffers about 3 times. That used up the
-stage's margin of 1.5, and with the stage's reserves the window held 9.7 times
-its switched charge against 10. The top-up stage (``flow/topup.tcl``) reads
-the open timer's power by instance on the closed layout, extracted with
-sign-off's settings at the typical corner and with default activities, which
-read run 19's clock cells within 4% of sign-off's figure in total and the
-registers and other logic 2.5 and 1.5 times high. It fills free sites of each
-window of the decap check with decap until the window holds 15 times that
-charge (the stage's target with its margin) or has no room left. Clock cells
-keep no clearance here, since the routed trim is done, and spare clusters keep
-their 10 um. It adds 21,767 decap cells (164,550 um2) in 25 windows and no
-wire. The layout holds 70,567 decap cells of 702,973 um2, 2.37 nF, and the
-least window, c7r3, holds 15.4 times its switched charge.
+ahead of global routing rates switching by cell area and class. West of the
+profile stack, where the profile macros' four WRITE taps and two ``clkbuf_16``
+leaf buffers lie, those figures read window c7r3 (x = 1,392 to 1,589 um, y =
+592 to 786 um) at 1.45 pF per cycle against the 2.18 pF of sign-off's power on
+the workload: the registers 1.9 times low, the clock drivers of drive 8 and 16
+1.4 times, the macro taps 1.6 to 2.4 times and the two leaf buffers about 3
+times. That uses up the stage's margin of 1.5, and with the free sites that
+the stage keeps for repair, its decap alone leaves the window under the
+check's 10 times. The top-up stage (``flow/topup.tcl``) reads the open timer's
+power by instance on the closed layout, extracted with sign-off's settings at
+the typical corner, with default activities. On run 19's layout those read the
+clock cells within 4% of sign-off's figure in total, and the registers and
+other logic 2.5 and 1.5 times high. The stage fills free sites of each window
+of the decap check with decap until the window holds 15 times that charge (the
+decap stage's target with its margin) or has no room left. Clock cells keep no
+clearance here, since the routed trim is done, and spare clusters keep their
+10 um. It adds 21,767 decap cells (164,550 um2) in 25 windows and no wire. The
+layout holds 70,567 decap cells of 702,973 um2, 2.37 nF, and the least window,
+c7r3, holds 15.4 times its switched charge.
 
 One cover cluster, c68 at x = 1,384 um and y = 991 um west of the profile
 stack, lies at the 95.9th percentile of routed met2 and met3 use, above the

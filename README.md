@@ -7,28 +7,29 @@ theorem, then tracks the range clock with a delay-locked loop and hands the rege
 chip, strobe and sub-chip phase to the downlink modulator. It is one flat block in sky130hd
 with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 20 MHz.
 
-<img src="doc/figures/compact_b1_run19.png" alt="Routed layout of release 3.4 with its spare clusters" width="470">
+<img src="doc/figures/compact_b1_run20.png" alt="Routed layout of release 3.4 with its spare clusters" width="470">
 
-Release 3.4, the compact's stepping B1 with six control fixes, as routed in run 19, with its 92
+Release 3.4, the compact's stepping B1 with six control fixes, as routed in run 20, with its 92
 spare clusters boxed in yellow. The pictures of releases 1.0 to 3.3 are in the
 [release notes](doc/release_notes.rst).
 
 ## Status
 
 Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**, and release 3.4 is signed off by
-the `signoff` command but **misses two project checks**. Run 19 is `make signoff THREADS=8 -j2
-SIGNOFF_FLAGS=--record` on a clean clone of commit 51a8c48 with an empty build folder
-([record](runs/run19_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
+the `signoff` command but **misses one project check**. Run 20 is `make signoff THREADS=8 -j2
+SIGNOFF_FLAGS=--record` on a clean clone of commit d3f89c0 with an empty build folder
+([record](runs/run20_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
 `_eco1`, `_eco2`, `_100mhz`, `_compact`, `_compact_b0` and `_compact_b1`), and every project check
-passed on the seven layouts except two on `_compact_b1`, so the make exited 2. In the spare check
-one spare cluster lies at the 95.9th percentile of met2 and met3 use against the 95th, and in the
-decap check one window holds 9.7 times its switched charge against 10. Both misses are rows of
-`tb/pending`. `signoff run signoff/ranging_channel_compact_b1.toml --release`
-on the same layout gave `SIGNOFF PASS`. Releases 1.0 to 3.1 kept their final DEFs (sha256
-c137e4c5..., e92ab1f3..., 7cc9e4d7..., d6de6dd9..., f359b751... and 7f151705...). Only
-`SIGNOFF PASS` from the `signoff` command, with every project check passing, counts as signed
-off. The figures below come from runs 8 to 19 as noted. Commits after 51a8c48 change only
-documents, pictures and the decap row of `tb/pending`, which no layout reads.
+passed on the seven layouts except the spare check on `_compact_b1`, so the make exited 2. One
+spare cluster lies at the 95.9th percentile of met2 and met3 use against the 95th, after three
+ways of placing the clusters missed, and the miss is a row of `tb/pending`. B1's decap check
+passes, with the decap top-up on its closed layout. `signoff run
+signoff/ranging_channel_compact_b1.toml --release` on the same layout gave `SIGNOFF PASS`.
+Releases 1.0 to 3.1 kept their final DEFs (sha256 c137e4c5..., e92ab1f3..., 7cc9e4d7...,
+d6de6dd9..., f359b751... and 7f151705...). Only `SIGNOFF PASS` from the `signoff` command, with
+every project check passing, counts as signed off. The figures below come from runs 8 to 20 as
+noted. Commits after d3f89c0 change only documents, pictures, `tb/pending` and
+`runs/signoff.csv`, which no layout reads.
 
 Release 3.4 (`ranging_channel_compact_b1`) is stepping B1's function with six control fixes,
 placed and routed again from RTL with B0's settings, so every mask is new. It keeps B0's pins,
@@ -65,12 +66,12 @@ and runs at commit 37a547d.
 | Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 | 381,646 | 383,973 |
 | Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 | 32 used, 1,348 left | 1,380, 12,432, 142.2 |
 | Spare clusters' met2+met3 use (percentile) | 95 or less | none | none | none | none | none | 92.9 | 98.6 at c69, used by the fix | **95.9 at c68, missed** |
-| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 | **1.86, 9.7, missed** |
+| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 | 2.37, 15.4 |
 | Masks changed | metal only in 3.2 | all | all | all | all | all | all | 6 (mcon to met3) | all |
 | DRC, LVS, equivalence | clean, pass | met | met | met | met | met | met | met | met |
 
 Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 2.0 from run 14, 3.0 from run 15, 3.1 from
-run 16, 3.2 from run 17 and 3.4 from run 19, which rebuilt every layout and kept the earlier
+run 16, 3.2 from run 17 and 3.4 from run 20, which rebuilt every layout and kept the earlier
 figures of releases 1.0 to 3.1. Release 3.3's figures (run 18) are in the release notes. Setup at
 registers is read as sign-off times from run 16 on. Placed cells and area of 3.1 to 3.4 count the
 logic and its buffers, and spares and decap are given apart. Releases 3.3 and 3.4 time `scan_en`.
@@ -82,14 +83,10 @@ The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
 
 The `signoff` command passes at every level. These stay listed, each with the run that shows it:
 
-- Release 3.4 (run 19): the spare check fails on routing use. Cover cluster c68, west of the
+- Release 3.4 (run 20): the spare check fails on routing use. Cover cluster c68, west of the
   profile stack, lies at the 95.9th percentile of met2 and met3 use against the 95th. Three
   ways of placing the clusters missed, at the 97.5th, 96.5th and 95.9th (specification, Compact
   stepping B1, release 3.4). The miss is listed in `tb/pending`.
-- Release 3.4 (run 19): the decap check fails in window c7r3, west of the profile stack, with
-  9.7 times its switched charge against 10 (2.18 pF switched, 1.16 pF in release 3.3's layout,
-  47% of it in clock cells, where the profile macros' four WRITE taps now lie). Why the decap
-  stage left the window short was not traced. The miss is listed in `tb/pending`.
 - Releases 1.0 to 3.2 keep the five control faults that release 3.3 fixed, and release 3.3 keeps
   the threshold fault that release 3.4 fixes. Releases 1.0 to 3.2 time `scan_en` in no mode.
   Releases 3.3 and 3.4 read the same ID as 3.2 (0x524E0230), so software can't tell them apart.
@@ -144,8 +141,9 @@ on 1.1's patched sources with their own schedule and macro plan, in `build/rangi
 and `_compact`. Release 3.1 (`make b0_finish`), stepping B0, runs it with the compact's settings
 and B0's own (`b0.mk`) in `build/ranging_channel_compact_b0`. Release 3.4 (`make b1_finish`),
 stepping B1 with the control fixes, runs it with B0's settings on B0's sources and the patches in
-`eco/b1` (`b1.mk`), in `build/ranging_channel_compact_b1`, with B0's pin plan and the capture
-constraints of `constraints/capture_scan_en.sdc`. Release 3.2, the metal-only ECO of the same
+`eco/b1` (`b1.mk`), in `build/ranging_channel_compact_b1`, with B0's pin plan, the capture
+constraints of `constraints/capture_scan_en.sdc` and a decap top-up on the closed layout
+(`flow/topup.tcl`). Release 3.2, the metal-only ECO of the same
 level, runs at commit 37a547d. Each level is signed off by `signoff/LEVEL.toml`.
 
 ## Use
@@ -179,7 +177,7 @@ func, shift and capture modes at each corner, the clock latencies, the scan chai
 skew schedule with its check against the routed tree. B0's and release 3.4's add the spare map
 (instance, kind, place, cluster, tie and clock nets, chain place), and release 3.4's capture SDC
 times `scan_en`. The GDS is written without dates, so two builds of one layout give the same file
-(runs 15 to 19). The [integration notes](doc/integration.rst)
+(runs 15 to 20). The [integration notes](doc/integration.rst)
 describe each view and how the top uses it. The grade's LEF equals release 1.2's, and software on
 it writes FREQ_NOM = 85,899,346 after every reset. The compact has its own outline, pins and
 latencies. B0 keeps the compact's pins, outline and abstract, and its test patterns are
