@@ -177,7 +177,7 @@ $(DESIGN_DIR)/power_sources.toml: $(DESIGN_DIR)/6_final.def scripts/power_source
 # folder. SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv after a change that
 # moves them.
 PROJECT_CHECKS ?= skew_check macro_input_check hold_buffer_check scan_check xcheck overflow_check floorplan_check \
-                  lanes_check probe_check handoff_sdc_check handoff_abstract_check critical_paths
+                  lanes_check probe_check handoff_sdc_check handoff_abstract_check critical_paths clock_slew_check
 SIGNOFF_RESULT = $(DESIGN_DIR)/signoff_result.txt
 
 # The result names the verdict, since an OPEN run (every miss on the pending list) exits 0.

@@ -129,6 +129,22 @@ macro_input_check: $(SKEW_CHECK_DB) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) script
 	  $(PNR) $(PNR_FLAGS) scripts/check_macro_inputs.tcl > $(LOG_DIR)/macro_input_check.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL)|macro input check' $(LOG_DIR)/macro_input_check.log; exit $$status
 
+# CLOCK-PATH TRANSITIONS
+# Every clock network pin against the constraints' clock-path transition limit at ss, in each mode
+# of the level, since the sign-off command's limit check leaves that limit out.
+.PHONY: clock_slew_check
+clock_slew_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(if $(filter shift,$(1)),$(SDC_SHIFT),$(SDC_CAPTURE)))
+CLOCK_SLEW_MODES = $(foreach mode,$(HANDOFF_MODES),$(mode):$(call clock_slew_sdc,$(mode)))
+
+clock_slew_check: $(SKEW_CHECK_DB:.odb=.def) $(subst CORNER,ss,$(SKEW_CHECK_SPEF)) scripts/check_clock_slew.tcl
+	@failed=0; for entry in $(CLOCK_SLEW_MODES); do \
+	  mode=$${entry%%:*}; \
+	  CLOCK_SLEW_MODE=$$mode CLOCK_SLEW_SDC=$${entry#*:} CLOCK_SLEW_DEF=$(SKEW_CHECK_DB:.odb=.def) \
+	  CLOCK_SLEW_SPEF=$(subst CORNER,ss,$(SKEW_CHECK_SPEF)) \
+	    openroad -no_splash -exit -threads $(THREADS) scripts/check_clock_slew.tcl > $(LOG_DIR)/clock_slew_check_$$mode.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL)|^clock (pins|slew check)' $(LOG_DIR)/clock_slew_check_$$mode.log | head -n 12; \
+	done; exit $$failed
+
 # CRITICAL PATHS
 # The worst setup paths at ss and hold paths at ff in each mode, with their skew groups.
 .PHONY: critical_paths
