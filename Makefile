@@ -39,6 +39,8 @@ PLACE_DENSITY ?=
 CLOSURE_EXTRA_STEPS ?=
 # Stepping B1 lets the routed tree's trim take out a leaf buffer in front of a late clock gate.
 CLOCK_TRIM_BYPASS ?=
+# Repeaters on the routed clock nets whose pins come near the clock-path transition limit.
+CLOCK_PATH_REPAIR ?=
 # The macro arrangement, outline and pin regions of the level (flow/arrangement_*.tcl).
 MACRO_ARRANGEMENT ?= flow/arrangement_release.tcl
 
@@ -55,7 +57,7 @@ DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_
 
 export DESIGN_DIR NETLIST SDC_FUNC SDC_SHIFT VIEWS_DIR THREADS PLATFORM_DIR TECH_LEF SC_LEF \
        LIB_SLOW LIB_TYPICAL LIB_FAST STAMP_DIR CLK_CORE_PERIOD_NS SKEW_SCHEDULE PIN_PLAN CAPTURE_BALANCE EARLY_GROUPS CLOCK_SLEW_TARGET CLOCK_TRIM_SLEW \
-       MACRO_ARRANGEMENT SPARES DECAP PLACE_DENSITY CLOSURE_EXTRA_STEPS CLOCK_TRIM_BYPASS SPARE_FREE_BINS
+       MACRO_ARRANGEMENT SPARES DECAP PLACE_DENSITY CLOSURE_EXTRA_STEPS CLOCK_TRIM_BYPASS SPARE_FREE_BINS CLOCK_PATH_REPAIR
 
 include tools/tools.mk
 

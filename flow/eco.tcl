@@ -15,6 +15,211 @@ set_placement_padding -masters $npc_padded_cells -left 1 -right 1
 # aims at the latencies that sign-off and the skew check measure.
 source [file join [file dirname [info script]] routed.tcl]
 
+# CLOCK-PATH TRANSITIONS
+# An early trunk runs up to 1.7 mm from its driver to its taps, and each scan branch from its
+# buffer beside the scan_clk pin to a clock mux. At ss their far pins came out over the
+# constraints' clock-path limit of 0.5 ns. Where a level asks for it (CLOCK_PATH_REPAIR), each net
+# with a pin within clock_path_margin of that limit, in any mode, is repaired ahead of the trim,
+# which then fits the delay cells to the new latencies. The pins come from the clock slew check on
+# this stage's extraction, one mode a session.
+#   - A trunk stage fed by another stage moves toward its loads, to the point that shares the wire
+#     between the two stretches. A further stage there made the profile macros 0.2 ns late, with
+#     no delay cell left in front of them to take out.
+#   - Any other net gets a repeater halfway to the centre of its loads.
+set clock_path_repair [expr {[info exists ::env(CLOCK_PATH_REPAIR)] && $::env(CLOCK_PATH_REPAIR) eq "1"}]
+set clock_path_margin 0.05
+set clock_path_rounds 2
+
+proc clock_slew_pins {name} {
+    global flow_dir clock_path_margin
+    read_parasitics $name {ss}
+    set pins {}
+    foreach {mode variable} {func SDC_FUNC shift SDC_SHIFT capture SDC_CAPTURE} {
+        set listing $::env(DESIGN_DIR)/reports/${name}_clock_slew_$mode.txt
+        set log $::env(DESIGN_DIR)/logs/${name}_clock_slew_$mode.log
+        exec env CLOCK_SLEW_MODE=$mode CLOCK_SLEW_SDC=$::env($variable) CLOCK_SLEW_DEF=$::env(DESIGN_DIR)/$name.def \
+            CLOCK_SLEW_SPEF=$::env(DESIGN_DIR)/${name}_ss.spef CLOCK_SLEW_MARGIN=$clock_path_margin \
+            CLOCK_SLEW_LISTING=$listing openroad -no_splash -exit -threads $::env(THREADS) \
+            [file join $flow_dir .. scripts check_clock_slew.tcl] > $log 2>@1
+        lappend pins {*}[lsearch -all -inline -not [split [read [set file [open $listing]]][close $file] "\n"] {}]
+    }
+    return [lsort -unique $pins]
+}
+
+proc pin_net {name} {
+    global block
+    set inst [$block findInst [file dirname $name]]
+    return [[$inst findITerm [file tail $name]] getNet]
+}
+
+proc net_driver_place {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [centre_of [list $iterm]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+# A point along the line from driver to loads outside the macros and the hard blockages, since the
+# legaliser would carry a cell inside one far away.
+proc keepouts {} {
+    global block
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend keepouts [$inst getBBox]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            lappend keepouts [$blockage getBBox]
+        }
+    }
+    return $keepouts
+}
+
+proc is_free {place keepouts} {
+    lassign $place x y
+    foreach box $keepouts {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc point_at {from to share} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+}
+
+proc repeater_place {from to} {
+    set keepouts [keepouts]
+    foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+        set place [point_at $from $to $share]
+        if {[is_free $place $keepouts]} {
+            return $place
+        }
+    }
+    error "no free place for a repeater between $from and $to"
+}
+
+# The stretch behind a place is read as the distance from the stage before, and the stretch ahead
+# as the half-perimeter of the place with the loads.
+proc stage_place {from loads} {
+    set keepouts [keepouts]
+    set xs [lmap iterm $loads {lindex [centre_of [list $iterm]] 0}]
+    set ys [lmap iterm $loads {lindex [centre_of [list $iterm]] 1}]
+    set best {}
+    for {set step 10} {$step <= 95} {incr step} {
+        set place [point_at $from [centre_of $loads] [expr {$step / 100.0}]]
+        if {![is_free $place $keepouts]} {
+            continue
+        }
+        lassign $place x y
+        lassign $from x0 y0
+        set behind [expr {abs($x - $x0) + abs($y - $y0)}]
+        set ahead [expr {max($x, [tcl::mathfunc::max {*}$xs]) - min($x, [tcl::mathfunc::min {*}$xs]) \
+            + max($y, [tcl::mathfunc::max {*}$ys]) - min($y, [tcl::mathfunc::min {*}$ys])}]
+        set difference [expr {abs($ahead - $behind)}]
+        if {$best eq {} || $difference < [lindex $best 0]} {
+            set best [list $difference $place]
+        }
+    }
+    if {$best eq {}} {
+        error "no free place for a trunk stage between $from and its loads"
+    }
+    return [lindex $best 1]
+}
+
+# The driver of a net when it is a trunk stage whose input comes from another stage.
+proc fed_trunk_stage {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            set previous [driver_of [input_of $inst]]
+            if {[regexp {_trunk[0-9]+$} [$inst getName]] && $previous ne "NULL"
+                    && [regexp {_trunk[0-9]+$} [$previous getName]]} {
+                return $inst
+            }
+        }
+    }
+    return NULL
+}
+
+proc move_stage {inst} {
+    set net [[output_of $inst] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    set previous [driver_of [input_of $inst]]
+    $inst setLocation {*}[stage_place [centre_of [list [output_of $previous]]] $loads]
+    $inst setPlacementStatus PLACED
+    return [$inst getName]
+}
+
+proc add_repeater {net} {
+    global block trunk_cell
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    regsub -all {[^A-Za-z0-9]+} [$net getName] _ stem
+    set name ${stem}_repeater
+    for {set index 1} {[$block findInst $name] ne "NULL"} {incr index} {
+        set name ${stem}_repeater$index
+    }
+    set net_held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set inst [add_driver $trunk_cell $name $net [repeater_place [net_driver_place $net] [centre_of $loads]]]
+    set output [[output_of $inst] getNet]
+    # Untouchable loads, the delay cells and the clock muxes, are released for the move and held again.
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $output
+        $load setDoNotTouch $held
+    }
+    $net setDoNotTouch $net_held
+    return $name
+}
+
+if {$clock_path_repair} {
+    set file [open $reports/5_eco_clock_slew.rpt w]
+    for {set round 1} {$round <= $clock_path_rounds} {incr round} {
+        set pins [clock_slew_pins 5_eco_clock_slew$round]
+        puts $file "round $round: [llength $pins] pins within $clock_path_margin ns of the clock-path limit"
+        if {![llength $pins]} {
+            break
+        }
+        set nets [lsort -unique [lmap pin $pins {[pin_net $pin] getName}]]
+        set added {}
+        foreach name $nets {
+            set net [$block findNet $name]
+            set stage [fed_trunk_stage $net]
+            if {$stage ne "NULL"} {
+                lappend added [move_stage $stage]
+                set microns [lmap value [$stage getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+                puts $file [format "  %s: %s moved to %.1f %.1f um" $name [$stage getName] {*}$microns]
+                continue
+            }
+            set repeater [add_repeater $net]
+            puts $file "  $name: $repeater"
+            lappend added $repeater
+        }
+        flush $file
+        eco_route $added
+    }
+    if {[llength $pins]} {
+        puts $file "after: [llength [clock_slew_pins 5_eco_clock_slew_after]] pins within $clock_path_margin ns of the limit"
+    }
+    close $file
+    puts [read [set file [open $reports/5_eco_clock_slew.rpt]]][close $file]
+}
+
 # SCHEDULE CLUSTERS
 # A cluster is a tap of the early branch, a late clock gate, or a leaf of the base tree whose
 # earliest register runs ahead of the base, each with the delay cells in front of its clock input.

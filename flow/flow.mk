@@ -62,8 +62,9 @@ $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png: $(DESIGN_DIR)/$(PICTURE_STAGE).def f
 picture: $(DESIGN_DIR)/reports/$(PICTURE_STAGE).png
 
 # SKEW TRIM ON THE ROUTED TREE
-eco_INPUTS = flow/eco.tcl flow/routed.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES)
-eco_SETTINGS = $(FLOW_SWITCHES) $(CLOCK_TRIM_BYPASS)
+eco_INPUTS = flow/eco.tcl flow/routed.tcl flow/clock.tcl flow/extract.tcl $(FLOW_SETTINGS) $(DESIGN_DIR)/5_route.odb $(SDC_FUNC) $(VIEW_FILES) \
+             $(if $(filter 1,$(CLOCK_PATH_REPAIR)),scripts/check_clock_slew.tcl $(SDC_SHIFT) $(SDC_CAPTURE))
+eco_SETTINGS = $(FLOW_SWITCHES) $(CLOCK_TRIM_BYPASS)$(if $(CLOCK_PATH_REPAIR), $(CLOCK_PATH_REPAIR))
 
 $(DESIGN_DIR)/5_eco.odb $(DESIGN_DIR)/5_eco.v &: $(STAMP_DIR)/eco.sha
 	$(call run_stage,eco)
