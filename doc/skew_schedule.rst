@@ -119,6 +119,10 @@ How it is built
   latency like the macro groups.
 - Each clock gate whose registers are all CAPTURE or LANE gets a delay cell in
   front of it.
+- On the grade, the compact, B0 and B1, the routed clock nets with a pin within
+  0.05 ns of the constraints' clock-path limit of 0.5 ns at ss get a repeater,
+  or their trunk stage moves toward its loads, before the trim (specification,
+  Clocking).
 - After routing, the tree is extracted and trimmed in three rounds
   (``flow/eco.tcl``), and the changed nets are routed again after each. Every
   cluster, a tap of the early branch, a late clock gate or an early leaf of

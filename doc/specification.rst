@@ -1440,6 +1440,67 @@ The reasons, the latencies and the check against the routed tree are in the
 Clock skew schedule. Skew outside the groups must stay within 0.6 ns, and
 each group within 150 ps of its planned offset.
 
+Clock-path transitions
+----------------------
+
+The constraints of every mode hold clock paths to a 0.5 ns transition, against
+0.75 ns on data. Sign-off's limit check does not report the clock-path limit,
+so the project's clock slew check (``make clock_slew_check``) reads every pin of
+a clock network in each mode at ss, on the hand-off SPEF, against the limit
+that the constraints set for its clocks. It counts the antenna loads that the
+router's repair hangs on a clock net.
+
+On the layouts of run 20, the four levels that balance the trees in capture
+(the grade, the compact, B0 and B1) broke it at ss. Releases 1.0 to 1.2 did
+not, and read 0.491 ns at worst in run 21 with no repair.
+
+.. list-table:: Worst clock pin at ss before the repair (run 20's layouts)
+   :header-rows: 1
+
+   * - level
+     - func (ns)
+     - shift and capture (ns)
+     - pins over, func and shift
+   * - grade
+     - 0.473
+     - 0.718, at the core clock mux
+     - 0, 3
+   * - compact
+     - 0.538, at bin 3's WRITE taps
+     - 0.595
+     - 8, 14
+   * - B0
+     - 0.556, at bin 3's WRITE taps
+     - 0.570
+     - 13, 16
+   * - B1
+     - 0.575, at the NCO taps
+     - 0.618
+     - 21, 27
+
+Two kinds of net were over. An early trunk has one ``clkbuf_16`` for up to
+1.7 mm of wire to its taps. The scan branches run from their buffers beside the
+``scan_clk`` pin to the two clock muxes. Both are on met3 and met4, whose
+resistance adds little over that length, so the edge is set by the driver's
+load, about 0.35 pF.
+
+The skew trim stage repairs these nets before its first round, on its own
+extraction, where a level asks for it (the same four levels). Every net with a
+pin within 0.05 ns of the limit in any mode is repaired.
+
+- A trunk stage fed by another stage moves to the point on the line from that
+  stage to its loads where the wire behind it and the half-perimeter ahead of
+  it are equal.
+- Any other net gets a ``clkbuf_16`` halfway to the centre of its loads, or at
+  the nearest point on that line outside the macros and the keep-out.
+
+A repeater on the second stage of the profile trunk made the profile macros
+0.2 ns late, and no delay cell is left in front of them to take out. The moved
+stage kept MACRO at 2.227 to 2.325 ns on B1 against 2.26 ns. The trim then fits
+the other groups' delay cells to the new latencies. The margin covers the
+trim's later changes of load, which took B1's worst pin from under 0.45 ns at
+the repair to 0.472 ns on the final layout.
+
 Speed grade: 100 MHz
 ====================
 
