@@ -234,6 +234,14 @@ without the derates. clk_core's insertion delay is 3.160 ns at most at ss,
 within the 3.5 ns that matches the datapath neighbours. The spread of clk_core
 is the planned useful skew. pclk is 20 MHz and asynchronous to clk_core.
 
+Run 21 rebuilt releases 2.0, 3.0, 3.1 and 3.4 with repeaters on their long
+clock nets, which keep every clock pin under the constraints' 0.5 ns
+clock-path limit at ss (specification, Clocking). Their hand-off sets, clock
+latency files and SDC come from run 21. The latency tables of those releases
+below give the runs named in them, and against them run 21 moved the mean
+register arrivals by 6 ps at most and the SRAM ``clk0`` arrivals by
+26 ps at most (the compact's latest at ss).
+
 Resets
 ======
 
