@@ -32,6 +32,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 18     B1 3.3 fixes, new layout        sign-off     +0.76     0         +0.106    0 (real)     0      380,963 um2  `run 18`_
 19     B1 3.4 threshold, spares        sign-off     +0.82     0         +0.108    0 (real)     0      383,973 um2  `run 19`_
 20     B1 3.4 decap top-up             sign-off     +0.82     0         +0.108    0 (real)     0      383,973 um2  `run 20`_
+21     clock-path repair, 4 rebuilt    sign-off     +0.79     0         +0.103    0 (real)     0      384,101 um2  `run 21`_
 =====  ==============================  ===========  ========  ========  ========  ===========  =====  ===========  ========================
 
 .. _lanes: lanes.rst
@@ -51,6 +52,7 @@ Run    Change                          Stage        WNS (ns)  TNS (ns)  Hold    
 .. _run 18: run18_signoff.rst
 .. _run 19: run19_signoff.rst
 .. _run 20: run20_signoff.rst
+.. _run 21: run21_signoff.rst
 
 Rows 12 to 14 give the 100 MHz grade at 10.0 ns (its worst setup at
 registers, hold and cell area); releases 1.0 to 1.2 kept run 11's figures in
@@ -81,6 +83,10 @@ Row 20 gives release 3.4 with decap added on its closed layout, in free sites
 and without a wire, so its readings are those of row 19. In run 20 the
 `signoff` command passes at all seven levels, on commit d3f89c0, and the
 spare check fails on release 3.4.
+Row 21 gives release 3.4 with repeaters on its long clock nets, which releases
+2.0, 3.0 and 3.1 got too, for the constraints' clock-path limit at ss. In run
+21, on commit 293513a, the `signoff` command passes at all seven levels, the new clock slew check passes at every
+level, and the spare check fails on release 3.4.
 
 Other records
 =============

@@ -16,67 +16,67 @@ ranging_channel,timed_endpoints,28048
 ranging_channel,wire_length_um,1.59298e+06
 ranging_channel_100mhz,bench_correlate_cycles,2059
 ranging_channel_100mhz,bench_dropped_samples,0
-ranging_channel_100mhz,cell_area_um2,381990
+ranging_channel_100mhz,cell_area_um2,382058
 ranging_channel_100mhz,core_area_um2,4.52972e+06
 ranging_channel_100mhz,die_area_um2,4.62472e+06
 ranging_channel_100mhz,excepted_endpoints,1438
 ranging_channel_100mhz,exceptions,30
-ranging_channel_100mhz,hold_slack_ns,0.101088
+ranging_channel_100mhz,hold_slack_ns,0.098434
 ranging_channel_100mhz,max_delays_ns,100
 ranging_channel_100mhz,period_ns,10
-ranging_channel_100mhz,power_mw,76.0465
+ranging_channel_100mhz,power_mw,76.0658
 ranging_channel_100mhz,setup_slack_ns,0
 ranging_channel_100mhz,synth_cells,30624
 ranging_channel_100mhz,timed_endpoints,41453
-ranging_channel_100mhz,wire_length_um,1.58464e+06
+ranging_channel_100mhz,wire_length_um,1.58506e+06
 ranging_channel_compact,bench_correlate_cycles,2059
 ranging_channel_compact,bench_dropped_samples,0
-ranging_channel_compact,cell_area_um2,375440
+ranging_channel_compact,cell_area_um2,375509
 ranging_channel_compact,core_area_um2,3.36338e+06
 ranging_channel_compact,die_area_um2,3.44529e+06
 ranging_channel_compact,die_aspect,1.3939
 ranging_channel_compact,excepted_endpoints,1438
 ranging_channel_compact,exceptions,30
-ranging_channel_compact,hold_slack_ns,0.098945
+ranging_channel_compact,hold_slack_ns,0.09907
 ranging_channel_compact,max_delays_ns,102
 ranging_channel_compact,period_ns,12
-ranging_channel_compact,power_mw,63.6051
+ranging_channel_compact,power_mw,63.5722
 ranging_channel_compact,setup_slack_ns,0
 ranging_channel_compact,synth_cells,29942
 ranging_channel_compact,timed_endpoints,41453
-ranging_channel_compact,wire_length_um,1.58771e+06
+ranging_channel_compact,wire_length_um,1.58674e+06
 ranging_channel_compact_b0,bench_correlate_cycles,2059
 ranging_channel_compact_b0,bench_dropped_samples,0
-ranging_channel_compact_b0,cell_area_um2,394078
+ranging_channel_compact_b0,cell_area_um2,394334
 ranging_channel_compact_b0,core_area_um2,3.36338e+06
 ranging_channel_compact_b0,die_area_um2,3.44529e+06
 ranging_channel_compact_b0,die_aspect,1.3939
 ranging_channel_compact_b0,excepted_endpoints,1438
 ranging_channel_compact_b0,exceptions,30
-ranging_channel_compact_b0,hold_slack_ns,0.107954
+ranging_channel_compact_b0,hold_slack_ns,0.106028
 ranging_channel_compact_b0,max_delays_ns,102
 ranging_channel_compact_b0,period_ns,12
-ranging_channel_compact_b0,power_mw,66.3137
+ranging_channel_compact_b0,power_mw,66.3507
 ranging_channel_compact_b0,setup_slack_ns,0
 ranging_channel_compact_b0,synth_cells,29942
 ranging_channel_compact_b0,timed_endpoints,42005
-ranging_channel_compact_b0,wire_length_um,1.8105e+06
+ranging_channel_compact_b0,wire_length_um,1.81098e+06
 ranging_channel_compact_b1,bench_correlate_cycles,2059
 ranging_channel_compact_b1,bench_dropped_samples,0
-ranging_channel_compact_b1,cell_area_um2,396405
+ranging_channel_compact_b1,cell_area_um2,396533
 ranging_channel_compact_b1,core_area_um2,3.36338e+06
 ranging_channel_compact_b1,die_area_um2,3.44529e+06
 ranging_channel_compact_b1,die_aspect,1.3939
 ranging_channel_compact_b1,excepted_endpoints,1530
 ranging_channel_compact_b1,exceptions,29
-ranging_channel_compact_b1,hold_slack_ns,0.107624
+ranging_channel_compact_b1,hold_slack_ns,0.102749
 ranging_channel_compact_b1,max_delays_ns,102
 ranging_channel_compact_b1,period_ns,12
-ranging_channel_compact_b1,power_mw,65.9901
+ranging_channel_compact_b1,power_mw,66.0025
 ranging_channel_compact_b1,setup_slack_ns,0
 ranging_channel_compact_b1,synth_cells,29524
 ranging_channel_compact_b1,timed_endpoints,49044
-ranging_channel_compact_b1,wire_length_um,1.81173e+06
+ranging_channel_compact_b1,wire_length_um,1.81144e+06
 ranging_channel_eco1,bench_correlate_cycles,2059
 ranging_channel_eco1,bench_dropped_samples,0
 ranging_channel_eco1,cell_area_um2,373413
