@@ -9,13 +9,13 @@ cuts the last dwell. It keeps release 3.2's registers, reset values and ID
 (0x524E0230), and B0's pins, outline and abstract, so it takes B0's slot at
 the top. Every mask is new. It is built by ``make b1_finish`` in
 ``build/ranging_channel_compact_b1`` and signed off by
-``signoff/ranging_channel_compact_b1.toml``. Run 20 gave ``SIGNOFF PASS`` on
-it with releases 1.0 to 3.1 from a clean clone of commit d3f89c0 (the record
-of run 20). Its spare check misses on routing use (Open).
+``signoff/ranging_channel_compact_b1.toml``. Run 21 gave ``SIGNOFF PASS`` on
+it with releases 1.0 to 3.1 from a clean clone of commit 293513a (the record
+of run 21). Its spare check misses on routing use (Open).
 
-.. image:: figures/compact_b1_run20.png
+.. image:: figures/compact_b1_run21.png
 
-Release 3.4's hand-off GDS from run 20, drawn by ``make b1_picture``, with its
+Release 3.4's hand-off GDS from run 21, drawn by ``make b1_picture``, with its
 92 spare clusters boxed in yellow.
 
 Changes
@@ -34,11 +34,16 @@ Changes
   only) fills free sites of each decap window up to 15 times the open timer's
   switched charge, or as room allows. It adds 21,767 decap cells and no wire,
   and the least window holds 15.4 times its switched charge.
+- A repair of the long clock nets in the skew trim stage (``CLOCK_PATH_REPAIR``,
+  also on releases 2.0, 3.0 and 3.1) keeps every clock pin under the
+  constraints' clock-path limit of 0.5 ns at ss (specification, Clocking). Run
+  20's layout read 0.618 ns in shift and capture and 0.575 ns in func, and run
+  21's reads 0.472 ns.
 
 Figures
 =======
 
-From run 20, read by sign-off and the project checks on the final layout.
+From run 21, read by sign-off and the project checks on the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -46,35 +51,35 @@ From run 20, read by sign-off and the project checks on the final layout.
    * - target
      - limit
      - release 3.3 (run 18)
-     - release 3.4 (run 20)
+     - release 3.4 (run 21)
    * - setup at ss, registers
      - 0 or more
      - +0.764 ns
-     - +0.816 ns (``code_taps[0]`` to lane 0)
+     - +0.794 ns (``code_taps[0]`` to lane 0)
    * - hold at ff, func and shift
      - 0 or more
      - +0.159 ns
-     - +0.156 ns
+     - +0.154 ns
    * - capture hold at ff
      - 0 or more
      - +0.106 ns
-     - +0.108 ns (``host_response[6]`` to ``apb_prdata[6]``)
+     - +0.103 ns (``host_response[0]`` to ``apb_prdata[0]``)
    * - ``scan_en`` in capture, setup at ss and hold at ff
      - 0 or more
      - +23.302 ns, +0.232 ns
-     - +24.771 ns, +0.143 ns
+     - +24.770 ns, +0.166 ns
    * - clock slew at tt, insertion at ss
      - 150 ps, 3.5 ns
      - 133 ps, 3.141 ns
-     - 140 ps, 3.097 ns
+     - 137 ps, 3.114 ns
    * - skew outside the groups at ss, group offsets
      - 0.6 ns, 150 ps
      - 0.417 ns, met
-     - 0.227 ns, met
+     - 0.231 ns, met
    * - hold cells
      - under 8%
      - 0.72%
-     - 0.58%
+     - 0.60%
    * - static IR drop, workload power
      - 3%, none set
      - 0.34%, 65.8 mW
@@ -83,14 +88,18 @@ From run 20, read by sign-off and the project checks on the final layout.
      - 150 um, 95th percentile
      - 1,395, 138.4 um, 96.0th (missed)
      - 1,380, 142.2 um, 95.9th (missed)
+   * - clock-path slew at ss, every mode
+     - 0.50 ns
+     - not measured
+     - 0.472 ns
    * - decap, least window
      - 10 times
      - 1.84 nF, 10.9
-     - 2.37 nF, 15.4
+     - 2.37 nF, 15.6
    * - routed wire, vias
      - none set
      - 1,841.3 mm, 305,486
-     - 1,811.7 mm, 305,325
+     - 1,811.4 mm, 305,526
    * - DRC, LVS, antennas, routing, equivalence
      - clean, pass
      - clean, pass
@@ -400,6 +409,14 @@ limits and goals and freezes its ports, pins, pin order and outline against
 release 3.0's final DEF. Run 16 signed it off with releases 1.0 to 3.0 from a
 clean clone of commit f393c15 (the record of run 16).
 
+Run 21 rebuilt its layout from a clean clone of commit 293513a with the
+repair of long clock nets for the constraints' clock-path limit of 0.5 ns at
+ss (specification, Clocking), and signed it off again. Its final DEF is
+ce09b5aa, and its worst clock pin reads 0.425 ns at ss where run 20's layout read
+0.570 ns. The figures below are those of run 16. Run 21's are in the
+README and the record of run 21.
+
+
 .. image:: figures/compact_b0_run16.png
 
 B0's routed layout from run 16, drawn by ``make b0_picture``: the compact's
@@ -615,6 +632,14 @@ release 1.2's targets at 12.0 ns with limits on the die area and aspect. Run 15
 signed it off with releases 1.0 to 2.0 from a clean clone of commit eccf893
 (the record of run 15).
 
+Run 21 rebuilt its layout from a clean clone of commit 293513a with the
+repair of long clock nets for the constraints' clock-path limit of 0.5 ns at
+ss (specification, Clocking), and signed it off again. Its final DEF is
+1f197a61, and its worst clock pin reads 0.417 ns at ss where run 20's layout read
+0.595 ns. The figures below are those of run 15. Run 21's are in the
+README and the record of run 21.
+
+
 .. image:: figures/compact_run15.png
 
 The compact's routed layout from run 15: bins 0, 1, 2 and 5 along the north
@@ -746,6 +771,14 @@ in ``build/ranging_channel_100mhz`` and signed off with its own configuration,
 clk_core at 10.0 ns and a frozen table against release 1.2. Run 14 signed it
 off with releases 1.0 to 1.2 from a clean clone of commit 132ed54 (the record
 of run 14).
+
+Run 21 rebuilt its layout from a clean clone of commit 293513a with the
+repair of long clock nets for the constraints' clock-path limit of 0.5 ns at
+ss (specification, Clocking), and signed it off again. Its final DEF is
+e02743c6, and its worst clock pin reads 0.446 ns at ss where run 20's layout read
+0.718 ns. The figures below are those of run 14. Run 21's are in the
+README and the record of run 21.
+
 
 .. image:: figures/grade_100mhz_run13.png
 

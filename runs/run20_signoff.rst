@@ -237,5 +237,6 @@ Figures
 Picture
 -------
 
-``doc/figures/compact_b1_run20.png`` is run 20's hand-off GDS of B1, drawn by
-``make b1_picture`` with the spare clusters boxed in yellow.
+Run 20's hand-off GDS of B1 was drawn by ``make b1_picture`` with the spare
+clusters boxed in yellow. Run 21's drawing of the rebuilt layout replaces it
+in the documents.

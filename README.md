@@ -7,29 +7,31 @@ theorem, then tracks the range clock with a delay-locked loop and hands the rege
 chip, strobe and sub-chip phase to the downlink modulator. It is one flat block in sky130hd
 with eight sky130 SRAM macros, clocked at 83.33 MHz, with a 32-bit APB3 port at 20 MHz.
 
-<img src="doc/figures/compact_b1_run20.png" alt="Routed layout of release 3.4 with its spare clusters" width="470">
+<img src="doc/figures/compact_b1_run21.png" alt="Routed layout of release 3.4 with its spare clusters" width="470">
 
-Release 3.4, the compact's stepping B1 with six control fixes, as routed in run 20, with its 92
+Release 3.4, the compact's stepping B1 with six control fixes, as routed in run 21, with its 92
 spare clusters boxed in yellow. The pictures of releases 1.0 to 3.3 are in the
 [release notes](doc/release_notes.rst).
 
 ## Status
 
-Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**, and release 3.4 is signed off by
-the `signoff` command but **misses one project check**. Run 20 is `make signoff THREADS=8 -j2
-SIGNOFF_FLAGS=--record` on a clean clone of commit d3f89c0 with an empty build folder
-([record](runs/run20_signoff.rst)). It gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
-`_eco1`, `_eco2`, `_100mhz`, `_compact`, `_compact_b0` and `_compact_b1`), and every project check
-passed on the seven layouts except the spare check on `_compact_b1`, so the make exited 2. One
-spare cluster lies at the 95.9th percentile of met2 and met3 use against the 95th, after three
-ways of placing the clusters missed, and the miss is a row of `tb/pending`. B1's decap check
-passes, with the decap top-up on its closed layout. `signoff run
-signoff/ranging_channel_compact_b1.toml --release` on the same layout gave `SIGNOFF PASS`.
-Releases 1.0 to 3.1 kept their final DEFs (sha256 c137e4c5..., e92ab1f3..., 7cc9e4d7...,
-d6de6dd9..., f359b751... and 7f151705...). Only `SIGNOFF PASS` from the `signoff` command, with
-every project check passing, counts as signed off. The figures below come from runs 8 to 20 as
-noted. Commits after d3f89c0 change only documents, pictures, `tb/pending` and
-`runs/signoff.csv`, which no layout reads.
+Releases 1.0, 1.1, 1.2, 2.0, 3.0 and 3.1 are **signed off**, and release 3.4 is signed off by the
+`signoff` command but **misses one project check**. Run 21 is `make signoff THREADS=8 -j2
+SIGNOFF_FLAGS=--record` on a clean clone of commit 293513a with an empty build folder
+([record](runs/run21_signoff.rst)). It rebuilt releases 2.0, 3.0, 3.1 and 3.4 with a repair of their
+long clock nets, on which clock pins had reached 0.718 ns at ss against the constraints'
+clock-path limit of 0.50 ns (Known issues), and gave `SIGNOFF PASS` at all seven levels (`ranging_channel`,
+`_eco1`, `_eco2`, `_100mhz`, `_compact`, `_compact_b0` and `_compact_b1`). Every project check, the
+new clock slew check among them, passed on the seven layouts except the spare check on
+`_compact_b1`, so the make exited 2. One spare cluster lies at the 95.9th percentile of met2 and
+met3 use against the 95th, after three ways of placing the clusters missed, and the miss is a row of
+`tb/pending`. `signoff run signoff/ranging_channel_compact_b1.toml --release` on the same layout
+gave `SIGNOFF PASS`. Releases 1.0 to 1.2 kept their final DEFs (sha256 c137e4c5..., e92ab1f3... and
+7cc9e4d7...), and releases 2.0, 3.0, 3.1 and 3.4 have new ones (e02743c6..., 1f197a61...,
+ce09b5aa... and afc9d70f...). Only `SIGNOFF PASS` from the `signoff` command, with every project
+check passing, counts as signed off. The figures below come from runs 8 to 21 as noted. Commits
+after 293513a change only documents, pictures, `tb/pending` and `runs/signoff.csv`, which no layout
+reads.
 
 Release 3.4 (`ranging_channel_compact_b1`) is stepping B1's function with six control fixes,
 placed and routed again from RTL with B0's settings, so every mask is new. It keeps B0's pins,
@@ -47,43 +49,62 @@ and runs at commit 37a547d.
 | Target | Limit | 1.0 | 1.1 | 1.2 | 2.0 | 3.0 | 3.1 | 3.2 | 3.4 |
 |---|---|---|---|---|---|---|---|---|---|
 | clk_core period (ns) | by release | 12.0 | 12.0 | 12.0 | 10.0 | 12.0 | 12.0 | 12.0 | 12.0 |
-| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.475 | +0.894 | +0.815 | +0.815 | +0.816 |
+| Setup at ss, registers (ns) | 0 or more | +0.821 | +0.821 | +0.821 | +0.477 | +0.878 | +0.813 | +0.815 | +0.794 |
 | Port budgets | met | met | met | met | met | met | met | met | met |
-| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.146 | +0.146 | +0.156 |
-| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.101 | +0.099 | +0.108 | +0.105 | +0.108 |
-| scan_en in capture, ss setup and ff hold (ns) | 0 or more | not timed | not timed | not timed | not timed | not timed | not timed | not timed | +24.771, +0.143 |
-| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.085 | 3.089 | 3.093 | 3.093 | 3.097 |
-| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.212 | 0.345 | 0.346 | 0.227 |
+| Hold, func and shift (ns) | 0 or more | +0.136 | +0.136 | +0.136 | +0.146 | +0.153 | +0.149 | +0.146 | +0.154 |
+| Capture hold at ff (ns) | 0 or more | not timed | not timed | +0.067 | +0.098 | +0.099 | +0.106 | +0.105 | +0.103 |
+| scan_en in capture, ss setup and ff hold (ns) | 0 or more | not timed | not timed | not timed | not timed | not timed | not timed | not timed | +24.770, +0.166 |
+| Insertion at ss (ns) | 3.5 or less | 3.160 | 3.160 | 3.160 | 3.086 | 3.089 | 3.094 | 3.093 | 3.114 |
+| Skew outside groups at ss (ns) | 0.6 or less | 0.445 | 0.444 | 0.444 | 0.201 | 0.210 | 0.347 | 0.346 | 0.231 |
 | Group offsets (ps) | within 150 | met | met | met | met | met | met | met | met |
-| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 131 | 146 | 139 | 139 | 140 |
-| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 0.99 | 0.65 | 0.62 | 0.62 | 0.58 |
+| Clock slew at tt (ps) | 150 or less | 123 | 123 | 123 | 132 | 148 | 139 | 139 | 137 |
+| Clock-path slew at ss, worst mode (ns) | 0.50 or less | 0.491 | 0.491 | 0.491 | 0.446 | 0.417 | 0.425 | not measured | 0.472 |
+| Hold cells (% of cell area) | under 8 | 0.52 | 0.52 | 0.53 | 1.02 | 0.66 | 0.65 | 0.62 | 0.60 |
 | Static IR drop, worst rail (%) | 3 or less | 0.43 | 0.43 | 0.43 | 0.52 | 0.34 | 0.34 | 0.34 | 0.34 |
-| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.0 | 63.6 | 66.3 | 66.3 | 66.0 |
+| Workload power (mW) | none | 63.2 | 63.2 | 63.2 | 76.1 | 63.6 | 66.4 | 66.3 | 66.0 |
 | Correlation (cycles) | 4,096 or less | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 | 2,059 |
 | Dropped samples | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Die area (um2) | by release | 4,624,717 | 4,624,717 | 4,624,717 | 4,624,717 | 3,445,294 | 3,445,294 | 3,445,294 | 3,445,294 |
-| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,722 | 36,641 | 37,075 | 37,075 | 36,479 |
-| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 381,990 | 375,440 | 381,646 | 381,646 | 383,973 |
+| Placed cells | about 34,000 | 36,263 | 36,305 | 36,310 | 37,797 | 36,666 | 37,088 | 37,075 | 36,507 |
+| Placed cell area (um2) | | 373,115 | 373,413 | 373,472 | 382,058 | 375,509 | 381,902 | 381,646 | 384,101 |
 | Spares: cells, um2, reach (um) | 150 or less | none | none | none | none | none | 1,380, 12,432, 140.1 | 32 used, 1,348 left | 1,380, 12,432, 142.2 |
 | Spare clusters' met2+met3 use (percentile) | 95 or less | none | none | none | none | none | 92.9 | 98.6 at c69, used by the fix | **95.9 at c68, missed** |
-| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 11.5 | 1.87, 11.5 | 2.37, 15.4 |
+| Decap: nF, least window (times) | 10 or more | none | none | none | none | none | 1.87, 12.0 | 1.87, 11.5 | 2.37, 15.6 |
 | Masks changed | metal only in 3.2 | all | all | all | all | all | all | 6 (mcon to met3) | all |
 | DRC, LVS, equivalence | clean, pass | met | met | met | met | met | met | met | met |
 
-Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 2.0 from run 14, 3.0 from run 15, 3.1 from
-run 16, 3.2 from run 17 and 3.4 from run 20, which rebuilt every layout and kept the earlier
-figures of releases 1.0 to 3.1. Release 3.3's figures (run 18) are in the release notes. Setup at
-registers is read as sign-off times from run 16 on. Placed cells and area of 3.1 to 3.4 count the
+Releases 1.0 to 1.2 are given from runs 8, 10 and 11, 3.2 from run 17, and 2.0, 3.0, 3.1 and
+3.4 from run 21, which rebuilt every layout and kept the earlier figures of releases 1.0 to 1.2.
+The clock-path slew of every release but 3.2 is the clock slew check's in run 21. Release 3.3's
+figures (run 18) are in the release notes. Setup at registers is read as sign-off times from run 16 on. Placed cells and area of 3.1 to 3.4 count the
 logic and its buffers, and spares and decap are given apart. Releases 3.3 and 3.4 time `scan_en`.
 Timing, IR drop and power rest on the
 derated typical-only SRAM views and are estimates. Capture mode was first timed in release 1.2.
 The die limit is 4,625,000 um2 up to release 2.0 and 3,500,000 um2 from 3.0.
 
+### Known issues
+
+Limits that the `signoff` command does not judge are listed here by the name of the sign-off item
+that should hold them while they miss.
+
+- The constraints' clock-path transition limit of 0.50 ns at ss
+  (`ranging_channel_100mhz:electrical:slew/shift/ss_100C_1v60` and `.../capture/...`, and
+  `ranging_channel_compact`, `_compact_b0` and `_compact_b1` `:electrical:slew/func/ss_100C_1v60`,
+  `.../shift/...` and `.../capture/...`) is met at every level and mode in run 21, worst 0.472 ns
+  on `_compact_b1`. The `signoff` command's electrical check does not report this limit, so the
+  project's clock slew check (`make clock_slew_check`, in every level's project checks) stands in.
+  It failed on run 20's layouts of the grade, the compact, B0 and B1, at up to 0.718 ns
+  ([record](runs/run21_signoff.rst)).
+- Release 3.2, B0's metal-only fix signed off as `ranging_channel_compact_b1` at commit 37a547d,
+  was not rebuilt. Its clock nets are release 3.1's before the repair, which read 0.570 ns in
+  shift and capture, so `ranging_channel_compact_b1:electrical:slew/shift/ss_100C_1v60` and
+  `.../capture/...` miss on it. Its own layout was not measured.
+
 ### Open
 
 The `signoff` command passes at every level. These stay listed, each with the run that shows it:
 
-- Release 3.4 (run 20): the spare check fails on routing use. Cover cluster c68, west of the
+- Release 3.4 (run 21): the spare check fails on routing use. Cover cluster c68, west of the
   profile stack, lies at the 95.9th percentile of met2 and met3 use against the 95th. Three
   ways of placing the clusters missed, at the 97.5th, 96.5th and 95.9th (specification, Compact
   stepping B1, release 3.4). The miss is listed in `tb/pending`.
@@ -101,6 +122,10 @@ The `signoff` command passes at every level. These stay listed, each with the ru
 - The grade's implied code Doppler is 6,386 units of the word, and the model and RTL ran at
   6,285 ([record](runs/loop_100mhz.rst)).
 
+- Releases 1.0 to 1.2 carry no clock-path repair, so that their signed-off layouts stay, and
+  their worst clock pin reads 0.491 ns at ss against 0.50 ns (run 21). The repair's margin of
+  0.05 ns is held before the skew trim, whose later changes of load took B1's worst pin to
+  0.472 ns.
 - The scan outputs are timed in func with their 8.0 ns shift budget, the grade's least setup
   slack at 10.0 ns, +0.29 ns at sign-off (run 14).
 - Every release's timing rests on the typical-only SRAM views derated by 2.2 at ss and 0.65 at
@@ -155,7 +180,7 @@ The project needs the installed `signoff` command (the sign-off checks), the sky
 | Command | What it does |
 |---|---|
 | `make ci` | the test command, about 20 minutes. For releases 1.0 to 1.2, sign-off's source, testbench, coverage and mutant checks, the model's tests (B1's full code period too), the lane-count and probe runs, placement with equivalence and the early sign-off, and the floorplan, scan shift, capture and reset checks. For 2.0, 3.0 and 3.1, their lock, design (and testbench) checks and placement with equivalence and the early sign-off, with the lock edge mutants, the floorplan faults and B0's spare check, spare faults and capture spare fault. For 3.4, its lock, design and testbench checks, the five control cases' faults on release 3.2's RTL, `cut_threshold`'s fault on release 3.3's RTL, the six cases' runs at 48 and 16 lanes with and without the RTL probes, the reset-settings case's fault on B0's RTL, the loop-settings probe's fault, and placement with the floorplan and spare checks, equivalence and the early sign-off. Release 3.2's checks left CI with its ECO |
-| `make signoff -j2` | all seven layouts from RTL or ECO to GDS, the seven sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's; B1 adds the spare and decap checks, its pin plan against B0's final DEF and its LEF against B0's) |
+| `make signoff -j2` | all seven layouts from RTL or ECO to GDS, the seven sign-off runs and the project's checks on each layout (skew schedule, macro inputs, hold buffers, scan shift and capture, reset, profile overflow, floorplan, lanes, probes, hand-off constraints and abstract, critical paths, clock-path slew; B0 adds the spare and decap checks, the decap fault and its LEF against 3.0's; B1 adds the spare and decap checks, its pin plan against B0's final DEF and its LEF against B0's) |
 | `make finish`, `make eco_repair`, `make eco2_final` | the layout of release 1.0, 1.1 or 1.2 |
 | `make handoff_release`, `make eco_handoff`, `make handoff` | the hand-off set of release 1.0, 1.1 or 1.2 |
 | `make grade_finish`, `compact_finish`, `b0_finish`, `b1_finish` | the layout of release 2.0, 3.0, 3.1 or 3.4 |
